@@ -23,6 +23,15 @@ package vbf_pkg;
   localparam int DELAY_BITS = 18;
   localparam int INDEX_BITS = 19;
 
+  // schedule, in core cycles after the issue register (cycle 0)
+  localparam int STAGE_SHIFT = ROOT_STAGES - 7;
+  localparam int DELAY_CYCLE = 11 + STAGE_SHIFT;
+  localparam int SUM_CYCLE = 20 + STAGE_SHIFT;
+  localparam int ADDER_CYCLE = 22 + STAGE_SHIFT;
+
+  // acquisition, in core cycles after the window opens
+  localparam int FIRST_ISSUE_CYCLE = 4104;
+
   // sums
   localparam int WEIGHTED_BITS = SAMPLE_BITS + FRAC_BITS;
   localparam int SLICE_SUM_BITS = WEIGHTED_BITS + 4;
