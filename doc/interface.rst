@@ -3,7 +3,7 @@ Mothallah-VBF interface
 
 This is what the host, the pulser sequencer, the front end and the chip see
 of the block. The arithmetic behind the voxel values, the schedule and the
-reset rules are in the specification (``doc/specification.rst``).
+reset rules are in the Mothallah-VBF specification.
 
 Ports of ``vbf_top``
 --------------------
@@ -81,7 +81,7 @@ Port             Width        Dir    Function
 ``cfg_mask``     16           in     MASK bits 16k to 16k+15, static during a compound
 ``acq_open``     1            in     one-cycle pulse: the window opens at this edge
 ``acq_pass``     1            in     high while the lanes must be clocked
-``sum_data``     17+F         out    slice sum S_k, cycle 20, signed
+``sum_data``     16+F         out    slice sum S_k, cycle 20, signed
 ``test_mode``    1            in
 ``scan_en``      1            in
 ``scan_in``      8            in

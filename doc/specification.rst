@@ -10,10 +10,9 @@ the 64 channels of the sample at that channel's round-trip delay. The sums of
 up to 16 transmits are compounded and sent to the host as one slab packet. The
 block issues one voxel every 4 core cycles and runs at 100 MHz on IHP SG13G2.
 
-The ports, registers and packets are given in the interface description
-(``doc/interface.rst``). This document gives the arithmetic, the schedule and
-the behaviour that the bit-exact reference model (``model/vbf_model.py``)
-implements.
+The ports, registers and packets are given in the Mothallah-VBF interface
+description. This document gives the arithmetic, the schedule and the
+behaviour that the bit-exact reference model implements.
 
 Structure
 ---------
@@ -64,6 +63,9 @@ Accumulator word             32      32      32      signed
 
 MAG = 11 + F, so a magnitude covers 2,047 samples and a distance up to
 2,895 samples. No intermediate value overflows with any register setting.
+Register coordinates are signed except DEPTH, which is unsigned. With F = 1
+the phase correction (phi * 2^F) >> 2 rounds phases 1 and 3 down to the half
+sample below.
 
 Arithmetic
 ----------
@@ -316,3 +318,252 @@ and ``scan_out`` ports directly. The top has 8 chains of its own on
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, at first about 4,260 x 2,130 um. The four slices
+stand in a row along the south edge, ``u_slice0`` at the west end, each
+directly above the ``fe_`` pins of its own 16 channels and at most 50 um from
+its neighbour. The gaps between slices are routing channels and hold no
+cells. The top's logic fills a band about 420 um tall along the north edge.
+
+The top's four banks stand unrotated against the north edge, two at the west
+end and two at the east end, with their pins facing south. The gap between
+the two pairs (about 1,060 um) holds the host link with its pins, the
+register file, the sequencer and the transmit pipeline. The slice adder, the
+accumulator datapath and the broadcast drivers sit in the strip between the
+banks and the slices, where the voxel broadcast leaves for the slices and
+their sums come back. The ``seq_`` pins are on the west edge with their port
+registers beside them.
+
+A slice is about 1,017 x 1,662 um. Its four banks are turned by 90 degrees so
+that their pin edges face a logic column about 325 um wide down the middle:
+two banks are stacked on the west side with their pins to the east, and two on
+the east side with their pins to the west. With 10 um keep-outs the column is
+1,017 - 2 x 336.46 - 2 x 10 = 324 um wide. A band along the south edge takes
+the 193 ``fe_`` pins and their input registers. The write staging does not
+fit there. The band under the stacked banks is less than 100 um tall, and at
+52% the 193 input registers need about 193 x 64 / 0.52 = 0.024 mm2 (a 23 um
+strip across the slice), while the 768 staging flops with their load
+multiplexers need about 768 x (64 + 18) / 0.52 = 0.12 mm2. The staging
+therefore sits in the south end of the column, where it takes about 370 um.
+The ``vox_``, ``cfg_``, ``acq_``, ``sum_``, clock, reset and scan pins are on
+the north edge over the column.
+
+============ ========================================== ======= ============ =========
+Edge         Ports (F = 2)                              Pins    Span         Pitch
+============ ========================================== ======= ============ =========
+slice south  ``fe_data``, ``fe_strobe``                 193     1,017 um     5.3 um
+slice north  ``vox_`` 63, ``cfg_`` 42, ``sum_`` 18,     147     325 um       2.2 um
+             test 18, ``acq_`` 2, ``slice_id`` 2,
+             clock and reset 2
+top south    ``fe_data``, ``fe_strobe``                 772     4 slices     5.3 um
+top west     ``seq_``                                   7
+top north    ``host_`` 36, test 86, clocks and resets 4 126     1,060 um     8.4 um
+============ ========================================== ======= ============ =========
+
+Layers:
+
+=========== ====================== ====================================== ============
+Level       Signals                Power grid                             Supply pins
+=========== ====================== ====================================== ============
+vbf_slice   Metal1 to Metal5       Metal1 rails, Metal5 and TopMetal1     TopMetal1
+                                   straps
+vbf_top     Metal1 to TopMetal1    Metal1 rails, TopMetal1 and TopMetal2  TopMetal2
+                                   straps
+=========== ====================== ====================================== ============
+
+TopMetal2 carries power only. The top joins each slice's TopMetal1 supply pins
+from its TopMetal2 straps, which are fed from the chip grid at both ends.
+Every bank's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are
+joined to the straps that cross them.
+
+Sizing the outline. We size the outline so that standard cells fill 52% of
+the area left to them, in the slice and in the top alike. The area left to
+cells is the core less banks, slices, keep-outs and the channels between
+slices. The two unknowns are the slice's width w and height h, and the two
+utilizations give the two equations. With channels g, a core margin m, and
+K_s and K_t for the areas that the four banks and their keep-outs block in
+the slice and in the top:
+
+::
+
+   die       W = 4 w + 3 g + 2 m,   H = W / 2,   band t = H - h - 2 m
+   slice     w h - K_s       = A_s / 0.52
+   top       (W - 2 m) t - K_t = A_t / 0.52
+
+Before synthesis we estimate A_s = 0.32 mm2 of cells in a slice and
+A_t = 0.34 mm2 at the top, and a bank is 784.48 x 336.46 um (0.2639 mm2) by
+its LEF. So A_s / 0.52 = 0.6154 mm2 and A_t / 0.52 = 0.6538 mm2.
+
+======================================== ========== ========== =========== ============
+Allowances                               Slice w    Slice h    Band t      Die
+======================================== ========== ========== =========== ============
+none (g = 50, m = 0, K = 4 banks)        1,002 um   1,668 um   411 um      4,158 x 2,079
+g = 50, m = 10, 10 um keep-outs          1,021 um   1,688 um   418 um      4,253 x 2,126
+======================================== ========== ========== =========== ============
+
+Without allowances the slice equation reads w h = 1.0558 + 0.6154 =
+1.6712 mm2, and the top's (4 w + 150)(2 w + 75 - h) = 1.0558 + 0.6538 =
+1.7096 mm2. At w = 1,002 um these give h = 1,668 um and a band of
+2,079 - 1,668 = 411 um. In the second row the keep-outs are
+K_s = 2 x 346.46 x 1,598.96 = 1.1080 mm2 (each stack of two banks with a
+keep-out on its column side and three across it) and
+K_t = 4 x 804.48 x 346.46 = 1.1149 mm2 (three sides of each bank).
+
+The first floorplan uses rounded figures: a slice of about
+1,017 x 1,662 um, a band of about 420 um and a die of about 4,260 x 2,130 um.
+They lie within 2.5% of both solutions, which is as close as the estimates
+allow: 0.01 mm2 more cells in a slice moves its height by 19 um. At
+1,017 x 1,662 um the slice's own utilization is 50% without keep-outs and 55%
+with them.
+
+An exact 2:1 outline on the 0.48 x 3.78 um site grid has a height that is a
+multiple of four rows (15.12 um). Its width is then a multiple of 30.24 um,
+which is 63 sites. Near the estimate that gives 4,263.84 x 2,131.92 um.
+
+The outline is solved again at RTL freeze from the synthesized areas of both
+levels, with the keep-outs and margins of the floorplan scripts and every flop
+counted as its scan twin (``sg13g2_sdfrbpq_1`` is 14.5 um2 larger than
+``sg13g2_dfrbpq_1``, and ``sg13g2_sdfrbp_1`` 16.3 um2 larger than
+``sg13g2_dfrbp_1``). The solved figures then replace the estimates here. If
+no slice width and height with the banks and column above satisfy both
+equations, the floorplan is revisited and the best figures are recorded.
+
+Budgets
+-------
+
+================================================= ================================ ================================
+Budget                                            Value                            Checked by
+================================================= ================================ ================================
+slice input delay, ``vox_``, ``cfg_``, ``acq_``   6.0 ns                           sign-off timing of both levels,
+                                                                                   flat timing across the hierarchy
+slice input delay, ``fe_``                        4.5 ns                           as above
+slice output delay, ``sum_``                      6.0 ns                           as above
+boundary paths, slack at freeze (slow)            at least 0.4 ns                  as above
+bank clock lead over the mean flop arrival        1.0 to 1.5 ns at slow,           sign-off timing, bank paths in
+                                                  clock slew at most 0.2 ns        the run records
+bank read path and hold into the bank             at least 0.3 ns, every corner    as above
+hold cells                                        under 4% of cell area frozen,    hold-buffer area
+                                                  under 10% after the ECO
+standard-cell power in idle                       at most 15% of full load         idle power
+static IR drop per rail                           1.5% slice, 1.5% top             sign-off of each level
+slab pass                                         at most 32,832 cycles            ``workload`` (``pass_cycles``)
+issue to slice adder register                     at most 24 cycles (22 planned)   every testbench run
+================================================= ================================ ================================
+
+Slice ports. Every slice port is registered at the slice boundary, so a path
+across it is one flop-to-flop cycle: 10 ns less 0.3 ns of setup uncertainty
+leaves 9.7 ns. For the voxel broadcast, the configuration and the acquisition
+controls the long part is the top's, a wire of up to 2.2 mm from the
+broadcast registers to ``u_slice0`` and ``u_slice3``. We give the top 6.0 ns,
+which is the slice's input delay, and the slice 9.7 - 6.0 = 3.7 ns from its
+pin to its port register, setup included. ``sum_data`` is split the same way
+in the other direction: 3.7 ns inside the slice from its sum register to the
+pin, and 6.0 ns (the slice's output delay) for the wire and the top's capture
+register in cycle 21.
+
+The kit update raises wire capacitance by up to 12%, so the top keeps at
+least 0.4 ns of slow-corner slack on these paths at freeze. That covers a 12%
+rise on up to 0.4 / 0.12 = 3.3 ns of delay that scales with the wires.
+
+The samples reach a slice from the top's ``fe_`` pins straight below its own.
+The top's input delay of 4.0 ns plus 0.5 ns for that short route gives the
+slice's 4.5 ns, which leaves the slice 9.7 - 4.5 = 5.2 ns to its input
+registers.
+
+Clock arrival. The whole design is timed against one mean clock arrival at
+the registers. Each slice's SDC gives ``core_clk`` a source latency equal to
+the top's trunk up to the slice's clock pin, and the top's tree delivers that
+pin early by the slice's internal insertion delay, as the slice's timing
+views give it. The registers of both levels then share the mean arrival
+within the port-skew windows. Without this, the path from a top ``fe_`` pin
+into a slice register would see the whole trunk latency (about 2 mm across
+the top and 1.6 mm down the slice's column) as a hold miss on all 772 bits,
+where the top cannot pad because its pins lie under the slices. With it only
+the residual skew inside the slice is padded.
+
+Bank clock lead. Every bank output is captured in a flop beside its pins with
+no logic in between, and the bank clock pins hang on an early branch of the
+tree so that they lead the mean flop arrival by L. The bank's Liberty gives
+the following at the slow corner (1.08 V, 125 C):
+
+- clock-to-output 7.27 to 7.41 ns,
+- hold on data and mask 1.05 to 1.22 ns over its range of clock slew, and
+  1.11 ns at 0.2 ns of clock slew, 1.14 ns at 0.35 ns,
+- hold on address 1.02 ns at 0.2 ns of clock slew, 1.16 ns at 0.35 ns and
+  1.38 ns at 0.6 ns,
+- setup up to 0.97 ns on ``A_MEN`` and ``A_WEN``, negative on address, data
+  and mask.
+
+Its fast view (1.32 V, -55 C) gives a hold of 0.34 to 0.64 ns. The lead is
+about half as long at the fast corner as at the slow one. It helps the read
+path and the hold into the bank, and it costs the address path:
+
+::
+
+   read path          slack  = 10 + L - 0.3 - 1.05 x t_co - t_setup(flop)
+   hold into the bank margin = L + t_launch - t_hold - 0.05
+   address path       time   = 10 - L - 0.3 - t_setup(bank) - t_launch
+
+At L = 1.0 ns the read path keeps 10 + 1.0 - 0.3 - 1.05 x 7.41 - 0.2 = 2.7 ns
+at slow (5% OCV, before the variation of the clock branches), so it is not
+the limit. Hold into the bank is. From a scan flop (``sg13g2_sdfrbpq_1``
+into about 10 fF, with the 0.95 early derate) t_launch is 0.39 ns at slow and
+0.16 ns at fast, and with the clock slew held to 0.2 ns (about 0.1 ns at
+fast) the bank's hold is at most 1.11 ns at slow and 0.43 ns at fast:
+
+=============================== ======= ========== ====================================
+Corner                          L       t_hold     Margin of a bare flop-to-pin path
+=============================== ======= ========== ====================================
+slow, low end of the window     1.0     1.11       1.0 + 0.39 - 1.11 - 0.05 = 0.23 ns
+slow, high end                  1.5     1.11       0.73 ns
+fast, low end                   0.5     0.43       0.5 + 0.16 - 0.43 - 0.05 = 0.18 ns
+fast, high end                  0.75    0.43       0.43 ns
+=============================== ======= ========== ====================================
+
+A bare flop-to-pin path keeps 0.3 ns at both corners once L is about 1.2 ns
+at slow (0.6 ns at fast). Nearer the low end of the window the missing 0.1 ns
+must come from the path itself, so the tree aims at the upper half of the
+window. The slew limit matters as much, because at 0.6 ns of clock slew the
+hold grows to 1.22 ns on data and 1.38 ns on address. At the top of the window the address path still has
+10 - 1.5 - 0.3 - 0.41 = 7.8 ns for the gather adder and its wires, and
+``A_MEN`` and ``A_WEN`` have 6.8 ns after their 0.97 ns of setup.
+
+Hold cells. Hold is met by skew first (the clock arrival and the bank lead
+above). The kit update bans the delay cells, and each one is replaced by about
+2.3 times its area in buffers. If all of the frozen design's 4% were delay
+cells, they would become 4 x 2.3 = 9.2% of the old cell area, in a design
+grown to 100 - 4 + 9.2 = 105.2%. That is 9.2 / 105.2 = 8.7%, which leaves
+1.3 points under the 10% limit for the hold repair that the ECO adds.
+
+Idle power. Between compounds the root gates are closed, so only the host
+link, the register file, the sequencer's control and the ``core_clk`` trunk
+ahead of the root gates are clocked. The slices, the accumulator and the
+transmit pipeline stop. The block's standard-cell power in idle must stay at
+or below 15% of its power at full load (the activity of ``workload``),
+because of the probe's surface-temperature limit. Every clock buffer ahead of
+a root gate counts against this, which is why the gates sit at the
+``core_clk`` entry.
+
+IR drop. The drops of the two levels add: the top's grid from the strap ends
+to a slice's TopMetal1 pins, then the slice's grid down to its cells. We split
+the 3% per rail evenly, 1.5% to the slice and 1.5% to the top, which is 18 mV
+each at 1.2 V.
+
+Throughput. A pass issues 8,192 voxels, one every 4 cycles, which takes
+4 x 8,192 = 32,768 cycles. The limit of 32,768 + 64 = 32,832 leaves 64 cycles
+for the rest: from the end of acquisition to the first issue (the last pass
+writes its slab header in that time), 22 cycles from the last issue to the
+slice adder register, and on the last pass the accumulator, the output word,
+the output FIFO with its crossing to ``host_clk`` and the transfer on
+``host_out``. The readout does not hold the pass up. ``host_out`` moves a
+word every ``host_clk`` cycle (2 core cycles), and a voxel word comes every 4,
+so with ``host_out_ready`` held high the link runs at half its capacity and
+the 32-word output FIFO always has room for the voxels in flight.
+
+Latency. The Pipeline schedule gives 22 cycles from the issue register to the
+slice adder register (23 with F = 3) against a budget of 24. The top counts
+these cycles on its delayed issue counter, so the slices and the top must
+agree on them.

@@ -1,0 +1,251 @@
+Mothallah-VBF design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show, each with its failing case. Rows 1 to 16 are
+that review's findings. Rows 17 to 21 come from a second list of cases that
+arrived later. The plan was fixed as stated in the Fix column, and the
+specification carries every fix (section names in parentheses).
+
+Testbench runs are those of the top-level testbench. The Status column says
+whether the covering test or script had been written when this table was
+last updated. No row claims a result. Results go to the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 17 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Hold at the ``fe_`` inputs. The clock enters the top on the north edge
+       and runs about 2 mm to ``u_slice0`` and 1.6 mm down its column to the
+       ``fe_`` registers. With a minimum input delay of 0, all 772 ``fe_``
+       bits miss hold by that trunk latency (about 1 ns fast, 2 to 3 ns
+       slow). The top cannot pad them because its pins lie under the slices,
+       and buffers after the kit update (2.3 times the area of delay cells)
+       would break the 10% hold budget on their own.
+     - serious
+     - One mean clock arrival for the whole design. The top's tree reaches
+       each slice's clock pin early by the slice's internal latency, and the
+       slice's SDC gives ``core_clk`` the trunk's source latency, so only the
+       residual skew is padded (Budgets). Capture on the falling edge was
+       not taken, because it leaves about 0.45 ns of setup on the 4.0 ns
+       budget.
+     - flat timing across the hierarchy (slow and fast, hold on every
+       ``fe_`` bit), hold-buffer area
+     - not built yet
+   * - 2
+     - Top utilization. With a 4,310 x 2,156 um die and 1,030 x 1,670 um
+       slices, the top keeps 0.75 to 1.36 mm2 for about 0.34 mm2 of cells
+       (27 to 45%) while the slice sits near 52%.
+     - serious
+     - The outline is solved with the slice's width and height as unknowns,
+       so that both levels reach 52%. First estimate 4,260 x 2,130 um with
+       1,017 x 1,662 um slices, solved again at RTL freeze. If no solution
+       exists, the floorplan is revisited and the best figures recorded
+       (Floorplan).
+     - standard-cell utilization, both placed levels, in CI
+     - written
+   * - 3
+     - Last word of the sample window. With 1,024 samples stored, word 255
+       waits for sample 1024, which never arrives, so indices 1020 to
+       1023.75 read the previous transmit's word, or X after a reset.
+     - serious
+     - An acquisition takes 1,025 strobes. An index below 0 or with an
+       integer part above 1023 masks the channel (Acquisition, Arithmetic).
+     - ``window`` (indices -0.25, 0, 1022.75, 1023, 1023.25, 1024)
+     - written
+   * - 4
+     - Compound of length 1 after one of length 2. If the first transmit
+       only writes, nothing is sent and the host waits forever. If the last
+       one only adds, it adds the stale sums of the earlier compound.
+     - serious
+     - The old value is 0 on the first transmit and read from the bank on
+       the others. The sum is written back on every transmit but the last,
+       and the last one sends. L runs from 1 to 16 (Arithmetic).
+     - ``compound`` (lengths 1, 2 and 16 back to back)
+     - written
+   * - 5
+     - Read responses and voxel words in one output FIFO. A register read in
+       the last pass with ``host_out_ready`` low takes the place counted for
+       a voxel in flight, and that voxel is lost. Even with room, a bare
+       response word between voxel words shifts every later voxel by one.
+     - serious
+     - ``host_out`` carries framed packets, a slab packet with its header and
+       read responses with theirs. Responses wait in their own queue until
+       the slab packet ends, and a full queue holds ``host_in_ready`` low
+       (interface description, Ordering). Row 20 completes this fix.
+     - ``packets``, ``stall``
+     - written
+   * - 6
+     - Host reset alone in the middle of a packet. A write header has
+       reached the decoder when ``host_rst_n`` is asserted. After release
+       the next header is taken as the missing data word, and framing stays
+       wrong from then on.
+     - serious
+     - The host reset, passed into the core domain, clears the decoder and
+       the response queue. A write takes effect only when its data word is
+       decoded (Resets).
+     - ``resets`` (each domain at every word of a packet and in each cycle
+       of a crossing)
+     - written
+   * - 7
+     - A stalled slot replays a voxel through the delayed issue counter, so
+       its sum is added and sent twice.
+     - minor
+     - A valid bit travels down the pipeline with every voxel, so a stalled
+       slot writes and sends nothing (Compound sequence).
+     - ``stall``
+     - written
+   * - 8
+     - ``seq_start`` can fall in any of the four cycles of a strobe period,
+       which moves sample 0 by up to 0.75 sample between compounded
+       transmits.
+     - minor
+     - Counting starts at the first strobe at or after the window opens
+       (Acquisition). Row 18 corrects the remaining phase.
+     - ``phases``
+     - written
+   * - 9
+     - A register written during a pass changes the datapath between voxels.
+       The element mask spans four words, so a pass can see half of an
+       update.
+     - minor
+     - The datapath reads shadow copies that are loaded when a compound is
+       armed (Compound sequence).
+     - ``midwrite``
+     - written
+   * - 10
+     - The root gates' opening latency can lose the first samples after
+       idle, and closing at the end of issue loses the voxels in flight.
+     - minor
+     - The gates open when a compound is armed, ``seq_ready`` rises only once
+       they are open, and they close when the last voxel word is in the
+       output FIFO (Compound sequence, steps 2 and 7).
+     - ``idle``, idle power
+     - run written, idle power not built yet
+   * - 11
+     - ``sg13g2_a221oi_1`` is banned by the kit update, and no allowed cell
+       has its function.
+     - minor
+     - The ECO splits it into ``sg13g2_a22oi_1`` and ``sg13g2_nor2b_1``.
+     - equivalence of the ECO netlist with the frozen one
+     - not built yet
+   * - 12
+     - The plan misquoted the bank's timing. The 0.97 ns setup is on
+       ``A_MEN`` and ``A_WEN``, hold reaches 1.38 ns at a 0.6 ns clock slew,
+       and a 1 ns clock lead at slow shrinks to about 0.45 ns at fast.
+     - minor
+     - Corrected figures. The bank clock leads by 1.0 to 1.5 ns at slow with
+       a slew of at most 0.2 ns, and the read path and the hold into the
+       bank keep at least 0.3 ns at every corner (Budgets).
+     - sign-off timing at the slow and fast corners, with the bank paths
+       quoted in the run records
+     - no routed layout yet
+   * - 13
+     - Each delay cell that the kit update removes costs about 2.3 times its
+       area in buffers.
+     - minor
+     - All hold cells together stay under 4% of cell area in the frozen
+       design (Budgets).
+     - hold-buffer area, frozen and ECO layouts
+     - not built yet
+   * - 14
+     - A 101 um band along the slice's south edge cannot hold the 960 input
+       and staging flops with their load multiplexers at 52%.
+     - minor
+     - The write staging sits in the south end of the logic column
+       (Floorplan).
+     - placement density map of the slice
+     - not built yet
+   * - 15
+     - The outline was sized from a netlist before the scan swap, which adds
+       14.5 um2 to each flop.
+     - minor
+     - Sizing counts every flop as its scan twin (Floorplan).
+     - standard-cell utilization on the scan-swapped placement
+     - written
+   * - 16
+     - 4,310 x 2,156 um is not exactly 2:1.
+     - minor
+     - An exact 2:1 outline on the site grid (Floorplan).
+     - floorplan check in CI
+     - written
+   * - 17
+     - The transmit delay includes the distance from the virtual source to
+       the aperture. Take a source 10 mm behind the aperture and a voxel
+       20 mm deep below source and element. The element fires at
+       ``seq_start``, so the echo returns after 40 mm, at sample 649. The
+       plan adds 30 mm and 20 mm and reads sample 812, 162 samples late.
+       ``WINDOW`` cannot remove it because it also delays the capture, and
+       the error differs between sources, so compounded transmits miss each
+       other too.
+     - serious
+     - ``seq_start`` is defined as the firing of the first element, and every
+       source has a signed time correction ``CORR`` that is added to the
+       transmit delay (Arithmetic). In the example CORR is -10 mm, so the
+       delay comes to 40 mm, sample 649 counted from ``seq_start``.
+     - ``workload`` (each source with ``CORR`` set to minus its distance to
+       the aperture)
+     - written
+   * - 18
+     - The phase between the window opening and the strobe is lost. In
+       transmit A the window opens on a strobe, in transmit B one cycle
+       after one, so B's sample 0 is taken 3 cycles late. An echo 400 cycles
+       after the opening lies at index 100 in A and 99.25 in B, but both
+       read index 100. The 30 ns error is 54 degrees at 5 MHz and changes
+       from transmit to transmit.
+     - serious
+     - Each slice records its strobe phase phi_k and subtracts it, in
+       quarter samples, from the gather index of the following pass
+       (Acquisition, Arithmetic).
+     - ``phases`` (each phase, and slices with different phases)
+     - written
+   * - 19
+     - A core reset alone cuts a packet. The host sends a write, and
+       ``core_rst_n`` is pulsed after its header has been accepted. The host
+       sees only back-pressure and holds the data word valid. When
+       ``host_in_ready`` rises, the cleared decoder takes that word as a
+       header, and if its bits 15 to 14 are ``10`` the next packet's header
+       is written to a register.
+     - serious
+     - The input framer on ``host_clk`` marks the first word of every packet
+       and is cleared only by ``host_rst_n``. After a core reset the decoder
+       drops words until a marked first word (Resets).
+     - ``resets`` (core reset after a write header, data word held valid)
+     - written
+   * - 20
+     - Read responses and the slab header take output FIFO room that issued
+       voxels need. The last pass starts with ``host_out_ready`` low and 8
+       free words, and the sequencer, counting voxels only, issues 8. Before
+       the slab header is written a queued response takes 2 words and the
+       header 1, so 8 voxels meet 5 places. The slice pipeline cannot stop,
+       and 3 voxels are lost.
+     - serious
+     - Before the first voxel of the last pass is issued, the block finishes
+       a response already begun, writes the slab header and holds further
+       responses until the slab packet ends. A voxel is then issued only at
+       a slot boundary where the FIFO has room for it and for every voxel in
+       flight (Compound sequence, step 6).
+     - ``stall`` (heavy back-pressure, a read in the first cycles of the
+       last pass)
+     - written
+   * - 21
+     - The throughput figure leaves out the readout pass. ``pass_cycles``
+       ran from the end of acquisition to ``seq_ready``, which the last pass
+       never raises, and only that pass can stall. With an 8-word FIFO and a
+       place freed about 35 cycles after issue, it would take
+       8,192 x 35 / 8 = 35,840 cycles against 32,832 while the figure still
+       passed.
+     - serious
+     - ``pass_cycles`` covers both passes. The last one ends when its last
+       voxel word is transferred on ``host_out`` with ``host_out_ready``
+       held high (Compound sequence, Throughput).
+     - ``workload`` (``FIGURE pass_cycles``)
+     - written

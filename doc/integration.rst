@@ -1,0 +1,207 @@
+Mothallah-VBF integration notes
+===============================
+
+Mothallah-VBF reaches the chip as one hard block, ``vbf_top``. It contains
+four copies of the hardened receive slice ``vbf_slice`` along its south edge,
+20 single-port SRAM banks (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) and about
+76,000 placed cells (an estimate made before synthesis). It runs from one
+1.2 V supply with two clocks, ``core_clk`` at 100 MHz and ``host_clk`` at
+50 MHz. The ports and registers are described in the Mothallah-VBF
+interface, and the behaviour, floorplan and budgets in the Mothallah-VBF
+specification.
+
+Deliverables
+------------
+
+Both levels are delivered twice: as frozen at the first sign-off, and after
+the ECO that applies the kit update (configurations ``vbf_slice_eco`` and
+``vbf_top_eco``). The chip uses the ECO views. The frozen views stay as the
+reference that the ECO netlist is proved equal to. One kit-update script
+serves both levels. The Makefile builds every view from a clean checkout, and
+none is kept in the repository.
+
+=============================== ================ ================ ===================================
+View                            ``vbf_slice``    ``vbf_top``      Notes
+=============================== ================ ================ ===================================
+GDS                             yes              yes              the top's with slices and banks
+                                                                  merged in
+LEF abstract                    yes              yes              outline, pins, obstructions
+Liberty                         slow, typical,   slow, typical,   1.08 V 125 C, 1.20 V 25 C,
+                                fast             fast             1.32 V -40 C
+gate-level netlist (Verilog)    yes              yes              the top's instantiates
+                                                                  ``vbf_slice`` and the banks
+SPEF                            per corner       per corner
+SDC                             func, idle,      func, idle,
+                                shift            shift
+=============================== ================ ================ ===================================
+
+The banks' fast Liberty is characterized at 1.32 V and -55 C, and it is used
+at the fast corner (1.32 V, -40 C).
+
+Outline and pins
+----------------
+
+The block is an exact 2:1 rectangle on the site grid, with a height that is a
+multiple of 15.12 um. The first floorplan is about 4,260 x 2,130 um. The
+outline is solved again at RTL freeze from the synthesized areas, so this
+figure is not final. The outline, the pins, the banks and the power grid do
+not change in the ECO.
+
+=================================== ======= ====== ==================================================
+Ports                               Pins    Edge   Placement
+=================================== ======= ====== ==================================================
+``fe_data``, ``fe_strobe``          772     south  channel n and ``fe_strobe[k]`` under slice k
+                                                   (n = 16k to 16k+15), straight below the slice's
+                                                   own pin
+``seq_*``                           7       west   in the top band
+``host_*``                          36      north  in the gap between the two pairs of banks
+``core_clk``, ``host_clk``,         4       north  with the ``host_`` pins
+``core_rst_n``, ``host_rst_n``
+``test_mode``, ``scan_en``,         86      north  in the gap between the two pairs of banks
+``scan_in``, ``scan_out``
+=================================== ======= ====== ==================================================
+
+The exact positions and layers are in the LEF.
+
+Power
+-----
+
+The block has one supply net, ``VDD``, and one ground, ``VSS``. The banks'
+``VDD!`` and ``VDDARRAY!`` are both joined to ``VDD`` inside the block. The
+supply pins are the block's TopMetal2 straps, which run east to west across
+the whole block to its west and east edges. The chip grid must feed every
+strap at both ends.
+
+Inside the block TopMetal2 carries power only, and signals use every layer up
+to TopMetal1. No chip signal can therefore be routed across the block.
+
+The block's static IR drop budget is 3% per rail, 1.5% in the slices and
+1.5% in the top, counted from the ends of the TopMetal2 straps. The chip
+grid's own drop up to those ends comes on top of it.
+
+The power figures (full load from the sustained workload, and idle) are not
+yet measured. Idle standard-cell power is budgeted at no more than 15% of
+full load.
+
+Clocks and resets
+-----------------
+
+=============== ========= ====================== ====================================
+Clock           Period    Setup uncertainty      Notes
+=============== ========= ====================== ====================================
+``core_clk``    10 ns     0.3 ns                 gated inside the block between
+                                                 compounds
+``host_clk``    20 ns     0.6 ns                 asynchronous to ``core_clk``
+both, shift     40 ns     as above               scan shift at 25 MHz
+=============== ========= ====================== ====================================
+
+Hold uncertainty is 50 ps on both clocks. The block crosses between the two
+clocks internally, so the chip needs no relation between them. The block also
+stops its own ``core_clk`` trees when it is idle, and the chip can leave both
+clocks running.
+
+``core_rst_n`` and ``host_rst_n`` are active low. Both are asserted
+asynchronously and released through a two-flop synchronizer in the block, so
+the chip needs no synchronizer of its own. Each must be held low for at least
+40 ns (two ``host_clk`` periods). Either reset can be asserted alone or both
+together, in any order. The Mothallah-VBF specification (Resets) says what
+each does. A release takes effect two edges of each domain's clock later, so
+both clocks must run for the block to leave reset. With ``test_mode`` high the
+synchronizers are bypassed and the reset pins act on the flops directly.
+
+Test
+----
+
+In functional use ``test_mode`` and ``scan_en`` are static and tied to 0. In
+shift mode both are 1 and both clocks run at 25 MHz. ``test_mode`` forces
+every clock gate open and bypasses the reset synchronizers. The timing modes
+are ``func``, ``idle`` and ``shift``, and no separate capture mode is timed.
+
+The block has 42 scan chains, each on one clock domain and at most 512 flops
+long. They are stitched by location after placement, so their lengths are not
+yet known.
+
+============== ============ ==============================================
+Chains         Clock        Contents
+============== ============ ==============================================
+0 to 31        core_clk     slice k, chain j at index 8k + j
+32 to 39       core_clk     top core logic
+40 to 41       host_clk     top host link
+============== ============ ==============================================
+
+Port budgets
+------------
+
+The block's timing assumes the following at its ports. Delays count from the
+mean clock arrival at the block's registers. The Liberty views carry the
+insertion delay from each clock pin to that arrival.
+
+============== ========== ============== ============== ================================
+Ports          Clock      Input delay    Output delay   Drive and load
+============== ========== ============== ============== ================================
+``fe_*``       core_clk   0 to 4.0 ns                   ``sg13g2_buf_4``, 10 fF
+``seq_*``      core_clk   0 to 5.5 ns    0 to 5.5 ns    ``sg13g2_buf_4``, 10 fF
+``host_*``     host_clk   0 to 9.0 ns    0 to 10.0 ns   ``sg13g2_buf_4``, 10 fF
+all others                                              ``sg13g2_buf_4``, 10 fF
+============== ========== ============== ============== ================================
+
+The chip must keep to these figures:
+
+- An input launched at a clock edge arrives at the pin no later than its
+  input delay after the block's mean clock arrival, and changes no earlier
+  than that arrival.
+- An output's path from the pin to the chip's capture register, setup
+  included, takes no longer than its output delay. The chip's capture covers
+  its own hold, because the minimum output delay is 0.
+- Every input is driven at least as strongly as by ``sg13g2_buf_4``, and
+  every output sees at most 10 fF. A larger load needs a buffer beside the
+  pin.
+- The resets are asynchronous and have only their minimum length.
+  ``test_mode`` and ``scan_en`` are static outside shift.
+
+The slices' own port budgets are internal to the block (Mothallah-VBF
+specification, Budgets).
+
+Kit update
+----------
+
+The kit update arrives after the first sign-off and is applied by a script at
+build time. The script writes an updated copy of the kit into the build
+folder and leaves the installed kit untouched. The copy differs in two ways:
+
+- The banned cells are removed from its Liberty and cell LEF, because of a
+  Metal1 lithography hotspot. They are the delay cells
+  (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+  ``sg13g2_dlygate4sd3_1``), ``sg13g2_inv_1``, ``sg13g2_buf_1`` and
+  ``sg13g2_a221oi_1``.
+- Its RC rules have 12% more wire capacitance on Metal2 to Metal5 and 8% more
+  on TopMetal1 and TopMetal2.
+
+The ECO runs on the frozen routed databases of the slice and the top. It
+replaces every banned instance, in the clock trees and scan chains as well,
+and repairs setup and hold with allowed cells under the new capacitance.
+Only the nets that it touches are routed again. ``sg13g2_a221oi_1`` has no
+allowed cell of the same function, so each one becomes an
+``sg13g2_a22oi_1`` followed by an ``sg13g2_nor2b_1``, and the ECO netlist is
+proved equal to the frozen one. Because the outline, pins, banks and grid are
+held, the chip floorplan is the same for both versions.
+
+The chip's own logic must follow the same update: no banned cell anywhere,
+and the block's ECO views timed with the updated RC rules.
+
+Figures
+-------
+
+=============================== ============================== ========================
+Figure                          Value                          Status
+=============================== ============================== ========================
+block outline                   about 4,260 x 2,130 um         first floorplan, solved
+                                                               again at RTL freeze
+slice outline                   about 1,017 x 1,662 um         as above
+placed cells                    about 76,000                   estimate before synthesis
+power at full load              not yet measured
+idle standard-cell power        at most 15% of full load       budget, not yet measured
+static IR drop                  at most 3% per rail            budget, not yet measured
+scan chain lengths              at most 512 flops              chains not yet stitched
+timing at the ports             budgets above                  not yet signed off
+=============================== ============================== ========================
