@@ -1,0 +1,150 @@
+# Top floorplan: 2:1 die from the slice's size, slices along the south edge, banks against the north edge, pins
+
+set stage_input $::env(RESULTS_DIR)/1_synth.v
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+proc on_grid {value step {mode round}} {
+  set steps [tcl::mathfunc::$mode [expr {$value / $step}]]
+  return [format %.3f [expr {$steps * $step}]]
+}
+
+# slice and bank instances
+set slices [instances_of vbf_slice]
+set banks [instances_of $::env(BANK_MASTER)]
+if {[llength $slices] != 4 || [llength $banks] != 4} {
+  error "floorplan: expected 4 slices and 4 banks, found [llength $slices] and [llength $banks]"
+}
+set slice_master [[ord::get_db] findMaster vbf_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set bank_master [[ord::get_db] findMaster $::env(BANK_MASTER)]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+
+# die
+# The die is exactly twice as wide as it is tall, and its height is a
+# multiple of four rows, so both sides fall on the site grid. It is the
+# smallest such die that holds the row of slices and whose band above them
+# leaves the target utilization to the top's own cells, scan flops counted.
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[regexp {^sg13g2_dfrbpq?_} [$master getName]]} {
+    incr flops
+  }
+}
+set scan_area [expr {$cell_area + $flops * $scan_flop_extra}]
+
+proc row_area {height} {
+  global core_margin_x core_margin_y slice_height slice_halo bank_width bank_height bank_halo bank_spacing
+  set core_width [expr {2 * $height - 2 * $core_margin_x}]
+  set band [expr {$height - 2 * $core_margin_y - $slice_height - $slice_halo}]
+  set banks [expr {2 * (2 * $bank_width + $bank_spacing + $bank_halo) * ($bank_height + 3.78 + $bank_halo)}]
+  return [expr {$core_width * $band - $banks}]
+}
+
+set row_width [expr {4 * $slice_width + 3 * $slice_gap}]
+set least_width [expr {$row_width + 2 * ($core_margin_x + $slice_halo)}]
+set least_band [expr {$slice_height + $slice_halo + $bank_height + $bank_halo + $bank_band_rows * 3.78}]
+set die_height [on_grid [expr {max($least_width / 2.0, $least_band + 2 * $core_margin_y)}] $die_step_y ceil]
+while {$scan_area > $target_utilization * [row_area $die_height]} {
+  set die_height [expr {$die_height + $die_step_y}]
+}
+set die_height [format %.3f $die_height]
+set die_width [format %.3f [expr {2 * $die_height}]]
+set core_llx $core_margin_x
+set core_lly $core_margin_y
+set core_urx [expr {$die_width - $core_margin_x}]
+set core_ury [expr {$die_height - $core_margin_y}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$core_llx $core_lly $core_urx $core_ury" -site CoreSite
+source $::env(SLICE_FLOW_DIR)/tracks.tcl
+puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, %.0f um2 of cells with scan, %.0f um2 of rows planned" \
+  $die_width $die_height $slice_width $slice_height $scan_area [row_area $die_height]]
+
+# slices
+# The row is centred, and every slice origin sits on the 0.48 um track grid so
+# that the slice's fe_ pins line up with the top's own pins below them.
+set row_x [expr {($die_width - $row_width) / 2.0}]
+set slice_y $core_lly
+foreach name $slices index {0 1 2 3} {
+  set x [on_grid [expr {$row_x + $index * ($slice_width + $slice_gap)}] 0.48]
+  place_macro -macro_name $name -location [list $x $slice_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set band_bottom [expr {$slice_y + $slice_height + $slice_halo}]
+
+# banks
+# The bank's pins lie along its south edge at R0, which faces the logic band.
+set bank_y [expr {$core_lly + [on_grid [expr {$core_ury - $bank_height - $core_lly}] 3.78 floor]}]
+if {$bank_y - $bank_halo - $band_bottom < $bank_band_rows * 3.78} {
+  error "floorplan: the band under the banks is [expr {$bank_y - $bank_halo - $band_bottom}] um tall"
+}
+set west_inner [on_grid [expr {$core_llx + $bank_width + $bank_spacing}] 0.48 ceil]
+set east_outer [on_grid [expr {$core_urx - $bank_width}] 0.48 floor]
+set east_inner [on_grid [expr {$east_outer - $bank_spacing - $bank_width}] 0.48 floor]
+foreach name $banks x [list $core_llx $west_inner $east_inner $east_outer] {
+  place_macro -macro_name $name -location [list $x $bank_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set gap_west [expr {$west_inner + $bank_width + $bank_halo}]
+set gap_east [expr {$east_inner - $bank_halo}]
+
+# rows
+# Rows go around the banks with their halo, and none are left beside or under
+# the slices: the gaps between slices are routing channels only.
+cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+foreach row [$block getRows] {
+  if {[microns [[$row getBBox] yMin]] < $band_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# front-end pins
+# Each fe_ port is placed straight below the slice pin that its net reaches,
+# on the same layer, so channel n of slice k stays within slice k's span.
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match fe_* $port]} {
+    continue
+  }
+  set target ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq $slice_master} {
+      set target $iterm
+      break
+    }
+  }
+  if {$target eq ""} {
+    error "floorplan: port $port reaches no slice pin"
+  }
+  set box [$target getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set layer ""
+  foreach mpin [[$target getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [[$geometry getTechLayer] getName]
+    }
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x 0.0] -force_to_die_boundary
+}
+
+# other pins
+set third [expr {($gap_east - $gap_west) / 3.0}]
+set gap_1 [expr {$gap_west + $third}]
+set gap_2 [expr {$gap_west + 2 * $third}]
+set_io_pin_constraint -pin_names [get_ports {seq_*}] \
+  -region "left:[expr {$band_bottom + 20}]-[expr {$bank_y - $bank_halo}]"
+set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_en test_mode}] -region "top:$gap_west-$gap_1"
+set_io_pin_constraint -pin_names [get_ports {host_* core_clk host_clk core_rst_n host_rst_n}] \
+  -region "top:$gap_1-$gap_2"
+set_io_pin_constraint -pin_names [get_ports {scan_out[*]}] -region "top:$gap_2-$gap_east"
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb

@@ -1,0 +1,14 @@
+# Layout picture of the placed top, for openroad with QT_QPA_PLATFORM=offscreen
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply grid is left out so that the cells can be seen.
+save_image -resolution 2.0 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
