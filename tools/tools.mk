@@ -1,0 +1,20 @@
+# Tool commands for the project Makefile
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQ_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# synthesis: tools/synth.tcl reads its settings from the environment
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# place and route: one Tcl script a stage, OpenROAD commands
+PNR_RUN = $(PNR_TOOL) -exit
+
+# equivalence: reference, job file and run in one script
+EQ_RUN = tools/eqcheck/run.sh
+EQ_BUDGET_S := 900
+
+TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL); do \
+	printf '%s: ' $$tool; $$tool --version 2>&1 | head -n 1; done
