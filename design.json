@@ -1,0 +1,103 @@
+{
+  "top": "vbf_top",
+  "files": [
+    "rtl/vbf_pkg.sv",
+    "rtl/common/vbf_clock_gate.sv",
+    "rtl/common/vbf_reset_sync.sv",
+    "rtl/common/vbf_sram.sv",
+    "rtl/common/vbf_sync.sv",
+    "rtl/slice/vbf_acquisition.sv",
+    "rtl/slice/vbf_channel_sum.sv",
+    "rtl/slice/vbf_isqrt.sv",
+    "rtl/slice/vbf_lane.sv",
+    "rtl/slice/vbf_lane_control.sv",
+    "rtl/slice/vbf_slice.sv",
+    "rtl/slice/vbf_write_staging.sv",
+    "rtl/top/vbf_accumulator.sv",
+    "rtl/top/vbf_async_fifo.sv",
+    "rtl/top/vbf_host_link.sv",
+    "rtl/top/vbf_output_arbiter.sv",
+    "rtl/top/vbf_output_format.sv",
+    "rtl/top/vbf_packet_decoder.sv",
+    "rtl/top/vbf_packet_framer.sv",
+    "rtl/top/vbf_register_file.sv",
+    "rtl/top/vbf_response_queue.sv",
+    "rtl/top/vbf_root_gates.sv",
+    "rtl/top/vbf_sequencer.sv",
+    "rtl/top/vbf_slice_adder.sv",
+    "rtl/top/vbf_top.sv",
+    "rtl/top/vbf_tx_delay.sv",
+    "rtl/top/vbf_tx_root.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vbf_tb",
+    "files": [
+      "tb/vbf_tb_pkg.sv",
+      "tb/vbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload_setup.hex",
+      "tests/cases/workload_expect.hex"
+    ],
+    "seconds": 60,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=packets",
+      "+test=window",
+      "+test=compound",
+      "+test=resets",
+      "+test=phases",
+      "+test=midwrite",
+      "+test=stall"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vbf_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "vbf_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vbf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
