@@ -39,10 +39,14 @@ bits, single port), behind the wrapper ``vbf_sram``.
 Number formats
 --------------
 
-``FRAC_BITS`` (F) is a localparam of ``vbf_pkg``. It is 2 in this design and
+``FRAC_BITS`` (F) is a localparam of ``vbf_pkg``. It is 3 in this design and
 may be 1 to 3. Every distance and coordinate is an integer in units of
 2^-F of the distance that sound travels in one sample period (c / 25 MHz,
-61.6 um at 1540 m/s). With F = 2 one unit is a quarter sample.
+61.6 um at 1540 m/s). With F = 3 one unit is an eighth of a sample (7.7 um).
+F = 3 was chosen because its synthesized sizes come nearest the planned
+15,000 cells a slice and 16,000 at the top (run record "Fractional delay bits
+and cell counts"). Throughput does not depend on F, and the latency grows by
+one cycle.
 
 ============================ ======= ======= ======= =======================
 Quantity                     F = 1   F = 2   F = 3   Format
@@ -153,7 +157,10 @@ Pipeline schedule
 
 The top schedules its adder and accumulator from a delayed copy of the issue
 counter, so every stage of the slice pipeline has a fixed length. Cycle 0 is
-the issue register. With F = 2:
+the issue register. The table is drawn for F = 2, whose root has 7 stages.
+With F = 3, as built, the root has 8 stages, so every entry from the last
+root stage on is one cycle later: the delay register is in cycle 12,
+``sum_data`` leaves in cycle 21 and the slice adder register is in cycle 23.
 
 ====== ========================================== ==========================================
 Cycle  Top                                        Slice
@@ -182,8 +189,8 @@ In phase p (0 to 3) of a voxel slot, lane b works on channel 4b + p of its
 slice, one cycle behind phase p - 1 in every stage. The four lanes are added
 every cycle and accumulated over the four phases.
 
-The issue-to-sum latency is 22 cycles against a budget of 24. With F = 3 the
-root has 8 stages and the latency is 23. A root stage that resolved one bit
+The issue-to-sum latency is 22 cycles with F = 2 and 23 cycles with F = 3,
+as built, against a budget of 24. A root stage that resolved one bit
 would add seven cycles and break the budget.
 
 Between the levels the timing is fixed as follows. A voxel issued in cycle 0

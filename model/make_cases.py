@@ -15,36 +15,36 @@ def write(name, value):
 
 
 def workload():
-    # Units are 2^-2 samples (15.4 um). The array is centred on 0 and the slab
+    # Units are 2^-3 samples (7.7 um). The array is centred on 0 and the slab
     # spans 10.0 to 16.0 mm in depth with 0.4 mm steps.
     writes = [
         write("COMPOUND", 1),
-        write("OUT_SHIFT", 2),
+        write("OUT_SHIFT", 3),
         write("WINDOW", 330),
         write("APERTURE", 128),
-        write("PITCH", 13),
-        write("ORIGIN", -410),
+        write("PITCH", 26),
+        write("ORIGIN", -820),
         write("MASK0", 0xFFDF),
         write("MASK1", 0xBFFF),
         write("MASK2", 0xFFFD),
         write("MASK3", 0x7FFF),
-        write("X0", -403),
-        write("Y0", -195),
-        write("Z0", 649),
-        write("DX", 26),
-        write("DY", 26),
-        write("DZ", 26),
+        write("X0", -806),
+        write("Y0", -390),
+        write("Z0", 1298),
+        write("DX", 52),
+        write("DY", 52),
+        write("DZ", 52),
 
         # source 0, 6.0 mm behind, receive along x
         write("LAT[0]", 0),
-        write("DEPTH[0]", 390),
-        write("CORR[0]", -390),
+        write("DEPTH[0]", 780),
+        write("CORR[0]", -780),
         write("ORIENT[0]", 0),
 
         # source 1, 9.0 mm behind and 0.4 mm off axis, receive along y
-        write("LAT[1]", 26),
-        write("DEPTH[1]", 585),
-        write("CORR[1]", -585),
+        write("LAT[1]", 52),
+        write("DEPTH[1]", 1170),
+        write("CORR[1]", -1170),
         write("ORIENT[1]", 1),
     ]
     transmits = [
@@ -81,7 +81,7 @@ def main(argv=None):
 
         # The expected slab is computed from the file just written, so the
         # setup file alone decides it.
-        words = model.expect_words(model.read_setup(setup_path), model.Format(2), statistics)
+        words = model.expect_words(model.read_setup(setup_path), model.Format(model.FRAC_BITS), statistics)
         model.write_hex(expect_path, words)
 
         print(f"{name}: {len(case.writes)} register writes, {len(case.transmits)} transmits")

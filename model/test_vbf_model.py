@@ -232,7 +232,7 @@ class Compound(unittest.TestCase):
         samples = model.transmit_samples(case.seed, 0)
         totals = model.transmit_block_sums(case.settings(), case.transmits[0], samples)
         words = model.compound(case.settings(), case.transmits, case.seed)
-        self.assertEqual(words, [model.output_word(total, 2) for total in totals])
+        self.assertEqual(words, [model.output_word(total, case.settings().out_shift) for total in totals])
 
     def test_length_must_match(self):
         with self.assertRaises(ValueError):

@@ -5,7 +5,7 @@ import argparse
 import sys
 from dataclasses import dataclass, field
 
-FRAC_BITS = 2
+FRAC_BITS = 3
 
 SLAB_X = 32
 SLAB_Y = 16

@@ -1,7 +1,7 @@
 package vbf_pkg;
 
   // sizing
-  localparam int FRAC_BITS = 2;
+  localparam int FRAC_BITS = 3;
 
   // array and slab
   localparam int CHANNELS = 64;
