@@ -18,3 +18,9 @@ EQ_BUDGET_S := 900
 
 TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL); do \
 	printf '%s: ' $$tool; $$tool --version 2>&1 | head -n 1; done
+
+# every tool that the flow calls must be on the path
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
