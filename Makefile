@@ -201,6 +201,10 @@ check-slice-flow-bad: $(SLICE)/3_scan.odb $(SLICE)/6_stitch.odb
 
 ci-flow: place-slice check-slice
 
+# the top placed with the slice's abstract, its checks and its picture
+.PHONY: ci-top
+ci-top: place-top check-top check-top-bad picture-top
+
 # every check of the slice flow on its bad inputs
 ci-bad-inputs: check-slice-bad check-slice-flow-bad equiv-slice-bad
 
