@@ -199,7 +199,15 @@ check-slice-flow-bad: $(SLICE)/3_scan.odb $(SLICE)/6_stitch.odb
 	$(call expect_stage_failure,overlap,dpl,overlaps,$(SLICE_SDC))
 	$(call expect_stage_failure,unpowered,pdn,Unconnected instance,$(SLICE_SDC))
 
-ci-flow: place-slice check-slice
+ci-flow: place-slice check-slice picture-slice
+
+$(SLICE)/vbf_slice_placed.png: $(SLICE)/7_dpl.def flow/common/picture.tcl
+	env $(SLICE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -exit flow/common/picture.tcl > $(SLICE)/logs/picture.log 2>&1
+	test -s $@
+
+.PHONY: picture-slice
+picture-slice: $(SLICE)/vbf_slice_placed.png
 
 # the top placed with the slice's abstract, its checks and its picture
 .PHONY: ci-top

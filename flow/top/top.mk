@@ -78,9 +78,9 @@ $(TOP)/reports/utilization.rpt: $(TOP)/7_dpl.odb scripts/top_utilization.tcl
 	@mkdir -p $(TOP)/reports
 	UTIL_DB=$< UTIL_REPORT=$@ $(PNR_RUN) scripts/top_utilization.tcl > $(TOP)/logs/utilization.log 2>&1
 
-$(TOP)/vbf_top_placed.png: $(TOP)/7_dpl.def $(TOP_FLOW)/picture.tcl
+$(TOP)/vbf_top_placed.png: $(TOP)/7_dpl.def flow/common/picture.tcl
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	  openroad -exit flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	test -s $@
 
 # outline from both levels' synthesized areas

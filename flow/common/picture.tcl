@@ -1,4 +1,4 @@
-# Layout picture of the placed top, for openroad with QT_QPA_PLATFORM=offscreen
+# Layout picture of a placed or routed level, for openroad with QT_QPA_PLATFORM=offscreen
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
