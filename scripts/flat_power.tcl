@@ -1,0 +1,26 @@
+# Power of the top with the slices linked in, for the activity of one window
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_SLICE_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design vbf_top
+
+set ::SIGNOFF_MODE $::env(CHECK_MODE)
+if {$::env(CHECK_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CHECK_SDC)
+if {$::env(CHECK_PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+read_spef $::env(CHECK_TOP_SPEF)
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  read_spef -path $slice $::env(CHECK_SLICE_SPEF)
+}
+
+read_saif -scope dut $::env(CHECK_SAIF)
+report_power -digits 6
+report_power -format json -digits 6 > $::env(CHECK_POWER_JSON)
