@@ -44,7 +44,8 @@ Port                  Width Dir    Clock      Function
 
 Transfers on ``host_in`` and ``host_out`` are valid/ready: a word moves at a
 ``host_clk`` edge where both are 1. The sender holds the word and valid until
-it moves.
+it moves. The block raises ``host_out_valid`` without waiting for
+``host_out_ready``, and the host may do the same on ``host_in``.
 
 Timing budgets at the ports of ``vbf_top``, counted from the mean clock
 arrival at the registers:
@@ -119,7 +120,8 @@ Packet            Header                                Then
 read response     ``0xC0`` in bits 15 to 8, address     one word: the register value
 slab              ``0x50`` in bits 15 to 8, slab count  8,192 words: O of voxels 0 to
                   (modulo 256, from 0 after a core      8,191 in order
-                  reset)
+                  reset; a host reset keeps it, and a
+                  cut slab has used its number)
 ================= ===================================== ==================================
 
 Registers
@@ -139,7 +141,8 @@ Address      Name         Bits   Reset      Function
 0x01         STATUS       7:0    0          read only: bit 0 busy (a compound is in
                                             progress), bit 1 ``seq_ready``, bit 2
                                             acquiring, bit 3 pass running, bits 7:4
-                                            transmit number t
+                                            transmit number t (kept after the
+                                            compound ends, 0 after a reset)
 0x02         COMPOUND     3:0    0          compound length less one (L = 1 to 16)
 0x03         OUT_SHIFT    3:0    0          right shift of the output word
 0x04         WINDOW       9:0    1          window offset W in samples (0 acts as 1)
@@ -179,3 +182,7 @@ meet on one register or resource the outcome is as follows.
   Responses queued after that wait until the slab packet ends.
 - The order of a read response against ``seq_ready`` and ``seq_done`` is free:
   STATUS shows the state at the cycle the read is decoded.
+- A write whose data word reached the core domain before a host reset may or
+  may not take effect. The order is free, and a read settles it.
+- ``seq_done`` pulses when the last voxel word enters the output FIFO, so up to
+  32 words of the slab may still be on their way to the host.

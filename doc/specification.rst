@@ -211,8 +211,9 @@ whose sums are added.
    ``seq_ready``. An ARM while a compound is in progress is ignored.
 3. The block accepts ``seq_start`` at an edge where ``seq_start`` is 1,
    ``seq_ready`` is 1 and no ``seq_start`` was accepted at the edge before.
-   ``seq_source`` is sampled at the same edge. ``seq_ready`` is low from the
-   next edge on, and ``seq_start`` is ignored while it is low.
+   ``seq_source`` is sampled at the same edge. ``seq_ready`` is still high in
+   the cycle after that edge and low from the following edge on, and
+   ``seq_start`` is ignored in that cycle and while ``seq_ready`` is low.
 4. The slices acquire 1,025 samples (see Acquisition).
 5. The pass computes all 8,192 voxels in order, one each 4-cycle slot. For
    t < L-1 the accumulator is written. When the last voxel of a pass other
@@ -279,8 +280,8 @@ domain. ``test_mode`` bypasses the synchronizers.
 
 Each reset must be held low for at least 40 ns, two ``host_clk`` periods.
 Assertion acts at once in both domains. Release takes effect two edges of each
-domain's clock later, so ``host_in_ready`` can rise no earlier than the third
-``host_clk`` edge after the later of the two resets ends.
+domain's clock later, so ``host_in_ready`` rises at the third ``host_clk``
+edge after the later of the two resets ends (if the input FIFO has room).
 
 ============================ =============================================================
 Event                        Effect
