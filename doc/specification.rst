@@ -208,7 +208,9 @@ whose sums are added.
    host link, the register file and the sequencer's control are clocked.
 2. The host writes ``CONTROL`` with ARM set. The block copies every datapath
    register into its shadow copy, opens the root clock gates and then raises
-   ``seq_ready``. An ARM while a compound is in progress is ignored.
+   ``seq_ready``, at most 32 core cycles after the ARM packet's data word was
+   transferred on ``host_in`` when no read ahead of it is waiting. An ARM while
+   a compound is in progress is ignored.
 3. The block accepts ``seq_start`` at an edge where ``seq_start`` is 1,
    ``seq_ready`` is 1 and no ``seq_start`` was accepted at the edge before.
    ``seq_source`` is sampled at the same edge. ``seq_ready`` is still high in

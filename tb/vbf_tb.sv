@@ -13,6 +13,7 @@ module vbf_tb;
   localparam int REPORT_LIMIT = 40;
   localparam int ERROR_LIMIT = 400;
   localparam int SLAB_REPORT_LIMIT = 8;
+  localparam int ARM_READY_CYCLES = 32;
 
   typedef enum int {PACKET_NONE, PACKET_READ, PACKET_WRITE} packet_kind_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH, READY_REACTIVE} ready_mode_t;
@@ -239,6 +240,7 @@ module vbf_tb;
   int starts_in_compound;
   bit last_pass_active;
   int arm_count;
+  int arm_reads_pending;
   int ignored_arm_count;
   bit [15:0] arm_registers[256];
   int done_count;
@@ -861,6 +863,7 @@ module vbf_tb;
     write_register(ADDR_CONTROL, {15'(random_word()), 1'b1});
     wait_armed(arms_before, epoch, aborted);
     if (aborted) return;
+    arm_reads_pending = pending_reads.size();
     foreach (arm_registers[a]) begin
       if (alternative_valid[a] && register_writable(8'(a))) bench_fault("armed with a register of unknown value");
     end
@@ -896,6 +899,10 @@ module vbf_tb;
           aborted = 1'b1;
           return;
         end
+      end
+      // ARM to seq_ready, when no read ahead of the ARM can hold the decoder
+      if (t == 0 && arm_reads_pending == 0 && waited > ARM_READY_CYCLES) begin
+        report_error($sformatf("seq_ready rose %0d core cycles after the ARM write, limit %0d", waited, ARM_READY_CYCLES));
       end
       for (int d = 0; d < plan.delay || (plan.start_phase >= 0 && modulo4(core_cycle + 1) != plan.start_phase); d++) begin
         core_step();
