@@ -8,9 +8,10 @@ that review's findings. Rows 17 to 21 come from a second list of cases that
 arrived later. The plan was fixed as stated in the Fix column, and the
 specification carries every fix (section names in parentheses).
 
-Testbench runs are those of the top-level testbench. The Status column says
-whether the covering test or script had been written when this table was
-last updated. No row claims a result. Results go to the run records.
+Testbench runs are those of the top-level testbench. The Status column gives
+the state of the covering test or script at the commit that last changed
+this table: a testbench run "passes" when it passed on the RTL of that
+commit, and other figures name their run in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,7 @@ last updated. No row claims a result. Results go to the run records.
        budget.
      - flat timing across the hierarchy (slow and fast, hold on every
        ``fe_`` bit), hold-buffer area
-     - not built yet
+     - built; at placement (ideal clocks) all 772 ``fe_`` bits meet hold, worst +0.203 ns fast
    * - 2
      - Top utilization. With a 4,310 x 2,156 um die and 1,030 x 1,670 um
        slices, the top keeps 0.75 to 1.36 mm2 for about 0.34 mm2 of cells
@@ -51,7 +52,7 @@ last updated. No row claims a result. Results go to the run records.
        exists, the floorplan is revisited and the best figures recorded
        (Floorplan).
      - standard-cell utilization, both placed levels, in CI
-     - written
+     - passes at placement (slice 55.3%, top 56.7%)
    * - 3
      - Last word of the sample window. With 1,024 samples stored, word 255
        waits for sample 1024, which never arrives, so indices 1020 to
@@ -60,7 +61,7 @@ last updated. No row claims a result. Results go to the run records.
      - An acquisition takes 1,025 strobes. An index below 0 or with an
        integer part above 1023 masks the channel (Acquisition, Arithmetic).
      - ``window`` (indices -0.25, 0, 1022.75, 1023, 1023.25, 1024)
-     - written
+     - passes (window run)
    * - 4
      - Compound of length 1 after one of length 2. If the first transmit
        only writes, nothing is sent and the host waits forever. If the last
@@ -70,7 +71,7 @@ last updated. No row claims a result. Results go to the run records.
        the others. The sum is written back on every transmit but the last,
        and the last one sends. L runs from 1 to 16 (Arithmetic).
      - ``compound`` (lengths 1, 2 and 16 back to back)
-     - written
+     - passes (compound run)
    * - 5
      - Read responses and voxel words in one output FIFO. A register read in
        the last pass with ``host_out_ready`` low takes the place counted for
@@ -82,7 +83,7 @@ last updated. No row claims a result. Results go to the run records.
        the slab packet ends, and a full queue holds ``host_in_ready`` low
        (interface description, Ordering). Row 20 completes this fix.
      - ``packets``, ``stall``
-     - written
+     - passes (packets and stall runs)
    * - 6
      - Host reset alone in the middle of a packet. A write header has
        reached the decoder when ``host_rst_n`` is asserted. After release
@@ -94,7 +95,7 @@ last updated. No row claims a result. Results go to the run records.
        decoded (Resets).
      - ``resets`` (each domain at every word of a packet and in each cycle
        of a crossing)
-     - written
+     - passes (resets run)
    * - 7
      - A stalled slot replays a voxel through the delayed issue counter, so
        its sum is added and sent twice.
@@ -102,7 +103,7 @@ last updated. No row claims a result. Results go to the run records.
      - A valid bit travels down the pipeline with every voxel, so a stalled
        slot writes and sends nothing (Compound sequence).
      - ``stall``
-     - written
+     - passes (stall run)
    * - 8
      - ``seq_start`` can fall in any of the four cycles of a strobe period,
        which moves sample 0 by up to 0.75 sample between compounded
@@ -111,7 +112,7 @@ last updated. No row claims a result. Results go to the run records.
      - Counting starts at the first strobe at or after the window opens
        (Acquisition). Row 18 corrects the remaining phase.
      - ``phases``
-     - written
+     - passes (phases run)
    * - 9
      - A register written during a pass changes the datapath between voxels.
        The element mask spans four words, so a pass can see half of an
@@ -120,7 +121,7 @@ last updated. No row claims a result. Results go to the run records.
      - The datapath reads shadow copies that are loaded when a compound is
        armed (Compound sequence).
      - ``midwrite``
-     - written
+     - passes (midwrite run)
    * - 10
      - The root gates' opening latency can lose the first samples after
        idle, and closing at the end of issue loses the voxels in flight.
@@ -129,7 +130,7 @@ last updated. No row claims a result. Results go to the run records.
        they are open, and they close when the last voxel word is in the
        output FIFO (Compound sequence, steps 2 and 7).
      - ``idle``, idle power
-     - run written, idle power not built yet
+     - idle run passes; idle power 7.5% of full load (estimate)
    * - 11
      - ``sg13g2_a221oi_1`` is banned by the kit update, and no allowed cell
        has its function.
@@ -155,7 +156,7 @@ last updated. No row claims a result. Results go to the run records.
      - All hold cells together stay under 4% of cell area in the frozen
        design (Budgets).
      - hold-buffer area, frozen and ECO layouts
-     - not built yet
+     - built; not yet run on a frozen routed top
    * - 14
      - A 101 um band along the slice's south edge cannot hold the 960 input
        and staging flops with their load multiplexers at 52%.
@@ -170,13 +171,13 @@ last updated. No row claims a result. Results go to the run records.
      - minor
      - Sizing counts every flop as its scan twin (Floorplan).
      - standard-cell utilization on the scan-swapped placement
-     - written
+     - passes at placement
    * - 16
      - 4,310 x 2,156 um is not exactly 2:1.
      - minor
      - An exact 2:1 outline on the site grid (Floorplan).
      - floorplan check in CI
-     - written
+     - passes in CI
    * - 17
      - The transmit delay includes the distance from the virtual source to
        the aperture. Take a source 10 mm behind the aperture and a voxel
@@ -193,7 +194,7 @@ last updated. No row claims a result. Results go to the run records.
        delay comes to 40 mm, sample 649 counted from ``seq_start``.
      - ``workload`` (each source with ``CORR`` set to minus its distance to
        the aperture)
-     - written
+     - passes (workload and window runs)
    * - 18
      - The phase between the window opening and the strobe is lost. In
        transmit A the window opens on a strobe, in transmit B one cycle
@@ -206,7 +207,7 @@ last updated. No row claims a result. Results go to the run records.
        quarter samples, from the gather index of the following pass
        (Acquisition, Arithmetic).
      - ``phases`` (each phase, and slices with different phases)
-     - written
+     - passes (phases run)
    * - 19
      - A core reset alone cuts a packet. The host sends a write, and
        ``core_rst_n`` is pulsed after its header has been accepted. The host
@@ -219,7 +220,7 @@ last updated. No row claims a result. Results go to the run records.
        and is cleared only by ``host_rst_n``. After a core reset the decoder
        drops words until a marked first word (Resets).
      - ``resets`` (core reset after a write header, data word held valid)
-     - written
+     - passes (resets run)
    * - 20
      - Read responses and the slab header take output FIFO room that issued
        voxels need. The last pass starts with ``host_out_ready`` low and 8
@@ -235,7 +236,7 @@ last updated. No row claims a result. Results go to the run records.
        flight (Compound sequence, step 6).
      - ``stall`` (heavy back-pressure, a read in the first cycles of the
        last pass)
-     - written
+     - passes (stall run)
    * - 21
      - The throughput figure leaves out the readout pass. ``pass_cycles``
        ran from the end of acquisition to ``seq_ready``, which the last pass
@@ -248,4 +249,4 @@ last updated. No row claims a result. Results go to the run records.
        voxel word is transferred on ``host_out`` with ``host_out_ready``
        held high (Compound sequence, Throughput).
      - ``workload`` (``FIGURE pass_cycles``)
-     - written
+     - passes (workload run, 32,804 cycles)
