@@ -194,7 +194,7 @@ commit, and other figures name their run in the run records.
        delay comes to 40 mm, sample 649 counted from ``seq_start``.
      - ``workload`` (each source with ``CORR`` set to minus its distance to
        the aperture)
-     - passes (workload and window runs)
+     - passes (workload run)
    * - 18
      - The phase between the window opening and the strobe is lost. In
        transmit A the window opens on a strobe, in transmit B one cycle
