@@ -57,7 +57,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=packets",
+      "+test=window",
+      "+test=compound",
+      "+test=resets",
+      "+test=phases",
+      "+test=midwrite",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",
