@@ -131,7 +131,9 @@ Acquisition
 Each slice k takes the samples of its 16 channels from ``fe_data`` whenever
 ``fe_strobe[k]`` is sampled high. The front end must drive ``fe_strobe[k]``
 high in exactly one cycle of every four, with a constant phase, from the
-window opening until the acquisition ends.
+window opening until the acquisition ends, and must not strobe in the three
+cycles after the 1,025th strobe, because the slice writes its last words
+then. A periodic sample strobe meets this by itself.
 
 Let t_seq be the ``core_clk`` edge at which the block accepts ``seq_start``
 (see Compound sequence). The window opens at edge t_open = t_seq + 4 W.

@@ -14,6 +14,7 @@ module vbf_tb;
   localparam int ERROR_LIMIT = 400;
   localparam int SLAB_REPORT_LIMIT = 8;
   localparam int ARM_READY_CYCLES = 32;
+  localparam int REGION_TERMS_MIN = 1000;
 
   typedef enum int {PACKET_NONE, PACKET_READ, PACKET_WRITE} packet_kind_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH, READY_REACTIVE} ready_mode_t;
@@ -263,6 +264,9 @@ module vbf_tb;
 
   bit fe_enable;
   bit fe_hold;
+  bit fe_free;
+  int free_percent;
+  int strobe_rest;
   int cadence[SLICES];
   bit window_valid;
   longint window_open;
@@ -282,9 +286,21 @@ module vbf_tb;
       next_edge = core_cycle + 1;
       for (int k = 0; k < SLICES; k++) begin
         bit strobe;
-        strobe = fe_enable && (modulo4(next_edge - cadence[k]) == 0);
+        bit free;
+        // Outside the windows a free front end strobes on any cycle. Each slice
+        // keeps its cadence until strobe_rest cycles after its 1,025th strobe,
+        // because a strobe one to three cycles after that one reaches the
+        // voxels of the block as built.
+        free = fe_free && !(window_valid && next_edge >= window_open &&
+                            (next_edge <= acquisition_end ||
+                             next_edge <= window_open + window_phase[k] + 4 * LAST_SAMPLE + strobe_rest));
+        if (free) begin
+          strobe = fe_enable && (xorshift(noise_state) % 100 < free_percent);
+        end else begin
+          strobe = fe_enable && (modulo4(next_edge - cadence[k]) == 0);
+        end
         fe_strobe[k] = strobe;
-        if (strobe) begin
+        if (strobe && !free) begin
           longint offset;
           int index;
           offset = next_edge - window_open - window_phase[k];
@@ -297,7 +313,7 @@ module vbf_tb;
             n = k * SLICE_CHANNELS + c;
             fe_data[n*SAMPLE_BITS +: SAMPLE_BITS] = sample_value(sample_seed, window_transmit, n, index);
           end
-        end else if (!fe_hold) begin
+        end else if (strobe || !fe_hold) begin
           for (int c = 0; c < SLICE_CHANNELS; c++) begin
             int n;
             n = k * SLICE_CHANNELS + c;
@@ -1389,6 +1405,41 @@ module vbf_tb;
     end
     $display("window: %0d channel terms inside the window, %0d masked by it", model.active_terms,
              model.window_masked_terms);
+
+    // Every slice gathers from every region of the window while the front end
+    // strobes on every cycle outside it, so a sample taken after the 1,025th
+    // strobe would reach a visible voxel.
+    write_register(ADDR_COMPOUND, 16'd1);
+    write_register(ADDR_OUT_SHIFT, 16'd3);
+    write_register(ADDR_WINDOW, 16'd1);
+    write_register(ADDR_APERTURE, 16'h0FFF);
+    write_register(ADDR_PITCH, 16'(eighths(140)));
+    write_register(ADDR_ORIGIN, 16'(eighths(-4410)));
+    for (int j = 0; j < 4; j++) write_register(ADDR_MASK0 + 8'(j), 16'hFFFF);
+    write_register(ADDR_X0, 16'(eighths(-4464)));
+    write_register(ADDR_Y0, 16'(eighths(-400)));
+    write_register(ADDR_Z0, 16'(eighths(800)));
+    write_register(ADDR_DX, 16'(eighths(288)));
+    write_register(ADDR_DY, 16'(eighths(400)));
+    write_register(ADDR_DZ, 16'(eighths(4)));
+    write_source(9, eighths(-400), 0, eighths(-1560), 1'b0);
+    write_source(10, eighths(-380), 0, eighths(-1600), 1'b0);
+    wait_host_quiet();
+    fe_free = 1'b1;
+    free_percent = 100;
+    plans.delete();
+    plans.push_back(plan_phased(9, 3, 1, 2, 0));
+    plans.push_back(plan_phased(10, 2, 3, 0, 1, 3));
+    compound_checked(plans);
+    fe_free = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        if (model.region_terms[k][r] < REGION_TERMS_MIN) begin
+          report_error($sformatf("slice %0d gathered from samples %0d to %0d only %0d times", k, r * REGION_SAMPLES,
+                                 (r + 1) * REGION_SAMPLES - 1, model.region_terms[k][r]));
+        end
+      end
+    end
   endtask
 
   task automatic run_compound_lengths();
@@ -1610,6 +1661,35 @@ module vbf_tb;
       plans.push_back(plan_free(12, 3, 7));
       compound_checked(plans);
     end
+
+    // A host reset stops an acquisition part way, and the next window must
+    // restart it from its opening. The front end strobes freely outside the
+    // windows, and the opening moves by a cycle from case to case.
+    write_register(ADDR_COMPOUND, 16'd0);
+    write_register(ADDR_WINDOW, 16'd2);
+    read_register(ADDR_WINDOW);
+    wait_host_quiet();
+    fe_free = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      transmit_plan_t plans[$];
+      bit aborted;
+      free_percent = (c % 2 == 0) ? 100 : 50;
+      plans.push_back(plan_phased(c + 3, c, (c + 1) % 4, (c + 2) % 4, (c + 3) % 4));
+      fork
+        run_compound(plans, aborted);
+        begin
+          wait (compound_active && starts_in_compound == 1 && core_cycle > window_open + 400 + 131 * c);
+          reset_at(1'b0, 1'b1, 2.1 + 1.3 * c, 40.0);
+        end
+      join
+      if (!aborted) report_error($sformatf("acquisition of restart case %0d was not cut by the host reset", c));
+      read_register(ADDR_STATUS);
+      wait_host_quiet();
+      plans.delete();
+      plans.push_back(plan_phased(c + 8, (c + 3) % 4, c, (c + 1) % 4, (c + 2) % 4, c));
+      compound_checked(plans);
+    end
+    fe_free = 1'b0;
   endtask
 
   task automatic run_midwrite();
@@ -1734,6 +1814,8 @@ module vbf_tb;
     scan_in = '0;
     fe_enable = 1'b1;
     fe_hold = 1'b0;
+    fe_free = 1'b0;
+    free_percent = 100;
     cadence = '{0, 1, 2, 3};
     window_valid = 1'b0;
     window_open = 0;
@@ -1801,6 +1883,7 @@ module vbf_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("strobe_rest=%d", strobe_rest)) strobe_rest = 3;
     rng_state = 32'h2545_F491 ^ (run_seed * 32'h9E37_79B9);
     if (rng_state == 0) rng_state = 32'h1;
     noise_state = 32'h6C8E_9CF5 ^ run_seed;
@@ -1811,10 +1894,10 @@ module vbf_tb;
       "workload": watchdog_cycles = 200000;
       "idle": watchdog_cycles = 120000;
       "packets": watchdog_cycles = 400000;
-      "window": watchdog_cycles = 100000;
+      "window": watchdog_cycles = 200000;
       "compound": watchdog_cycles = 1000000;
       "resets": watchdog_cycles = 500000;
-      "phases": watchdog_cycles = 250000;
+      "phases": watchdog_cycles = 450000;
       "midwrite": watchdog_cycles = 250000;
       "stall": watchdog_cycles = 500000;
       default: bench_fault($sformatf("unknown test %s", test_name));

@@ -33,6 +33,10 @@ package vbf_tb_pkg;
   localparam int QUARTER = (ONE >= 4) ? ONE / 4 : 1;
   localparam int EDGE_INDEX_COUNT = 8;
 
+  // active terms are counted by slice and by 32-sample region of the window
+  localparam int REGION_SAMPLES = 32;
+  localparam int REGIONS = 1024 / REGION_SAMPLES;
+
   function automatic int edge_index(int which);
     case (which)
       0: return -QUARTER;
@@ -184,6 +188,7 @@ package vbf_tb_pkg;
     bit [31:0] seed;
     longint accumulator[VOXELS];
     bit edge_hit[EDGE_INDEX_COUNT];
+    int region_terms[SLICES][REGIONS];
     int active_terms;
     int window_masked_terms;
     // Loop bounds are members because constant bounds make Verilator unroll
@@ -211,6 +216,9 @@ package vbf_tb_pkg;
       window_masked_terms = 0;
       for (int v = 0; v < voxel_count; v++) accumulator[v] = 0;
       for (int e = 0; e < EDGE_INDEX_COUNT; e++) edge_hit[e] = 1'b0;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int r = 0; r < REGIONS; r++) region_terms[k][r] = 0;
+      end
     endfunction
 
     // Adds the block sums T of one transmit; transmit numbers the samples
@@ -294,6 +302,7 @@ package vbf_tb_pkg;
                   window_masked_terms++;
                 end else begin
                   active_terms++;
+                  region_terms[n / SLICE_CHANNELS][whole / REGION_SAMPLES]++;
                   total += longint'(samples[n][whole]) * (ONE - fraction) + longint'(samples[n][whole + 1]) * fraction;
                 end
               end
