@@ -107,17 +107,22 @@ $(SLICE)/stamps/1_synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(PLATFORM_FI
 $(SLICE)/1_synth.v: $(SLICE)/stamps/1_synth
 	$(call synthesize,vbf_slice,vbf_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_RESETS),)
 
-SLICE_OUTLINE := scripts/slice_outline.py --liberty $(CELL_LIB_SLOW) --macro-lef $(BANK_LEF) \
-	--macro $(BANK_MASTER) --utilization $(SLICE_UTILIZATION) --halo $(SLICE_KEEP_OUT)
+# The slice's width and height come from the joint outline solver (the top's
+# outline report), which sizes both levels together from their netlists.
+SLICE_OUTLINE_REPORT := $(BUILD)/vbf_top/reports/outline.rpt
+SLICE_PIN_BAND := 7.56
 
-$(SLICE)/stamps/2_floorplan: $(SLICE)/1_synth.v $(SLICE_COMMON) FORCE
-	$(call stamp,$(SLICE)/1_synth.v $(SLICE_COMMON) scripts/slice_outline.py $(SLICE_FLOW)/floorplan.tcl \
-	  $(SLICE_FLOW)/tracks.tcl $(KIT_FILES),$(SLICE_ENV) $(SLICE_OUTLINE))
+$(SLICE)/stamps/2_floorplan: $(SLICE)/1_synth.v $(SLICE_OUTLINE_REPORT) $(SLICE_COMMON) FORCE
+	$(call stamp,$(SLICE)/1_synth.v $(SLICE_OUTLINE_REPORT) $(SLICE_COMMON) $(SLICE_FLOW)/floorplan.tcl \
+	  $(SLICE_FLOW)/tracks.tcl $(KIT_FILES),$(SLICE_ENV) $(SLICE_PIN_BAND) $(SLICE_KEEP_OUT))
 $(SLICE)/2_floorplan.odb: $(SLICE)/stamps/2_floorplan
 	@mkdir -p $(SLICE)/reports
-	python3 $(SLICE_OUTLINE) --netlist $(SLICE)/1_synth.v \
-	  --tcl $(SLICE)/2_outline.tcl --report $(SLICE)/reports/2_outline.rpt
-	cat $(SLICE)/reports/2_outline.rpt
+	awk '/^solution/ && $$2 != "exact" { print "outline: the solver found no exact solution" > "/dev/stderr" } \
+	  /^slice outline/ { printf "set die_width %.2f\nset die_height %.2f\nset core_height %.2f\nset bank_halo %.2f\n", \
+	  $$3, $$5, $$5 - $(SLICE_PIN_BAND), $(SLICE_KEEP_OUT); found = 1 } \
+	  END { exit !found }' $(SLICE_OUTLINE_REPORT) > $(SLICE)/2_outline.tcl
+	cp $(SLICE_OUTLINE_REPORT) $(SLICE)/reports/2_outline.rpt
+	cat $(SLICE)/2_outline.tcl
 	$(call slice_stage,floorplan)
 
 $(SLICE)/stamps/3_scan: $(SLICE)/2_floorplan.odb $(SLICE_COMMON) FORCE
@@ -209,6 +214,93 @@ $(SLICE)/vbf_slice_placed.png: $(SLICE)/7_dpl.def flow/common/picture.tcl
 .PHONY: picture-slice
 picture-slice: $(SLICE)/vbf_slice_placed.png
 
+# slice: clock tree to GDS
+# The stages after placement time the slow and the fast corner together. The
+# banks' hold margin is 0.05 ns over the 0.3 ns asked, because sign-off times
+# the fast corner with 12% less wire capacitance than the flow.
+CELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+BANK_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(BANK_MASTER)_fast_1p32V_m55C.lib
+SLICE_ROUTE_COMMON := $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/clock_report.tcl $(SLICE_FLOW)/strict_sdc.tcl \
+	$(SLICE_SDC) $(PLATFORM_FILES) $(CELL_LIB_FAST) $(BANK_LIB_FAST)
+
+SLICE_ROUTE_ENV = $(SLICE_ENV) FAST_LIB_FILES='$(CELL_LIB_FAST) $(BANK_LIB_FAST)' \
+	CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 \
+	PORT_BUFFER=sg13g2_buf_2 CLOCK_DELAY_BUFFER=sg13g2_buf_8 CLOCK_DELAY_STAGES=2 BANK_CLOCK_BUFFER=sg13g2_buf_16 \
+	SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 BANK_HOLD_MARGIN=0.35 \
+	GRT_LAYER_ADJUSTMENTS='Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15' \
+	ANTENNA_DIODE=sg13g2_antennanp ANTENNA_MARGIN=10 \
+	FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'
+
+# $(call slice_route_stage,NAME)
+define slice_route_stage
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	env $(SLICE_ROUTE_ENV) $(PNR_RUN) $(SLICE_FLOW)/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(1).log
+endef
+
+$(SLICE)/stamps/8_cts: $(SLICE)/7_dpl.odb $(SLICE_ROUTE_COMMON) FORCE
+	$(call stamp,$(SLICE)/7_dpl.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/cts.tcl,$(SLICE_ROUTE_ENV))
+$(SLICE)/8_cts.odb: $(SLICE)/stamps/8_cts
+	$(call slice_route_stage,cts)
+	cat $(SLICE)/reports/8_cts_clock.rpt $(SLICE)/reports/8_hold_buffers.rpt $(SLICE)/reports/8_cts_timing.rpt
+
+$(SLICE)/stamps/9_grt: $(SLICE)/8_cts.odb $(SLICE_ROUTE_COMMON) FORCE
+	$(call stamp,$(SLICE)/8_cts.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/grt.tcl,$(SLICE_ROUTE_ENV))
+$(SLICE)/9_grt.odb: $(SLICE)/stamps/9_grt
+	$(call slice_route_stage,grt)
+	cat $(SLICE)/reports/9_grt_timing.rpt
+
+$(SLICE)/stamps/10_drt: $(SLICE)/9_grt.odb $(SLICE_ROUTE_COMMON) FORCE
+	$(call stamp,$(SLICE)/9_grt.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/drt.tcl,$(SLICE_ROUTE_ENV))
+$(SLICE)/10_drt.odb: $(SLICE)/stamps/10_drt
+	$(call slice_route_stage,drt)
+
+$(SLICE)/stamps/11_fill: $(SLICE)/10_drt.odb $(SLICE_ROUTE_COMMON) FORCE
+	$(call stamp,$(SLICE)/10_drt.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/fill.tcl,$(SLICE_ROUTE_ENV))
+$(SLICE)/11_fill.odb: $(SLICE)/stamps/11_fill
+	$(call slice_route_stage,fill)
+
+$(SLICE)/stamps/final: $(SLICE)/11_fill.odb $(SLICE_ROUTE_COMMON) FORCE
+	$(call stamp,$(SLICE)/11_fill.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/final.tcl,$(SLICE_ROUTE_ENV))
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/stamps/final
+	$(call slice_route_stage,final)
+	cat $(SLICE)/reports/final_clock.rpt $(SLICE)/reports/final_timing.rpt
+
+# GDS from the final DEF, with every cell's drawn layout from the kit
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+BANK_GDS := $(KIT)/sg13g2_sram/gds/$(BANK_MASTER).gds
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE_FLOW)/gds.py $(PLATFORM_FILES) $(BANK_LEF) $(LAYER_MAP) $(CELL_GDS) $(BANK_GDS)
+	klayout -zz -r $(SLICE_FLOW)/gds.py -rd design_def=$(abspath $<) -rd top_cell=vbf_slice \
+	  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(BANK_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(BANK_GDS))' \
+	  -rd layer_map=$(abspath $(LAYER_MAP)) -rd gds_out=$(abspath $(@:.gds=.new.gds)) > $(SLICE)/logs/gds.log 2>&1
+	tail -n 1 $(SLICE)/logs/gds.log
+	mv $(@:.gds=.new.gds) $@
+
+$(SLICE)/vbf_slice_routed.png: $(SLICE)/final.def flow/common/picture.tcl
+	env $(SLICE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -exit flow/common/picture.tcl > $(SLICE)/logs/picture_routed.log 2>&1
+	test -s $@
+
+# The bank lead and bank paths on the last sign-off run's parasitics
+$(SLICE)/reports/bank_paths.rpt: $(BUILD)/signoff/vbf_slice/report.json $(SLICE_FLOW)/bank_paths.tcl $(SLICE_FLOW)/clock_report.tcl
+	env $(SLICE_ROUTE_ENV) SIGNOFF_DIR=$(BUILD)/signoff/vbf_slice \
+	  $(PNR_RUN) $(SLICE_FLOW)/bank_paths.tcl > $(SLICE)/logs/bank_paths.log 2>&1 \
+	  || { tail -n 5 $(SLICE)/logs/bank_paths.log; exit 1; }
+	cat $@
+
+.PHONY: route-slice gds-slice views-slice signoff-slice bank-paths-slice
+bank-paths-slice: $(SLICE)/reports/bank_paths.rpt
+route-slice: $(SLICE)/final.def
+gds-slice: $(SLICE)/final.gds $(SLICE)/vbf_slice_routed.png
+# The top's abstract stage writes the slice's views from the routed database.
+views-slice: top-abstract
+
+# Only one whole sign-off run goes at a time on the machine.
+signoff-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/1_synth.v
+	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going; wait for it"; exit 1; fi
+	signoff run -j $(THREADS) signoff/vbf_slice.toml
+
 # the top placed with the slice's abstract, its checks and its picture
 .PHONY: ci-top
 ci-top: place-top check-top check-top-bad picture-top
@@ -256,3 +348,373 @@ versions:
 
 # the top's layout stages
 -include flow/top/top.mk
+
+# ---------------------------------------------------------------------------
+# Checks beyond sign-off
+# ---------------------------------------------------------------------------
+# Each check prints a FIGURE line and fails when its limit is missed or when
+# it cannot run. Each check-*-bad target gives its check a damaged input and
+# fails unless the check fails on it. The checks read whatever layout is
+# newest in the build folder and never start a layout stage themselves.
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+CHECKS_BAD := $(CHECKS)/bad
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
+BANK_MODELS := $(KIT)/sg13g2_sram/verilog/$(BANK_MASTER).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_CORNERS := slow typ fast
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT)/sg13g2_sram/lib/$(BANK_MASTER)_$(2).lib
+LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
+LIBS_typ := $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
+LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+SLICE_VIEW_LEF := $(TOP)/abstract/vbf_slice.lef
+
+# newest layout of a level
+# The routed results are taken once they exist, else the last placement.
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+level_netlist = $(call newest,$(filter-out %/1_synth.v,$(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/[0-9]_*.v)))
+level_def = $(call newest,$(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/[0-9]_*.def))
+level_db = $(call newest,$(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/[0-9]_*.odb))
+level_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef $(BUILD)/$(1)/final.spef))
+ROUTED = $(and $(wildcard $(SLICE)/final.v),$(wildcard $(TOP)/final.v),$(call level_spef,vbf_slice,$(1)),$(call level_spef,vbf_top,$(1)))
+
+# $(call need,FILES,COUNT) stops a recipe on a missing input; an empty
+# newest layout leaves the list short of COUNT
+need = for file in $(1) _; do [ "$$file" = _ ] || [ -s "$$file" ] || { echo "missing input: $$file"; exit 1; }; done; \
+	[ $(words $(1)) -eq $(2) ] || { echo "missing input: a layout of a level is not in the build folder"; exit 1; }
+
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
+	check-utilization check-utilization-bad check-channels check-channels-bad check-hold check-hold-bad check-power check-power-bad \
+	check-clock-slew check-clock-slew-bad check-flat-timing check-flat-timing-bad signoff
+
+checks: check-scan check-reset check-latency check-utilization check-channels check-hold check-power \
+	check-clock-slew check-flat-timing
+checks-bad: check-scan-bad check-reset-bad check-latency-bad check-utilization-bad check-channels-bad check-hold-bad check-power-bad \
+	check-clock-slew-bad check-flat-timing-bad
+
+# scan shift
+# The kit's models give a flop's Q no delay, so in a zero-delay run a flop
+# behind a clock gate or a tree buffer takes its neighbour's new value. A
+# run-time copy of the models gives Q 0.1 ns.
+SCAN := $(CHECKS)/scan
+SCAN_CELLS := $(SCAN)/cells.v
+SCAN_MODELS = $(SCAN_CELLS) $(CELL_MODELS)/sg13g2_udp.v $(BANK_MODELS)
+SCAN_SLICE_PORTS := --clock core_clk --hold test_mode=1 --hold scan_en=1 --hold core_rst_n=1
+SCAN_TOP_PORTS := --clock core_clk --clock host_clk --hold test_mode=1 --hold scan_en=1 \
+	--hold core_rst_n=1 --hold host_rst_n=1
+
+$(SCAN_CELLS): $(CELL_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #(0.1) (\2, \3);/' $< > $@.new
+	test $$(grep -c 'buf #(0.1)' $@.new) -ge 10
+	mv $@.new $@
+
+# $(call scan_shift,LEVEL,NETLISTS,CHAINS,STITCH_LOG,PORTS,FOLDER,NETLIST_COUNT)
+define scan_shift
+	@$(call need,$(2) $(4),$(words _ $(7)))
+	@mkdir -p $(6)
+	@echo "scan shift of $(1) on $(2)"
+	python3 scripts/scan_chains.py trace $(foreach netlist,$(2),--netlist $(netlist)) --top $(1) \
+	  --chains $(3) --report $(4) --out $(6)/$(1).json > $(6)/$(1)_chains.txt
+	python3 scripts/scan_chains.py bench --chains $(6)/$(1).json $(5) --out $(6)/$(1)_tb.sv
+	$(call sim_run,scan_shift_tb,$(SCAN_MODELS) $(2) $(6)/$(1)_tb.sv,$(6)/$(1).log,$(SIM_NETLIST)) \
+	  || { tail -n 20 $(6)/$(1).log; exit 1; }
+	python3 scripts/scan_chains.py verdict --chains $(6)/$(1).json --log $(6)/$(1).log --level $(1)
+endef
+
+check-scan: $(SCAN_CELLS)
+	$(call scan_shift,vbf_slice,$(call level_netlist,vbf_slice),$(SLICE_CHAINS),$(SLICE)/logs/stitch.log,$(SCAN_SLICE_PORTS),$(SCAN),1)
+	$(call scan_shift,vbf_top,$(call level_netlist,vbf_slice) $(call level_netlist,vbf_top),42,$(TOP)/logs/stitch.log,$(SCAN_TOP_PORTS),$(SCAN),1 2)
+
+# One flop of the slice loses its scan enable, so it takes its functional
+# input in shift and breaks its chain.
+check-scan-bad: $(SCAN_CELLS)
+	@mkdir -p $(CHECKS_BAD)/scan
+	sed '0,/\.SCE([^)]*)/s//.SCE(1'"'"'b0)/' $(call level_netlist,vbf_slice) > $(CHECKS_BAD)/scan/vbf_slice.v
+	@if $(MAKE) -s --no-print-directory scan-bad-run > $(CHECKS_BAD)/scan/run.log 2>&1; then \
+	  echo "scan shift passed a netlist with a flop out of shift"; exit 1; fi
+	@grep -E '^chain|^FIGURE' $(CHECKS_BAD)/scan/run.log | sed 's/^/fails as expected: /'
+
+.PHONY: scan-bad-run
+scan-bad-run:
+	$(call scan_shift,vbf_slice,$(CHECKS_BAD)/scan/vbf_slice.v,$(SLICE_CHAINS),$(SLICE)/logs/stitch.log,$(SCAN_SLICE_PORTS),$(CHECKS_BAD)/scan,1)
+
+# known outputs after reset
+RESET := $(CHECKS)/reset
+RESET_SEEDS := 1 2 3 4
+RESET_SOURCES = -f $(1) -f tb/kit.f tests/reset_check_tb.sv
+
+# $(call reset_runs,FILE_LIST,FOLDER)
+define reset_runs
+	@mkdir -p $(2)
+	$(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(1)),$(2)/four_state.log) || { tail -n 20 $(2)/four_state.log; exit 1; }
+	for seed in $(RESET_SEEDS); do \
+	  $(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(1)),$(2)/random_$$seed.log,$(call sim_random_start,$$seed,vbf_top)) \
+	    || { tail -n 20 $(2)/random_$$seed.log; exit 1; }; \
+	done
+	cat $(2)/four_state.log $(2)/random_*.log | awk '/^FIGURE reset_unknown_samples/ { count += $$3; runs++ } \
+	  /^BENCH PASS/ { passed++ } END { print "FIGURE reset_unknown_samples", count + 0; exit !(runs == 5 && passed == 5) }'
+endef
+
+check-reset:
+	$(call reset_runs,tb/rtl.f,$(RESET))
+
+# seq_done without its reset value stays unknown until the first edge after release
+check-reset-bad:
+	@mkdir -p $(CHECKS_BAD)/reset
+	sed '0,/seq_done <= 1.b0;/{//d}' rtl/top/vbf_sequencer.sv > $(CHECKS_BAD)/reset/vbf_sequencer.sv
+	sed 's|^rtl/top/vbf_sequencer.sv$$|$(CHECKS_BAD)/reset/vbf_sequencer.sv|' tb/rtl.f > $(CHECKS_BAD)/reset/rtl.f
+	@grep -q '$(CHECKS_BAD)/reset/vbf_sequencer.sv' $(CHECKS_BAD)/reset/rtl.f
+	@if $(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(CHECKS_BAD)/reset/rtl.f),$(CHECKS_BAD)/reset/four_state.log); then \
+	  echo "the reset check passed a sequencer without the reset of seq_done"; exit 1; fi
+	@grep -m 1 -E '^ERROR' $(CHECKS_BAD)/reset/four_state.log | sed 's/^/fails as expected: /'
+
+# issue-to-sum latency
+LATENCY := $(CHECKS)/latency
+LATENCY_SOURCES = -f $(1) -f tb/kit.f tests/latency_tb.sv
+
+check-latency:
+	@mkdir -p $(LATENCY)
+	$(call sim_run,latency_tb,$(call LATENCY_SOURCES,tb/rtl.f),$(LATENCY)/run.log) || { tail -n 20 $(LATENCY)/run.log; exit 1; }
+	@grep -E '^latency|^FIGURE' $(LATENCY)/run.log
+	@grep -q '^BENCH PASS' $(LATENCY)/run.log
+
+# The slice adder register loads two cycles after its input register, which
+# puts it in cycle 25.
+check-latency-bad:
+	@mkdir -p $(CHECKS_BAD)/latency
+	sed 's/(cycle_valid\[SUM_CYCLE+1\])/(cycle_valid[SUM_CYCLE+3])/' rtl/top/vbf_accumulator.sv \
+	  > $(CHECKS_BAD)/latency/vbf_accumulator.sv
+	@grep -q 'SUM_CYCLE+3' $(CHECKS_BAD)/latency/vbf_accumulator.sv
+	sed 's|^rtl/top/vbf_accumulator.sv$$|$(CHECKS_BAD)/latency/vbf_accumulator.sv|' tb/rtl.f > $(CHECKS_BAD)/latency/rtl.f
+	@if $(call sim_run,latency_tb,$(call LATENCY_SOURCES,$(CHECKS_BAD)/latency/rtl.f),$(CHECKS_BAD)/latency/run.log); then \
+	  echo "the latency check passed a schedule of 25 cycles"; exit 1; fi
+	@grep -E '^FIGURE' $(CHECKS_BAD)/latency/run.log | sed 's/^/fails as expected: /'
+
+# utilization of each placed level
+check-utilization:
+	@$(call need,$(SLICE)/7_dpl.def $(TOP)/7_dpl.odb,2)
+	@mkdir -p $(CHECKS)/utilization
+	python3 $(SLICE_UTILIZATION_CHECK) --def $(SLICE)/7_dpl.def | tee $(CHECKS)/utilization/vbf_slice.rpt
+	@awk '/^utilization/ { print "FIGURE vbf_slice_utilization_pct", $$2 }' $(CHECKS)/utilization/vbf_slice.rpt
+	UTIL_DB=$(TOP)/7_dpl.odb UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt \
+	  $(PNR_RUN) scripts/top_utilization.tcl > $(CHECKS)/utilization/vbf_top.log 2>&1
+	@awk -v target=$(SLICE_UTILIZATION) -v tolerance=$(SLICE_UTILIZATION_TOLERANCE) '/^utilization_pct/ { \
+	  print "FIGURE vbf_top_utilization_pct", $$2; found = 1; \
+	  if ($$2 - target > tolerance || target - $$2 > tolerance) { print "FAIL top utilization", $$2, "%"; off = 1 } } \
+	  END { exit !found || off }' $(CHECKS)/utilization/vbf_top.rpt
+
+# every other placement row of the slice taken away, which doubles its utilization
+check-utilization-bad:
+	@$(call need,$(SLICE)/7_dpl.def,1)
+	@mkdir -p $(CHECKS_BAD)/utilization
+	awk '$$1 == "ROW" && (++rows % 2) { next } { print }' $(SLICE)/7_dpl.def > $(CHECKS_BAD)/utilization/vbf_slice.def
+	@if python3 $(SLICE_UTILIZATION_CHECK) --def $(CHECKS_BAD)/utilization/vbf_slice.def > $(CHECKS_BAD)/utilization/run.log 2>&1; then \
+	  echo "the utilization check passed half the rows"; exit 1; fi
+	@grep -m 1 '^FAIL' $(CHECKS_BAD)/utilization/run.log | sed 's/^/fails as expected: /'
+
+# channels between slices
+CHANNEL_LIMIT := 50
+CHANNEL_CHECK = scripts/channel_width.py --lef $(CELL_LEF) --lef $(BANK_LEF) --lef $(SLICE_VIEW_LEF) --limit $(CHANNEL_LIMIT)
+
+check-channels:
+	@$(call need,$(call level_def,vbf_top) $(SLICE_VIEW_LEF),2)
+	python3 $(CHANNEL_CHECK) --def $(call level_def,vbf_top)
+
+# u_slice3 moved 30 um east widens its channel to about 70 um
+check-channels-bad:
+	@$(call need,$(call level_def,vbf_top) $(SLICE_VIEW_LEF),2)
+	@mkdir -p $(CHECKS_BAD)/channels
+	awk '$$2 == "u_slice3" && $$3 == "vbf_slice" { $$7 += 30 * 1000 } { print }' \
+	  $(call level_def,vbf_top) > $(CHECKS_BAD)/channels/vbf_top.def
+	@if python3 $(CHANNEL_CHECK) --def $(CHECKS_BAD)/channels/vbf_top.def > $(CHECKS_BAD)/channels/run.log 2>&1; then \
+	  echo "the channel check passed a 70 um channel"; exit 1; fi
+	@grep -m 1 '^FAIL' $(CHECKS_BAD)/channels/run.log | sed 's/^/fails as expected: /'
+
+# hold cells
+# Hold repair names its buffers hold*, and delay cells count under any name.
+# The frozen design keeps them under 4% of the cell area, the design after
+# the kit update under 10%.
+HOLD_LIMIT := 4
+HOLD_CHECK = scripts/hold_area.py --lef $(CELL_LEF) --lef $(BANK_LEF) --name 'hold*' \
+	--master 'sg13g2_dlygate*' --master 'sg13g2_dlyhold*' --limit $(HOLD_LIMIT)
+
+check-hold:
+	@$(call need,$(call level_def,vbf_slice) $(call level_def,vbf_top) $(SLICE_VIEW_LEF),3)
+	python3 $(HOLD_CHECK) --level vbf_slice --def $(call level_def,vbf_slice)
+	python3 $(HOLD_CHECK) --lef $(SLICE_VIEW_LEF) --level vbf_top --def $(call level_def,vbf_top)
+
+# every flop of the slice renamed as a hold buffer
+check-hold-bad:
+	@$(call need,$(call level_def,vbf_slice),1)
+	@mkdir -p $(CHECKS_BAD)/hold
+	awk '$$1 == "-" && $$3 ~ /^sg13g2_sdf/ { $$2 = "hold_flop" NR } { print }' \
+	  $(call level_def,vbf_slice) > $(CHECKS_BAD)/hold/vbf_slice.def
+	@if python3 $(HOLD_CHECK) --level vbf_slice --def $(CHECKS_BAD)/hold/vbf_slice.def > $(CHECKS_BAD)/hold/run.log 2>&1; then \
+	  echo "the hold check passed a layout full of hold cells"; exit 1; fi
+	@grep -m 1 '^FAIL' $(CHECKS_BAD)/hold/run.log | sed 's/^/fails as expected: /'
+
+# parasitics of the flat checks
+# Until both levels are routed and extracted, each level's placement gives
+# estimated parasitics, and every figure that rests on them says so.
+PARASITICS := $(CHECKS)/parasitics
+
+.PHONY: check-parasitics
+check-parasitics:
+	@$(call need,$(call level_db,vbf_slice) $(call level_db,vbf_top) $(PLATFORM_DIR)/setRC.tcl $(TOP)/abstract/vbf_slice_typ.lib,4)
+	@mkdir -p $(PARASITICS)
+	env CHECK_LIBS='$(LIBS_typ)' CHECK_DB=$(call level_db,vbf_slice) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  CHECK_SPEF=$(PARASITICS)/vbf_slice.spef $(PNR_RUN) scripts/estimate_spef.tcl > $(PARASITICS)/vbf_slice.log 2>&1
+	env CHECK_LIBS='$(LIBS_typ) $(TOP)/abstract/vbf_slice_typ.lib' CHECK_DB=$(call level_db,vbf_top) \
+	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_SPEF=$(PARASITICS)/vbf_top.spef \
+	  $(PNR_RUN) scripts/estimate_spef.tcl > $(PARASITICS)/vbf_top.log 2>&1
+
+# $(call flat_parasitics,CORNER) gives the SPEF variables of a flat session
+flat_parasitics = $(if $(call ROUTED,$(1)),\
+	CHECK_TOP_SPEF=$(call level_spef,vbf_top,$(1)) CHECK_SLICE_SPEF=$(call level_spef,vbf_slice,$(1)) CHECK_PROPAGATED=1,\
+	CHECK_TOP_SPEF=$(PARASITICS)/vbf_top.spef CHECK_SLICE_SPEF=$(PARASITICS)/vbf_slice.spef CHECK_PROPAGATED=0)
+flat_basis = $(if $(call ROUTED,$(1)),routed netlists with extracted parasitics,\
+	estimate: $(call level_netlist,vbf_slice) and $(call level_netlist,vbf_top) with placement parasitics and ideal clocks)
+FLAT_NETLISTS = CHECK_SLICE_NETLIST=$(call level_netlist,vbf_slice) CHECK_TOP_NETLIST=$(call level_netlist,vbf_top)
+
+# idle power
+# The testbench's idle and workload runs are simulated once for their
+# windows and twice more for activity from each window's start and end.
+POWER := $(CHECKS)/power
+IDLE_LIMIT := 15
+POWER_SOURCES := -f tb/rtl.f -f tb/kit.f tb/vbf_tb_pkg.sv tb/vbf_tb.sv
+POWER_BLOCKS := --block u_slice0 --block u_slice1 --block u_slice2 --block u_slice3
+
+# $(call power_window,RUN,BUSY_OPTIONS)
+define power_window
+	$(call sim_run,vbf_tb,$(POWER_SOURCES) +test=$(1) +period_ns=10,$(POWER)/$(1).log) || { tail -n 20 $(POWER)/$(1).log; exit 1; }
+	python3 scripts/bench_window.py --log $(POWER)/$(1).log --run $(1) > $(POWER)/$(1).window
+	$(call sim_run,vbf_tb,$(POWER_SOURCES) +test=$(1) +period_ns=10,$(POWER)/$(1)_start.log,\
+	  $(call sim_activity,$(POWER)/$(1)_start.saif,$$(cut -d ' ' -f 1 $(POWER)/$(1).window)))
+	$(call sim_run,vbf_tb,$(POWER_SOURCES) +test=$(1) +period_ns=10,$(POWER)/$(1)_end.log,\
+	  $(call sim_activity,$(POWER)/$(1)_end.saif,$$(cut -d ' ' -f 2 $(POWER)/$(1).window)))
+	python3 scripts/saif_window.py --start $(POWER)/$(1)_start.saif --end $(POWER)/$(1)_end.saif \
+	  --scope vbf_tb/dut $(POWER_BLOCKS) $(2) --top vbf_top \
+	  --netlist $(call level_netlist,vbf_top) --netlist $(call level_netlist,vbf_slice) --out $(POWER)/$(1).saif
+	env CHECK_LIBS='$(LIBS_typ)' $(FLAT_NETLISTS) $(call flat_parasitics,typ) CHECK_MODE=func CHECK_SDC=$(TOP_SDC) \
+	  CHECK_SAIF=$(POWER)/$(1).saif CHECK_POWER_JSON=$(POWER)/$(1).json \
+	  $(PNR_RUN) scripts/flat_power.tcl > $(POWER)/$(1)_power.log 2>&1 || { tail -n 20 $(POWER)/$(1)_power.log; exit 1; }
+endef
+
+check-power: $(if $(call ROUTED,typ),,check-parasitics)
+	@$(call need,$(call level_netlist,vbf_slice) $(call level_netlist,vbf_top),2)
+	@mkdir -p $(POWER)
+	$(call power_window,idle,)
+	$(call power_window,workload,--busy u_sequencer/issue_valid --busy-share 0.24)
+	python3 scripts/idle_power.py --idle $(POWER)/idle.json --full $(POWER)/workload.json --limit $(IDLE_LIMIT) \
+	  --basis '$(strip $(call flat_basis,typ)), activity of the RTL'
+
+# the full-load report given as the idle one
+check-power-bad:
+	@$(call need,$(POWER)/idle.json $(POWER)/workload.json,2)
+	@if python3 scripts/idle_power.py --idle $(POWER)/workload.json --full $(POWER)/workload.json --limit $(IDLE_LIMIT) \
+	  --basis 'bad input' > $(CHECKS_BAD)/power.log 2>&1; then \
+	  echo "the idle power check passed full load as idle"; exit 1; fi
+	@grep -m 1 '^FAIL' $(CHECKS_BAD)/power.log | sed 's/^/fails as expected: /'
+
+# clock-pin slew
+# Measured only where the constraints set a clock-path slew limit, at every
+# corner and mode of both levels.
+SLEW := $(CHECKS)/clock_slew
+SLEW_MODES := func idle shift
+level_view_libs = $(if $(filter vbf_top,$(1)),$(TOP)/abstract/vbf_slice_$(2).lib)
+
+# $(call clock_slew,LEVEL,CORNER,MODE,SDC,LOG)
+clock_slew = env CHECK_LIBS='$(LIBS_$(2)) $(call level_view_libs,$(1),$(2))' CHECK_DB=$(call level_db,$(1)) \
+	CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SPEF=$(if $(call ROUTED,$(2)),$(call level_spef,$(1),$(2))) \
+	CHECK_RC=$(PLATFORM_DIR)/setRC.tcl $(PNR_RUN) scripts/clock_slew.tcl > $(5) 2>&1 \
+	&& grep -q '^RESULT \(pass\|skip\)' $(5)
+
+check-clock-slew:
+	@mkdir -p $(SLEW)
+	@if ! grep -q -- '-clock_path' $(SLICE_SDC) $(TOP_SDC); then \
+	  echo "SKIP clock-pin slew: neither level's constraints set set_max_transition -clock_path"; \
+	  echo "FIGURE clock_pin_slew_ps none"; exit 0; fi; \
+	worst=0; \
+	for level in vbf_slice vbf_top; do \
+	  for corner in $(CHECK_CORNERS); do \
+	    for mode in $(SLEW_MODES); do \
+	      log=$(SLEW)/$${level}_$${corner}_$${mode}.log; \
+	      $(MAKE) -s --no-print-directory clock-slew-run LEVEL=$$level CORNER=$$corner MODE=$$mode LOG=$$log \
+	        || { grep -E '^(over|RESULT)' $$log; exit 1; }; \
+	      worst=$$(awk -v worst=$$worst '/^SLEW/ { worst = $$2 > worst ? $$2 : worst } END { print worst }' $$log); \
+	    done; \
+	  done; \
+	done; \
+	echo "FIGURE clock_pin_slew_ps $$worst"
+
+.PHONY: clock-slew-run
+clock-slew-run:
+	@$(call need,$(call level_db,$(LEVEL)),1)
+	$(call clock_slew,$(LEVEL),$(CORNER),$(MODE),$(if $(filter vbf_top,$(LEVEL)),$(TOP_SDC),$(SLICE_SDC)),$(LOG))
+
+# a clock-path limit of 1 ps that no tree meets
+check-clock-slew-bad:
+	@$(call need,$(call level_db,vbf_slice),1)
+	@mkdir -p $(CHECKS_BAD)/clock_slew
+	{ cat $(SLICE_SDC); echo 'set_max_transition 0.001 -clock_path [all_clocks]'; } > $(CHECKS_BAD)/clock_slew/vbf_slice.sdc
+	@if $(call clock_slew,vbf_slice,slow,func,$(CHECKS_BAD)/clock_slew/vbf_slice.sdc,$(CHECKS_BAD)/clock_slew/run.log); then \
+	  echo "the clock slew check passed a limit of 1 ps"; exit 1; fi
+	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/run.log | sed 's/^/fails as expected: /'
+
+# flat timing across the hierarchy
+FLAT := $(CHECKS)/flat_timing
+FLAT_CORNERS := slow fast
+
+# $(call flat_timing,CORNER,SDC,LOG)
+flat_timing = env CHECK_LIBS='$(LIBS_$(1))' $(FLAT_NETLISTS) $(call flat_parasitics,$(1)) CHECK_MODE=func \
+	CHECK_SDC=$(2) CHECK_CORNER=$(1) $(PNR_RUN) scripts/flat_timing.tcl > $(3) 2>&1
+
+# $(call flat_corner,CORNER)
+define flat_corner
+	@echo "flat timing at $(1): $(strip $(call flat_basis,$(1)))"
+	@$(call flat_timing,$(1),$(TOP_SDC),$(FLAT)/$(1).log) || { tail -n 20 $(FLAT)/$(1).log; exit 1; }
+	@grep -E '^FIGURE|fe_ ports' $(FLAT)/$(1).log
+
+endef
+
+check-flat-timing: $(if $(call ROUTED,slow),,check-parasitics)
+	@$(call need,$(call level_netlist,vbf_slice) $(call level_netlist,vbf_top),2)
+	@mkdir -p $(FLAT)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner)))
+	@! grep -q '^RESULT fail' $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).log)
+	@test $$(grep -c '^RESULT pass' $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).log) | awk -F: '{ s += $$NF } END { print s }') \
+	  -eq $(words $(FLAT_CORNERS))
+
+# every fe_ input arriving 3 ns before the clock edge, which no register holds
+check-flat-timing-bad: $(if $(call ROUTED,slow),,check-parasitics)
+	@mkdir -p $(CHECKS_BAD)/flat_timing
+	{ cat $(TOP_SDC); echo 'set_input_delay {*}$$core_outside -min -3.0 [get_ports {fe_data[*] fe_strobe[*]}]'; } \
+	  > $(CHECKS_BAD)/flat_timing/vbf_top.sdc
+	@$(call flat_timing,slow,$(CHECKS_BAD)/flat_timing/vbf_top.sdc,$(CHECKS_BAD)/flat_timing/run.log) \
+	  || { tail -n 20 $(CHECKS_BAD)/flat_timing/run.log; exit 1; }
+	@if grep -q '^RESULT pass' $(CHECKS_BAD)/flat_timing/run.log; then \
+	  echo "flat timing passed fe_ inputs 3 ns early"; exit 1; fi
+	@grep -E '^FIGURE flat_fe|fe_ ports' $(CHECKS_BAD)/flat_timing/run.log | sed 's/^/fails as expected: /'
+
+# sign-off of both levels, one at a time, then the checks above
+SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
+
+signoff: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	signoff run signoff/vbf_slice.toml || status=1; \
+	signoff run signoff/vbf_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# small pictures of the placed levels for the documents; generated, and
+# committed under doc/images
+.PHONY: doc-pictures
+doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	env $(SLICE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE)/7_dpl.def PICTURE_PNG=doc/images/vbf_slice_placed.png \
+	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(SLICE)/logs/doc_picture.log 2>&1
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/7_dpl.def PICTURE_PNG=doc/images/vbf_top_placed.png \
+	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1

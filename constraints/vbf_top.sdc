@@ -87,6 +87,18 @@ set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_output_delay {*}$host_outside -max 6.0 $host_scan_out
 set_output_delay {*}$host_outside -min 0.0 $host_scan_out
 
+# scan_en also reaches the host_clk registers of chains 40 and 41, but its
+# budget counts from core_clk, and the clocks are unrelated. Those registers
+# sample it on host_clk, so the paths are bounded by one host_clk period with
+# clock latency left out. The budget's 6.0 ns counts from the core_clk
+# reference register and stays inside that bound. In shift mode scan_en is
+# held by case analysis and has no paths.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency $host_period -from [get_ports scan_en] -to [get_clocks host_clk]
+  # Asynchronous into host_clk: no hold relation to core_clk exists.
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks host_clk]
+}
+
 # resets
 # Both resets are asynchronous. In func and idle they reach only the reset
 # synchronizers' clear pins, in shift the bypass takes them to every register.

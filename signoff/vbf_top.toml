@@ -1,11 +1,16 @@
 include = "signoff/vbf_top.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/vbf_top/1_synth.v"
 def = "build/vbf_top/final.def"
 gds = "build/vbf_top/final.gds"
+
+# The flat top holds about 100,000 cells with its slices; the kit's extra
+# rules would more than double the deck's time and memory at that size.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -79,3 +84,120 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock domain crossings of the host link
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one step per edge of their own clock, each into a two-flop vbf_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_in_fifo.storage", "u_link.u_out_fifo.storage"]
+reason = "FIFO words, written before the write pointer that announces them and read only once that pointer has come through the read side's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func", "idle"]
+reason = "asynchronous resets, asserted at once and released through a vbf_reset_sync in each domain, the other domain's reset passed the same way"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func", "idle"]
+reason = "scan_en is held low in functional use and changes only between shift and capture, with the clocks at the shift rate"
+
+# supply: the chip grid feeds both ends of every TopMetal2 strap
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.0, 51.03], ["TopMetal2", 4323.32, 51.03],
+  ["TopMetal2", 1.0, 103.95], ["TopMetal2", 4323.32, 103.95],
+  ["TopMetal2", 1.0, 156.87], ["TopMetal2", 4323.32, 156.87],
+  ["TopMetal2", 1.0, 209.79], ["TopMetal2", 4323.32, 209.79],
+  ["TopMetal2", 1.0, 262.71], ["TopMetal2", 4323.32, 262.71],
+  ["TopMetal2", 1.0, 315.63], ["TopMetal2", 4323.32, 315.63],
+  ["TopMetal2", 1.0, 368.55], ["TopMetal2", 4323.32, 368.55],
+  ["TopMetal2", 1.0, 421.47], ["TopMetal2", 4323.32, 421.47],
+  ["TopMetal2", 1.0, 474.39], ["TopMetal2", 4323.32, 474.39],
+  ["TopMetal2", 1.0, 527.31], ["TopMetal2", 4323.32, 527.31],
+  ["TopMetal2", 1.0, 580.23], ["TopMetal2", 4323.32, 580.23],
+  ["TopMetal2", 1.0, 633.15], ["TopMetal2", 4323.32, 633.15],
+  ["TopMetal2", 1.0, 686.07], ["TopMetal2", 4323.32, 686.07],
+  ["TopMetal2", 1.0, 738.99], ["TopMetal2", 4323.32, 738.99],
+  ["TopMetal2", 1.0, 791.91], ["TopMetal2", 4323.32, 791.91],
+  ["TopMetal2", 1.0, 844.83], ["TopMetal2", 4323.32, 844.83],
+  ["TopMetal2", 1.0, 897.75], ["TopMetal2", 4323.32, 897.75],
+  ["TopMetal2", 1.0, 950.67], ["TopMetal2", 4323.32, 950.67],
+  ["TopMetal2", 1.0, 1003.59], ["TopMetal2", 4323.32, 1003.59],
+  ["TopMetal2", 1.0, 1056.51], ["TopMetal2", 4323.32, 1056.51],
+  ["TopMetal2", 1.0, 1109.43], ["TopMetal2", 4323.32, 1109.43],
+  ["TopMetal2", 1.0, 1162.35], ["TopMetal2", 4323.32, 1162.35],
+  ["TopMetal2", 1.0, 1215.27], ["TopMetal2", 4323.32, 1215.27],
+  ["TopMetal2", 1.0, 1268.19], ["TopMetal2", 4323.32, 1268.19],
+  ["TopMetal2", 1.0, 1321.11], ["TopMetal2", 4323.32, 1321.11],
+  ["TopMetal2", 1.0, 1374.03], ["TopMetal2", 4323.32, 1374.03],
+  ["TopMetal2", 1.0, 1426.95], ["TopMetal2", 4323.32, 1426.95],
+  ["TopMetal2", 1.0, 1479.87], ["TopMetal2", 4323.32, 1479.87],
+  ["TopMetal2", 1.0, 1532.79], ["TopMetal2", 4323.32, 1532.79],
+  ["TopMetal2", 1.0, 1585.71], ["TopMetal2", 4323.32, 1585.71],
+  ["TopMetal2", 1.0, 1638.63], ["TopMetal2", 4323.32, 1638.63],
+  ["TopMetal2", 1.0, 1691.55], ["TopMetal2", 4323.32, 1691.55],
+  ["TopMetal2", 1.0, 1744.47], ["TopMetal2", 4323.32, 1744.47],
+  ["TopMetal2", 1.0, 1797.39], ["TopMetal2", 4323.32, 1797.39],
+  ["TopMetal2", 1.0, 1850.31], ["TopMetal2", 4323.32, 1850.31],
+  ["TopMetal2", 1.0, 1903.23], ["TopMetal2", 4323.32, 1903.23],
+  ["TopMetal2", 1.0, 1956.15], ["TopMetal2", 4323.32, 1956.15],
+  ["TopMetal2", 1.0, 2009.07], ["TopMetal2", 4323.32, 2009.07],
+  ["TopMetal2", 1.0, 2061.99], ["TopMetal2", 4323.32, 2061.99],
+  ["TopMetal2", 1.0, 2114.91], ["TopMetal2", 4323.32, 2114.91],
+]
+sources.VSS = [
+  ["TopMetal2", 1.0, 24.57], ["TopMetal2", 4323.32, 24.57],
+  ["TopMetal2", 1.0, 77.49], ["TopMetal2", 4323.32, 77.49],
+  ["TopMetal2", 1.0, 130.41], ["TopMetal2", 4323.32, 130.41],
+  ["TopMetal2", 1.0, 183.33], ["TopMetal2", 4323.32, 183.33],
+  ["TopMetal2", 1.0, 236.25], ["TopMetal2", 4323.32, 236.25],
+  ["TopMetal2", 1.0, 289.17], ["TopMetal2", 4323.32, 289.17],
+  ["TopMetal2", 1.0, 342.09], ["TopMetal2", 4323.32, 342.09],
+  ["TopMetal2", 1.0, 395.01], ["TopMetal2", 4323.32, 395.01],
+  ["TopMetal2", 1.0, 447.93], ["TopMetal2", 4323.32, 447.93],
+  ["TopMetal2", 1.0, 500.85], ["TopMetal2", 4323.32, 500.85],
+  ["TopMetal2", 1.0, 553.77], ["TopMetal2", 4323.32, 553.77],
+  ["TopMetal2", 1.0, 606.69], ["TopMetal2", 4323.32, 606.69],
+  ["TopMetal2", 1.0, 659.61], ["TopMetal2", 4323.32, 659.61],
+  ["TopMetal2", 1.0, 712.53], ["TopMetal2", 4323.32, 712.53],
+  ["TopMetal2", 1.0, 765.45], ["TopMetal2", 4323.32, 765.45],
+  ["TopMetal2", 1.0, 818.37], ["TopMetal2", 4323.32, 818.37],
+  ["TopMetal2", 1.0, 871.29], ["TopMetal2", 4323.32, 871.29],
+  ["TopMetal2", 1.0, 924.21], ["TopMetal2", 4323.32, 924.21],
+  ["TopMetal2", 1.0, 977.13], ["TopMetal2", 4323.32, 977.13],
+  ["TopMetal2", 1.0, 1030.05], ["TopMetal2", 4323.32, 1030.05],
+  ["TopMetal2", 1.0, 1082.97], ["TopMetal2", 4323.32, 1082.97],
+  ["TopMetal2", 1.0, 1135.89], ["TopMetal2", 4323.32, 1135.89],
+  ["TopMetal2", 1.0, 1188.81], ["TopMetal2", 4323.32, 1188.81],
+  ["TopMetal2", 1.0, 1241.73], ["TopMetal2", 4323.32, 1241.73],
+  ["TopMetal2", 1.0, 1294.65], ["TopMetal2", 4323.32, 1294.65],
+  ["TopMetal2", 1.0, 1347.57], ["TopMetal2", 4323.32, 1347.57],
+  ["TopMetal2", 1.0, 1400.49], ["TopMetal2", 4323.32, 1400.49],
+  ["TopMetal2", 1.0, 1453.41], ["TopMetal2", 4323.32, 1453.41],
+  ["TopMetal2", 1.0, 1506.33], ["TopMetal2", 4323.32, 1506.33],
+  ["TopMetal2", 1.0, 1559.25], ["TopMetal2", 4323.32, 1559.25],
+  ["TopMetal2", 1.0, 1612.17], ["TopMetal2", 4323.32, 1612.17],
+  ["TopMetal2", 1.0, 1665.09], ["TopMetal2", 4323.32, 1665.09],
+  ["TopMetal2", 1.0, 1718.01], ["TopMetal2", 4323.32, 1718.01],
+  ["TopMetal2", 1.0, 1770.93], ["TopMetal2", 4323.32, 1770.93],
+  ["TopMetal2", 1.0, 1823.85], ["TopMetal2", 4323.32, 1823.85],
+  ["TopMetal2", 1.0, 1876.77], ["TopMetal2", 4323.32, 1876.77],
+  ["TopMetal2", 1.0, 1929.69], ["TopMetal2", 4323.32, 1929.69],
+  ["TopMetal2", 1.0, 1982.61], ["TopMetal2", 4323.32, 1982.61],
+  ["TopMetal2", 1.0, 2035.53], ["TopMetal2", 4323.32, 2035.53],
+  ["TopMetal2", 1.0, 2088.45], ["TopMetal2", 4323.32, 2088.45],
+  ["TopMetal2", 1.0, 2141.37], ["TopMetal2", 4323.32, 2141.37],
+]

@@ -8,7 +8,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # The supply grid is left out so that the cells can be seen.
-save_image -resolution 2.0 \
+# um per pixel; the documents' small copies use a coarser one
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -47,12 +47,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name vbf_slice_$corner $out/vbf_slice_$corner.lib
+# The LEF keeps the slice's real shapes within 3 um of its edges and closes
+# the rest. A fully closed outline reaches 0.63 um past the south edge,
+# under the fe_ pins, and every wire into them then shorts to it.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/vbf_slice.lef
+  write_abstract_lef -edge_detail 3 $out/vbf_slice.lef
 }

@@ -1,4 +1,4 @@
-# Top floorplan: 2:1 die from the slice's size, slices along the south edge, banks against the north edge, pins
+# Top floorplan: the solved 2:1 die, slices along the south edge, banks against the north edge, pins
 
 set stage_input $::env(RESULTS_DIR)/1_synth.v
 source $::env(FLOW_DIR)/load.tcl
@@ -22,11 +22,30 @@ set bank_master [[ord::get_db] findMaster $::env(BANK_MASTER)]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
-# die
-# The die is exactly twice as wide as it is tall, and its height is a
-# multiple of four rows, so both sides fall on the site grid. It is the
-# smallest such die that holds the row of slices and whose band above them
-# leaves the target utilization to the top's own cells, scan flops counted.
+# die and slice outline
+# Both come from the joint outline report, which also sizes the slice, so the
+# two levels are built to the same figures. The slice abstract must match it.
+proc outline_figure {report label} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$label +(\\S+) x (\\S+) um" $text -> width height]} {
+    error "floorplan: no '$label' line in $report"
+  }
+  return [list $width $height]
+}
+set report $::env(OUTLINE_REPORT)
+lassign [outline_figure $report die] die_width die_height
+lassign [outline_figure $report "slice outline"] planned_width planned_height
+if {abs($slice_width - $planned_width) > 0.005 || abs($slice_height - $planned_height) > 0.005} {
+  error [format "floorplan: the slice abstract is %.2f x %.2f um, the outline report gives %.2f x %.2f um" \
+    $slice_width $slice_height $planned_width $planned_height]
+}
+set die_units [expr {round($die_height * $dbu)}]
+if {round($die_width * $dbu) != 2 * $die_units || $die_units % round($die_step_y * $dbu) != 0} {
+  error "floorplan: die $die_width x $die_height um is not 2:1 on the grid of four rows"
+}
+
 set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
@@ -50,14 +69,9 @@ proc row_area {height} {
 }
 
 set row_width [expr {4 * $slice_width + 3 * $slice_gap}]
-set least_width [expr {$row_width + 2 * ($core_margin_x + $slice_halo)}]
-set least_band [expr {$slice_height + $slice_halo + $bank_height + $bank_halo + $bank_band_rows * 3.78}]
-set die_height [on_grid [expr {max($least_width / 2.0, $least_band + 2 * $core_margin_y)}] $die_step_y ceil]
-while {$scan_area > $target_utilization * [row_area $die_height]} {
-  set die_height [expr {$die_height + $die_step_y}]
+if {$slice_gap > $slice_gap_max || $row_width + 2 * ($core_margin_x + $slice_halo) > $die_width} {
+  error "floorplan: four slices with $slice_gap um channels do not fit a die $die_width um wide"
 }
-set die_height [format %.3f $die_height]
-set die_width [format %.3f [expr {2 * $die_height}]]
 set core_llx $core_margin_x
 set core_lly $core_margin_y
 set core_urx [expr {$die_width - $core_margin_x}]
@@ -65,8 +79,9 @@ set core_ury [expr {$die_height - $core_margin_y}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$core_llx $core_lly $core_urx $core_ury" -site CoreSite
 source $::env(SLICE_FLOW_DIR)/tracks.tcl
-puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, %.0f um2 of cells with scan, %.0f um2 of rows planned" \
-  $die_width $die_height $slice_width $slice_height $scan_area [row_area $die_height]]
+puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, %.0f um2 of cells with scan, %.0f um2 of rows planned (%.1f%%)" \
+  $die_width $die_height $slice_width $slice_height $scan_area [row_area $die_height] \
+  [expr {100.0 * $scan_area / [row_area $die_height]}]]
 
 # slices
 # The row is centred, and every slice origin sits on the 0.48 um track grid so

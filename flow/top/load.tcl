@@ -10,8 +10,19 @@ if {[file extension $stage_input] eq ".v"} {
   }
 }
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Stages from the clock tree on time the slow and the fast corner together.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $stage_input] eq ".v"} {
@@ -21,8 +32,24 @@ if {[file extension $stage_input] eq ".v"} {
   read_db $stage_input
 }
 
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Behind the tree the port budgets are read against the registers' mean
+# clock arrival, which the constraints find once this is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set_propagated_clock [all_clocks]
+}
+
+# The repairs get a slew limit well inside the library's, so that long wires
+# are driven hard enough to keep their delay when sign-off reads 12% more
+# wire capacitance at the slow corner.
+if {[info exists ::env(MAX_TRANSITION)]} {
+  set_max_transition $::env(MAX_TRANSITION) [current_design]
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -93,18 +93,31 @@ foreach inst [$block getInsts] {
 
 # chains
 # Flops are cut into strips by x, each strip is one chain, and each chain
-# runs up and down the strip in 40 um bands, so neighbours are close.
+# runs up and down the strip in 40 um bands, so neighbours are close. Within
+# a strip the flops of one clock gate are stitched together before the next
+# gate's, because the gated branches of the tree end a few hundred ps apart
+# at the fast corner and every hop between them would need hold buffers.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 proc order_strip {insts} {
   set keyed {}
   foreach inst $insts {
     set box [$inst getBBox]
     set band [expr {int([microns [$box yMin]] / 40.0)}]
     set x [microns [$box xMin]]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list [clock_domain $inst] $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
-  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -index 0 [lsort -real -index 2 [lsort -integer -index 1 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
   return $ordered
 }

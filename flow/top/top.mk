@@ -2,10 +2,11 @@
 
 TOP_FLOW := flow/top
 TOP_ABSTRACT := $(TOP)/abstract
+TOP_OUTLINE := $(TOP)/reports/outline.rpt
 TOP_CORNERS := slow typ fast
 TOP_LAYERS := Metal2 TopMetal1
 TOP_DENSITY := 0.62
-TOP_SLICE_DB := $(SLICE)/7_dpl.odb
+TOP_SLICE_DB ?= $(SLICE)/final.odb
 TOP_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/vbf_slice_$(corner).lib)
 TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(PLATFORM_FILES) \
 	$(TOP_ABSTRACT)/vbf_slice.lef $(TOP_ABSTRACT)/vbf_slice_slow.lib
@@ -18,7 +19,7 @@ TOP_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=vbf_top \
 	FLOW_DIR=$(TOP_FLOW) SLICE_FLOW_DIR=$(SLICE_FLOW) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
 	MIN_ROUTING_LAYER=$(word 1,$(TOP_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(TOP_LAYERS)) \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' PLACE_DENSITY=$(TOP_DENSITY) \
-	SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)'
+	SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' OUTLINE_REPORT=$(TOP_OUTLINE)
 
 # $(call top_stage,SCRIPT)
 define top_stage
@@ -40,8 +41,8 @@ $(TOP_ABSTRACT)/vbf_slice.lef $(TOP_VIEWS) &: $(TOP)/stamps/abstract
 	done
 
 # stages
-$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP)/1_synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(SLICE_FLOW)/tracks.tcl $(KIT_FILES),$(TOP_ENV))
+$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_OUTLINE) $(TOP_COMMON) FORCE
+	$(call stamp,$(TOP)/1_synth.v $(TOP_OUTLINE) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(SLICE_FLOW)/tracks.tcl $(KIT_FILES),$(TOP_ENV))
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/2_floorplan
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl)
 
@@ -70,6 +71,99 @@ $(TOP)/stamps/7_dpl: $(TOP)/6_stitch.odb $(TOP_COMMON) FORCE
 $(TOP)/7_dpl.odb $(TOP)/7_dpl.def $(TOP)/7_dpl.v &: $(TOP)/stamps/7_dpl
 	$(call top_stage,$(TOP_FLOW)/dpl.tcl)
 
+# clock tree, routing and GDS
+# From the clock tree on, each stage times the slow and the fast corner.
+TOP_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_sram/lib/$(BANK_MASTER)_fast_1p32V_m55C.lib $(TOP_ABSTRACT)/vbf_slice_fast.lib
+
+# clock tree
+TOP_CLOCK_LAYER := Metal3
+TOP_CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+TOP_CTS_ROOT := sg13g2_buf_16
+TOP_CTS_CLUSTER := 8
+TOP_CTS_SLEW := 0.15
+TOP_CTS_SKEW := 0.25
+TOP_ROOT_GATE := sg13g2_slgcp_1
+TOP_BANK_LEAD := 1.4
+TOP_BANK_SLEW := 0.17
+TOP_BANK_BUFFER := sg13g2_buf_8
+TOP_SETUP_MARGIN := 0.2
+TOP_MAX_TRANSITION := 0.6
+TOP_HOLD_MARGIN := 0.05
+TOP_DIODE := sg13g2_antennanp
+TOP_PORT_BUFFER := sg13g2_buf_2
+
+# routing
+TOP_GRT_ADJUSTMENTS := Metal2 0.25 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0
+TOP_ANTENNA_MARGIN := 10
+TOP_ROUTE_THREADS ?= $(THREADS)
+TOP_ROUTED_SETUP_MARGIN := 0.3
+TOP_ROUTED_HOLD_MARGIN := 0.03
+
+# fill
+TOP_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+TOP_LATE_ENV = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' CLOCK_MIN_LAYER=$(TOP_CLOCK_LAYER) \
+	CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT) CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER) \
+	CTS_MAX_SLEW=$(TOP_CTS_SLEW) CTS_MAX_SKEW=$(TOP_CTS_SKEW) ROOT_GATE_CELL=$(TOP_ROOT_GATE) BANK_LEAD=$(TOP_BANK_LEAD) \
+	BANK_CLOCK_SLEW=$(TOP_BANK_SLEW) BANK_CLOCK_BUFFER=$(TOP_BANK_BUFFER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) MAX_TRANSITION=$(TOP_MAX_TRANSITION) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	DIODE_CELL=$(TOP_DIODE) PORT_BUFFER=$(TOP_PORT_BUFFER) GRT_ADJUSTMENTS='$(TOP_GRT_ADJUSTMENTS)' ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
+	FILL_CELLS='$(TOP_FILL_CELLS)' ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) \
+	ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN)
+TOP_ROUTED_ENV = $(TOP_LATE_ENV) CLOCK_TREE_BUILT=1 ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_ABSTRACT)/vbf_slice_fast.lib $(TOP_FLOW)/figures.tcl
+
+# $(call top_late_stage,ENVIRONMENT,SCRIPT)
+define top_late_stage
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	env $(1) $(PNR_RUN) $(2) 2>&1 | tee $(TOP)/logs/$(basename $(notdir $(2))).log
+endef
+
+$(TOP)/stamps/8_cts: $(TOP)/7_dpl.odb $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(TOP)/7_dpl.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/cts.tcl,$(TOP_LATE_ENV))
+$(TOP)/8_cts.odb: $(TOP)/stamps/8_cts
+	$(call top_late_stage,$(TOP_LATE_ENV),$(TOP_FLOW)/cts.tcl)
+
+$(TOP)/stamps/9_grt: $(TOP)/8_cts.odb $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(TOP)/8_cts.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/grt.tcl,$(TOP_ROUTED_ENV))
+$(TOP)/9_grt.odb: $(TOP)/stamps/9_grt
+	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/grt.tcl)
+
+$(TOP)/stamps/10_drt: $(TOP)/9_grt.odb $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(TOP)/9_grt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/drt.tcl,$(TOP_ROUTED_ENV))
+$(TOP)/10_drt.odb: $(TOP)/stamps/10_drt
+	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/drt.tcl)
+
+$(TOP)/stamps/11_fill: $(TOP)/10_drt.odb $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(TOP)/10_drt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/fill.tcl,$(TOP_ROUTED_ENV))
+$(TOP)/11_fill.odb: $(TOP)/stamps/11_fill
+	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/fill.tcl)
+
+$(TOP)/stamps/final: $(TOP)/11_fill.odb $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(TOP)/11_fill.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/final.tcl,$(TOP_ROUTED_ENV))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/stamps/final
+	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/final.tcl)
+
+# GDS: the routed top with the kit's cells, the banks and the routed slice
+TOP_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(BANK_LEF) $(TOP_ABSTRACT)/vbf_slice.lef
+TOP_GDS_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(BANK_MASTER).gds
+TOP_GDS_BLOCKS := $(SLICE)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP_FLOW)/gds.py $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS) $(TOP_GDS_BLOCKS) $(TOP_LAYER_MAP)
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd design_def=$(abspath $<) -rd top_cell=vbf_top \
+	  -rd lefs='$(abspath $(TOP_GDS_LEFS))' -rd layouts='$(abspath $(TOP_GDS_LAYOUTS))' \
+	  -rd blocks='$(abspath $(TOP_GDS_BLOCKS))' \
+	  -rd layer_map=$(TOP_LAYER_MAP) -rd gds_out=$(abspath $(@:.gds=.new.gds)) > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -n 5 $(TOP)/logs/gds.log; exit 1; }
+	tail -n 1 $(TOP)/logs/gds.log
+	mv $(@:.gds=.new.gds) $@
+
+$(TOP)/vbf_top_routed.png: $(TOP)/final.def flow/common/picture.tcl
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -exit flow/common/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+	test -s $@
+
 # reports
 $(TOP)/reports/placement_timing.rpt: $(TOP)/7_dpl.odb $(TOP_FLOW)/report.tcl
 	$(call top_stage,$(TOP_FLOW)/report.tcl)
@@ -84,7 +178,7 @@ $(TOP)/vbf_top_placed.png: $(TOP)/7_dpl.def flow/common/picture.tcl
 	test -s $@
 
 # outline from both levels' synthesized areas
-$(TOP)/reports/outline.rpt: $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/solve_outline.py $(TOP_FLOW)/settings.tcl
+$(TOP_OUTLINE): $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/solve_outline.py $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(TOP)/reports
 	python3 scripts/solve_outline.py --slice-netlist $(SLICE)/1_synth.v --top-netlist $(TOP)/1_synth.v \
 	  --liberty $(CELL_LIB_SLOW) --bank-lef $(BANK_LEF) --bank $(BANK_MASTER) \
@@ -108,7 +202,10 @@ check-top-bad: $(TOP)/7_dpl.odb scripts/top_check_floorplan.tcl
 	  echo "damage $$damage: $$(grep "^FAIL $$damage " $$log | cut -c 25-)"; \
 	done
 
-.PHONY: top-abstract place-top picture-top outline-top check-top check-top-bad
+.PHONY: top-abstract place-top picture-top outline-top check-top check-top-bad route-top gds-top
+route-top: $(TOP)/final.def
+	@cat $(TOP)/reports/final_timing.rpt $(TOP)/reports/final_clock.rpt $(TOP)/reports/final_hold_cells.rpt
+gds-top: $(TOP)/final.gds $(TOP)/vbf_top_routed.png
 top-abstract: $(TOP_ABSTRACT)/vbf_slice.lef
 place-top: $(TOP)/7_dpl.def $(TOP)/reports/placement_timing.rpt $(TOP)/reports/utilization.rpt
 	@cat $(TOP)/reports/placement_timing.rpt $(TOP)/reports/utilization.rpt

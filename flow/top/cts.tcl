@@ -1,0 +1,170 @@
+# Top clock trees, timing repair behind them and antenna diodes at the slice edges
+
+set stage_input $::env(RESULTS_DIR)/7_dpl.odb
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/figures.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# front-end nets
+# Each fe_ port lies straight below its slice pin, and no rows are near them.
+# Repair must leave these nets alone, because a buffer would land in the band
+# 1.6 mm away. Hold at the slice's fe_ registers is the slice's to pad.
+set_dont_touch [get_nets -of_objects [get_ports fe_*]]
+
+# port buffers
+# Every other port gets a buffer beside its pin. test_mode is constant under
+# case analysis, which the port buffering leaves out, so it gets its own.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+insert_buffer -net test_mode -buffer_cell $::env(PORT_BUFFER) \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+detailed_placement
+
+# root gates
+# The six root gates are moved to the rows under the core_clk pin, so that
+# the ungated trunk ahead of them is a few microns long.
+set clock_pin [$block findBTerm core_clk]
+set pin_box [$clock_pin getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set entry_y [expr {[[$block getCoreArea] yMax] - 2 * round(3.78 * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(ROOT_GATE_CELL)} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 6} {
+  error "cts: expected 6 root gates, found [llength $gates]"
+}
+set offset [expr {-3 * round(6.0 * $dbu)}]
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  $gate setLocation [expr {$entry_x + $offset}] $entry_y
+  $gate setPlacementStatus PLACED
+  incr offset [expr {round(6.0 * $dbu)}]
+}
+detailed_placement
+
+# bank branch
+# The bank clock pins are given a latency that is the lead negated, and the
+# tree builder turns it into an early branch off the accumulator gate. The
+# slices need nothing of the kind: the builder reads their internal latency
+# from the abstract and delivers their pins early by that much.
+set bank_pins [get_pins -of_objects [get_cells -hierarchical *u_bank] -filter "name == A_CLK"]
+puts "cts: [llength $bank_pins] bank clock pins"
+set_clock_latency -$::env(BANK_LEAD) $bank_pins
+
+# Each bank pin gets a buffer of its own in the rows under the bank, kept
+# through the tree build, so that the wire into the pin is short and its slew
+# is known before the branch is balanced.
+foreach pin $bank_pins {
+  set bank [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [[$bank findITerm A_CLK] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[microns [[$bank getBBox] yMin]] - $bank_halo - 2.0}]
+  set buffer [insert_buffer -buffer_cell $::env(BANK_CLOCK_BUFFER) -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name bank_clock_buffer -net_name bank_clock]
+  set_dont_touch $buffer
+}
+detailed_placement
+
+# trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_slew $::env(CTS_MAX_SLEW) \
+  -no_gate_clones -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# bank clock slew
+# The bank's hold grows with its clock slew, so each bank pin's driver is
+# sized up while the slew at the slow corner is over the aim.
+foreach pin $bank_pins {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  foreach size {4 8 16} {
+    if {[clock_slew $pin slow] <= $::env(BANK_CLOCK_SLEW)} {
+      break
+    }
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> now] || $now >= $size} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+report_clock_figures $::env(REPORTS_DIR)/8_clock_tree.rpt
+
+# timing behind the tree
+# The constraints are read again so that the port budgets count from the
+# registers' mean arrival, then setup and hold are repaired at both corners.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# antenna diodes
+# The slice abstract has no antenna values, so the checker cannot see the
+# gates behind its pins. A diode goes into the first row above each north
+# input of a slice, and beside every cell input that a slice output drives.
+# The fe_ inputs get none: their net at the top is the short drop from the
+# port straight below the pin, and no rows lie beside the slices.
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set row_y [expr {round(($slice_halo + 0.5) * $dbu)}]
+set diodes 0
+proc add_diode {net x y} {
+  set name "antenna_diode_$::diodes"
+  set inst [odb::dbInst_create $::block $::diode_master $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach slice [instances_of vbf_slice] {
+  set inst [$block findInst $slice]
+  set top_edge [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || (![$iterm isInputSignal] && ![$iterm isOutputSignal])} {
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      if {[$box yMax] < $top_edge} {
+        continue
+      }
+      add_diode $net [$box xMin] [expr {$top_edge + $row_y}]
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+        lassign [[$sink getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "cts: $diodes antenna diodes"
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_figures $::env(REPORTS_DIR)/8_clock_after_repair.rpt
+report_hold_cells $::env(REPORTS_DIR)/8_hold_cells.rpt
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db $::env(RESULTS_DIR)/8_cts.odb

@@ -1,0 +1,45 @@
+# Detailed route of the top, antenna repair and the router's own checks
+
+set stage_input $::env(RESULTS_DIR)/9_grt.odb
+source $::env(FLOW_DIR)/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $::env(ROUTE_THREADS)
+
+detailed_route -output_drc $::env(REPORTS_DIR)/10_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1
+
+# antennas left by the route
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/10_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]
+}
+
+# timing on extracted wires
+# Setup and hold are repaired on the routed design, which is routed and
+# extracted again after each round.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -all_gains \
+  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]
+
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/10_drc_check.rpt
+set file [open $::env(REPORTS_DIR)/10_drc_check.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+set faults [check_wiring]
+puts "drt: $markers router markers, $antennas antenna violations, $faults wiring faults"
+if {$markers > 0 || $antennas > 0 || $faults > 0} {
+  error "drt: the routed top is not clean"
+}
+
+write_db $::env(RESULTS_DIR)/10_drt.odb
