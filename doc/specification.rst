@@ -443,6 +443,26 @@ counted as its scan twin (``sg13g2_sdfrbpq_1`` is 14.5 um2 larger than
 no slice width and height with the banks and column above satisfy both
 equations, the floorplan is revisited and the best figures are recorded.
 
+Outline at RTL freeze. At the freeze commit the synthesized netlists give
+3,493 flops and 320,045 um2 of cells with scan in a slice, and 4,213 flops
+and 413,539 um2 at the top. The solver (``make outline-top``) then finds an
+exact solution:
+
+=============================== ========================
+Figure                          Value
+=============================== ========================
+slice                           1,027.20 x 1,685.88 um
+slice logic column              354.28 um
+band above the slices           443.6 um
+die                             4,324.32 x 2,162.16 um
+utilization, slice and top      52.0% and 51.9%
+=============================== ========================
+
+The die is exactly 2:1 and on the site grid (143 rows of four, 9,009 sites
+wide). The slice is larger than the first estimate because its cells came out
+at 0.32 mm2 with scan and its column had to widen to 354 um to hold them at
+52% beside the banks.
+
 Budgets
 -------
 
