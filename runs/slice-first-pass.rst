@@ -2,10 +2,10 @@ Receive slice, first routed pass
 ================================
 
 The receive slice ``vbf_slice`` was taken from its placed database to a
-routed and filled layout with GDS, abstract views for the top and a whole
-sign-off run. The RTL is that of commit ``4f3fa81``. All figures of the flow
-are its own reports on extracted wires. The sign-off figures are those of
-``signoff run signoff/vbf_slice.toml`` on the same layout.
+routed and filled layout with GDS, abstract views for the top and its first
+whole sign-off runs. The RTL is that of commit ``4f3fa81``. The flow's figures
+are its own reports on extracted wires, at the slow and the fast corner with
+5% derates and the specification's uncertainties.
 
 Outline
 -------
@@ -32,8 +32,8 @@ top utilization                  51.9%
 ================================ ===================
 
 The solution is exact. After placement the slice holds 16,580 cells of
-339,291 um2, 55.3% of the area left to them, because repair buffers and tie
-cells are not counted by the sizing.
+339,291 um2, 55.3% of the area left to them. The difference from 52% is the
+repair buffers and tie cells, which the sizing does not count.
 
 Clock tree
 ----------
@@ -100,7 +100,9 @@ fast, 1.32 V -40 C              +2.748 ns   0          +0.064 ns   0
 Sign-off
 --------
 
-The first whole run failed ``electrical`` on the ports::
+Two whole runs were made, and a third run of the timing checks alone
+(``--only slack,clocks,electrical``) on the final layout. The first whole run
+failed ``electrical`` on the ports::
 
    FAIL  electrical   27 of 28 items passed, 317 s
            fail port_buffers: 207 ports meet logic with no buffer or pad between: acq_open, fe_data[101], ...
@@ -109,10 +111,11 @@ The clock tree stage now puts a buffer on every switching port before the
 tree is built (313 inputs and 27 outputs), and the second run passed it.
 Timed on the second run's parasitics, the hold into the lower banks at the
 fast corner was 0.29 ns, so the banks' hold margin in the flow went from 0.30
-to 0.35 ns for the third run.
+to 0.35 ns, which gave 0.32 ns in the third run.
 
 ================================ ============== ============== ==============
 Item                             First run      Second run     Third run
+                                 (whole)        (whole)        (timing)
 ================================ ============== ============== ==============
 electrical                       fail (207      pass           pass
                                  ports)
@@ -124,14 +127,16 @@ clock skew                       0.111 ns       0.112 ns       0.103 ns
 clock slew (typical)             98 ps          101 ps         102 ps
 ================================ ============== ============== ==============
 
-The third run's verdict::
+The second run's verdict::
 
-   RUN3_VERDICT
+   SIGNOFF FAIL vbf_slice (not signed off): 26 passed; failed: coverage, mutants, record; not applicable: frozen, rebuilt, levels, goals, faults
 
-Every check of the layout passes: placement, grid, antenna, routing, drc,
-lvs, macros, parasitics, slack, clocks, electrical, power and ir. The
-failures that are left belong to the testbench and to the record, and each
-has a row in ``signoff/pending``:
+Every check of the layout passed there: placement, grid, antenna, routing
+(no router marker, opens or shorts), drc, lvs, macros, parasitics, slack,
+clocks, electrical, power (51.2 mW) and ir. The third run passed slack,
+clocks and electrical on the final layout, which differs from the second
+only by 44 more hold buffers. The failures that are left belong to the
+testbench and to the record, and each has a row in ``signoff/pending``:
 
 - ``coverage``: 86.0% of lines and 89.6% of branches, against 90%. The
   uncovered code is the asynchronous reset branches and the lane's
@@ -150,6 +155,8 @@ What is open
   all 90 TopMetal1 pin shapes of each rail. The drop through the top's grid
   is not part of it.
 - Metal density and the kit's extra DRC rules were not run.
+- A whole sign-off run on the final layout is still to be made. The
+  layout checks were last run whole on the second layout.
 
 Reproduce
 ---------

@@ -116,7 +116,7 @@ buffer beside their pin.
 Figure                          Before       After
 =============================== ============ ============
 setup slack, slow, flow         0.096 ns     0.312 ns
-setup slack, slow, sign-off     -0.342 ns    SETUP_AFTER
+setup slack, slow, sign-off     -0.342 ns    0.253 ns
 hold cells                      2,246        114
 hold cell area                  3.54 %       0.21 %
 =============================== ============ ============
@@ -168,4 +168,55 @@ same inputs gave the same layout twice.
 Sign-off
 --------
 
-SIGN-OFF SECTION
+The whole run (``signoff run signoff/vbf_top.toml``, patience 8, the kit's
+extra rules left out at this size) read the final DEF and GDS above. Every
+check up to LVS reported:
+
+::
+
+   FAIL  electrical   27 of 28 items passed, 134 s
+           fail port_buffers: 772 ports meet logic with no buffer or pad between: fe_data[0], ...
+   PASS  slack        69 of 69 items passed, 136 s
+   PASS  crossings    9 of 9 items passed, 166 s
+   PASS  clocks       24 of 24 items passed, 290 s
+   PASS  routing      6 of 6 items passed, 587 s
+   PASS  ir           2 of 2 items passed, 612 s
+   ERROR lvs          11 of 12 items passed, 723 s
+           error inside/vbf_slice: nothing shows that this macro is clean: ...
+
+All other checks that reported passed: lock, design, size, placement,
+structure, antenna, grid, bench, equiv, parasitics, corners, macros,
+coverage, exceptions, constrained, sdc, gatesim, power, rtl and mutants.
+The sign-off figures, read from its timing reports and logs:
+
+=============================== ==================
+Figure                          Value
+=============================== ==================
+setup slack (func, slow)        0.253 ns
+hold slack (func, slow)         0.317 ns
+setup slack (func, fast)        2.291 ns
+hold slack (func, fast)         0.078 ns
+static IR drop, VDD             3.77 mV (0.31 %)
+static IR drop, VSS             3.73 mV
+=============================== ==================
+
+Sign-off's timing reads the slice by its Liberty views, not flat. The IR
+drop counts the slices only by what their views state, and is fed at both
+ends of every TopMetal2 strap (80 points on VDD, 82 on VSS).
+
+What is open:
+
+- ``electrical:port_buffers``: the 772 ``fe_`` ports reach their slice pins
+  with no buffer, because no rows lie under or beside the slices. The buffer
+  has to go into the slice, or a row of cells has to go under it.
+- ``lvs:inside/vbf_slice``: the slice's current GDS has no passing sign-off
+  of its own yet. The top's own LVS items pass.
+- ``record``: no row in ``runs/signoff.csv`` yet.
+- drc, and the checks that come after it (levels, goals, record), had not
+  reported when this record was written: drc had run for 44 minutes on two
+  tiles. An earlier whole run, on a GDS that held an older slice, was stopped
+  during drc for the same reason. The strict antenna deck for the slice
+  edges was not run.
+- The constraint change for ``scan_en`` is read by synthesis too, so a clean
+  build synthesizes the top again. This pass kept the netlist synthesized
+  before the change.
