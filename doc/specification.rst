@@ -10,6 +10,10 @@ the 64 channels of the sample at that channel's round-trip delay. The sums of
 up to 16 transmits are compounded and sent to the host as one slab packet. The
 block issues one voxel every 4 core cycles and runs at 100 MHz on IHP SG13G2.
 
+The RTL is frozen at commit ``6221480``. Since then an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.
+
 The ports, registers and packets are given in the Mothallah-VBF interface
 description. This document gives the arithmetic, the schedule and the
 behaviour that the bit-exact reference model implements.
