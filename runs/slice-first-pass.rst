@@ -171,3 +171,19 @@ Target              Result                                 Run time
                     and fast, by the top's abstract stage
 ``signoff-slice``   the whole sign-off run on 4 cores      13 to 15 min
 =================== ====================================== ===========
+
+Whole run on the final layout
+-----------------------------
+
+The fourth whole run, on the final layout of 23:43 (RTL of ``6221480``, flow of
+``c8e1a5f`` and later, with every testbench run in the slice's bench), passed
+every check and recorded its figures in ``runs/signoff.csv``::
+
+   PASS  electrical   28 of 28 items passed, 54 s
+   PASS  slack        60 of 60 items passed, 58 s
+   PASS  coverage     3 of 3 items passed, 67 s
+   PASS  clocks       15 of 15 items passed, 98 s
+   PASS  lvs          10 of 10 items passed, 347 s
+   PASS  mutants      2 of 2 items passed, 366 s
+   PASS  drc          3 of 3 items passed, 592 s
+   SIGNOFF PASS vbf_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -201,3 +201,9 @@ sources.VSS = [
   ["TopMetal2", 1.0, 2088.45], ["TopMetal2", 4323.32, 2088.45],
   ["TopMetal2", 1.0, 2141.37], ["TopMetal2", 4323.32, 2141.37],
 ]
+
+# the sequencer's state register holds only the codes of its listed states
+[[coverage.exclude]]
+module = "vbf_sequencer"
+text = ["default: begin"]
+reason = "no input leads to an unused state code; the default arm only returns a corrupted state to IDLE"

@@ -1,0 +1,17 @@
+name,figure,value
+vbf_slice,bench_idle_end_ns,63327
+vbf_slice,bench_idle_start_ns,3335
+vbf_slice,bench_pass_cycles,32804
+vbf_slice,cell_area_um2,353383
+vbf_slice,core_area_um2,1.72397e+06
+vbf_slice,die_area_um2,1.73174e+06
+vbf_slice,excepted_endpoints,96
+vbf_slice,exceptions,5
+vbf_slice,hold_slack_ns,0.095018
+vbf_slice,max_delays_ns,40
+vbf_slice,period_ns,10
+vbf_slice,power_mw,51.2384
+vbf_slice,setup_slack_ns,1.53152
+vbf_slice,synth_cells,13858
+vbf_slice,timed_endpoints,29051
+vbf_slice,wire_length_um,1.03349e+06
