@@ -176,7 +176,7 @@ Whole run on the final layout
 -----------------------------
 
 The fourth whole run, on the final layout of 23:43 (RTL of ``6221480``, flow of
-``c8e1a5f`` and later, with every testbench run in the slice's bench), passed
+``c012629``, with every testbench run in the slice's bench), passed
 every check and recorded its figures in ``runs/signoff.csv``::
 
    PASS  electrical   28 of 28 items passed, 54 s
