@@ -377,7 +377,7 @@ newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 level_netlist = $(call newest,$(filter-out %/1_synth.v,$(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/[0-9]_*.v)))
 level_def = $(call newest,$(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/[0-9]_*.def))
 level_db = $(call newest,$(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/[0-9]_*.odb))
-level_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef $(BUILD)/$(1)/final.spef))
+level_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef $(CHECKS)/parasitics/$(1)_routed.spef))
 ROUTED = $(and $(wildcard $(SLICE)/final.v),$(wildcard $(TOP)/final.v),$(call level_spef,vbf_slice,$(1)),$(call level_spef,vbf_top,$(1)))
 
 # $(call need,FILES,COUNT) stops a recipe on a missing input; an empty
@@ -590,6 +590,16 @@ check-parasitics:
 	  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_SPEF=$(PARASITICS)/vbf_top.spef \
 	  $(PNR_RUN) scripts/estimate_spef.tcl > $(PARASITICS)/vbf_top.log 2>&1
 
+# Once both levels are routed, each is extracted from its final database with
+# the flow's extraction rules, at nominal RC for every corner.
+.PHONY: check-routed-parasitics
+check-routed-parasitics:
+	@$(call need,$(SLICE)/final.odb $(TOP)/final.odb $(PLATFORM_DIR)/rcx_patterns.rules,3)
+	@mkdir -p $(PARASITICS)
+	$(foreach level,vbf_slice vbf_top,env CHECK_DB=$(BUILD)/$(level)/final.odb CHECK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  CHECK_SPEF=$(PARASITICS)/$(level)_routed.spef $(PNR_RUN) scripts/extract_spef.tcl > $(PARASITICS)/$(level)_routed.log 2>&1 \
+	  || { tail -n 5 $(PARASITICS)/$(level)_routed.log; exit 1; };)
+
 # $(call flat_parasitics,CORNER) gives the SPEF variables of a flat session
 flat_parasitics = $(if $(call ROUTED,$(1)),\
 	CHECK_TOP_SPEF=$(call level_spef,vbf_top,$(1)) CHECK_SLICE_SPEF=$(call level_spef,vbf_slice,$(1)) CHECK_PROPAGATED=1,\
@@ -725,14 +735,19 @@ signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
 	signoff run signoff/vbf_slice.toml || status=1; \
 	signoff run signoff/vbf_top.toml || status=1; \
+	$(MAKE) --no-print-directory check-routed-parasitics || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-# small pictures of the placed levels for the documents; generated, and
-# committed under doc/images
+# small pictures of the placed and routed levels for the documents;
+# generated, and committed under doc/images
 .PHONY: doc-pictures
-doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def flow/common/picture.tcl
+doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def $(SLICE)/final.def $(TOP)/final.def flow/common/picture.tcl
 	@mkdir -p doc/images
+	env $(SLICE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=doc/images/vbf_slice_routed.png \
+	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(SLICE)/logs/doc_picture_routed.log 2>&1
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=doc/images/vbf_top_routed.png \
+	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture_routed.log 2>&1
 	env $(SLICE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE)/7_dpl.def PICTURE_PNG=doc/images/vbf_slice_placed.png \
 	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(SLICE)/logs/doc_picture.log 2>&1
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/7_dpl.def PICTURE_PNG=doc/images/vbf_top_placed.png \

@@ -14,6 +14,8 @@ slice, FRAC_BITS 2      1abaf29  detailed placement    +1.183     0.000      -0.
 top, FRAC_BITS 2        1abaf29  detailed placement    +0.291     0.000      -0.445     not run    not run    not recorded
 slice, FRAC_BITS 3      6221480  detailed placement    +1.189     0.000      -0.537     not run    not run    308,905
 top, FRAC_BITS 3        6221480  detailed placement    +0.151     0.000      -0.119     not run    not run    441,712
+slice, routed           c012629  sign-off, PASS        +1.532     0.000      +0.095     0          0          353,383
+top, routed             c012629  sign-off, OPEN        +0.253     0.000      +0.078     0          0          not recorded
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -23,3 +25,14 @@ Records
   ``FRAC_BITS`` is 3.
 - Placement of both levels (``placement.rst``): the first placed slice and
   top on the designed floorplan.
+- Receive slice, first routed pass (``slice-first-pass.rst``): clock tree
+  with the banks' early branch, routing, GDS and four whole sign-off runs,
+  the last one SIGNOFF PASS.
+- Top level, first routed pass (``top-first-pass.rst``): clock tree with the
+  slices' pins delivered early, routing, GDS and two whole sign-off runs, the
+  last one SIGNOFF OPEN on the ``fe_`` port-buffer item alone.
+
+The routed rows give sign-off's own slack (worst of every mode, slow for
+setup and fast for hold); overflow is the global router's and DRC the
+sign-off's drc check. ``signoff.csv`` holds every figure of the two recorded
+runs.

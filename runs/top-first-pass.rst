@@ -204,19 +204,30 @@ Sign-off's timing reads the slice by its Liberty views, not flat. The IR
 drop counts the slices only by what their views state, and is fed at both
 ends of every TopMetal2 strap (80 points on VDD, 82 on VSS).
 
-What is open:
+Second whole run
+----------------
 
-- ``electrical:port_buffers``: the 772 ``fe_`` ports reach their slice pins
-  with no buffer, because no rows lie under or beside the slices. The buffer
-  has to go into the slice, or a row of cells has to go under it.
-- ``lvs:inside/vbf_slice``: the slice's current GDS has no passing sign-off
-  of its own yet. The top's own LVS items pass.
-- ``record``: no row in ``runs/signoff.csv`` yet.
-- drc, and the checks that come after it (levels, goals, record), had not
-  reported when this record was written: drc had run for 44 minutes on two
-  tiles. An earlier whole run, on a GDS that held an older slice, was stopped
-  during drc for the same reason. The strict antenna deck for the slice
-  edges was not run.
-- The constraint change for ``scan_en`` is read by synthesis too, so a clean
-  build synthesizes the top again. This pass kept the netlist synthesized
-  before the change.
+Once the slice had passed its own sign-off on the same GDS (SIGNOFF PASS,
+``runs/slice-first-pass.rst``), the top ran whole again with ``--record`` on
+the unchanged top layout. Its netlist was synthesized after the last
+constraint change (the ``scan_en`` bound), so a clean build gives the same
+layout. drc and LVS passed this time, and so did levels::
+
+   PASS  slack        69 of 69 items passed, 138 s
+   PASS  clocks       24 of 24 items passed, 355 s
+   PASS  ir           2 of 2 items passed, 720 s
+   PASS  lvs          11 of 11 items passed, 839 s
+   PASS  drc          3 of 3 items passed, 840 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN vbf_top (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+The one open item is ``electrical:port_buffers`` on the 772 ``fe_`` ports.
+Each of them meets a slice pin straight above it, and the slice buffers every
+``fe_`` input beside that pin. The check counts the hardened block's pin as
+logic and does not look inside, so the item is listed with a 'tool:' reason,
+and ``make check-partition-buffers`` stands in (193 of 193 slice inputs drive
+one buffer and nothing else). The design is therefore not signed off.
+
+What was left unchecked: the strict antenna deck at the slice edges, and the
+kit's extra DRC rules, which sign-off leaves out at this size.

@@ -10,43 +10,56 @@ along the south edge, and the top level (`vbf_top`) holds the host link,
 register file, voxel sequencer, transmit-delay pipeline, slice adder and a
 compound accumulator with four more banks.
 
-![Placed top level: the four slices in a row along the south edge, the top's
-banks and logic in the band to the north](doc/images/vbf_top_placed.png)
+![Routed top level: the four slices in a row along the south edge, the top's
+banks on the north edge and its logic in the band between](doc/images/vbf_top_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan; routing, GDS and the whole sign-off run are the open work
-(see Status).
+The design is **not signed off**. `vbf_slice` gives SIGNOFF PASS on its
+routed layout. `vbf_top` gives SIGNOFF OPEN: every check passes but one
+electrical item, the buffer at each of the 772 `fe_` ports, which the
+sign-off command looks for at the top while the slice buffers each of these
+inputs beside its own pin. That item stays open in `signoff/pending` with a
+'tool:' reason, and the project's own check `make check-partition-buffers`
+stands in for it. The kit-update ECO has not been run yet.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/ has each record).
-"Estimate" marks a figure that rests on placement parasitics or RTL activity.
+Figures come from the runs named in the last column; `runs/` has each record,
+and `runs/signoff.csv` the recorded sign-off figures of both levels. The
+routed figures are from the layouts of commit `c012629` with the RTL frozen at
+`6221480`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner, 5% OCV | 10 ns | slice WNS +1.189 ns, top +0.151 ns at placement, ideal clocks | placement, `6221480` |
-| Starting standard-cell utilization | 52% | slice 55.3%, top 56.7% at placement | placement, own script |
-| Plain channels between slices | at most 50 um | 40.32 um | placement, own script |
-| Issue to slice adder register | at most 24 cycles | 23 cycles | own latency bench |
+| Core clock, slow corner, 5% OCV | 10 ns | setup slack slice +1.532 ns, top +0.253 ns; hold slack +0.095 and +0.078 ns | whole sign-off of each level |
+| Flat timing across the hierarchy | slack not negative | setup +0.542 ns slow, hold +0.003 ns fast, `fe_` hold +0.003 ns fast (nominal RC at both corners) | `make check-flat-timing` |
+| Starting standard-cell utilization | 52% | slice 55.3%, top 56.6% after placement (the outline is sized to 52.0% and 51.9%) | `make check-utilization` |
+| Plain channels between slices | at most 50 um | 40.32 um | `make check-channels` |
+| Issue to slice adder register | at most 24 cycles | 23 cycles | `make check-latency` |
 | Slab pass | at most 32,832 cycles | 32,804 cycles | testbench workload run |
-| Idle standard-cell power | at most 15% of full load | 7.5% (estimate) | own power script |
-| Hold buffers | under 10% of cell area (4% frozen) | not yet measured on a routed top | |
-| Static IR drop | 3% per rail (1.5% each level) | not yet measured | |
-| Cells | slice about 15,000, top about 16,000 | 13,862 and 20,358 at synthesis | FRAC_BITS study |
+| Idle standard-cell power | at most 15% of full load | 8.6% (estimate: RTL activity on the routed netlists with extracted parasitics) | `make check-power` |
+| Hold buffers | under 10% of cell area (4% frozen) | slice 1.48%, top 0.23% | `make check-hold` |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.03%, top 0.48% | whole sign-off of each level |
+| Cells | slice about 15,000, top about 16,000 | 13,858 and 20,350 at synthesis | sign-off `size`, FRAC_BITS study |
 | Banned cells after the kit update | none | ECO not yet run | |
 
 ## Status
 
-- Specification, interface, design review table and integration notes:
-  `doc/`.
-- RTL (`rtl/`), bit-exact reference model (`model/`), self-checking
-  testbench (`tb/`): all nine testbench runs pass on the RTL; coverage is
-  99.7% of lines, and 27 of 30 mutants are caught.
-- Layout: both levels synthesized, floorplanned, scan-stitched and placed
-  (`flow/`, `constraints/`). Clock trees, routing, GDS, the slice's abstract
-  from its routed layout, and the ECO are open.
-- Sign-off: `signoff run --early` passes at both levels. No whole sign-off
-  run has been made yet, so nothing is signed off.
+- Specification, interface, design review table and integration notes are
+  in `doc/`. The RTL is frozen at commit `6221480`, and the specification
+  derives the die outline (4,324.32 x 2,162.16 um, slices of
+  1,027.20 x 1,685.88 um) from 52% utilization at freeze.
+- RTL (`rtl/`), bit-exact reference model (`model/`) and self-checking
+  testbench (`tb/`): all nine runs pass on the RTL and on both netlists
+  (sign-off `gatesim`); coverage and mutants pass at both levels.
+- Layout (`flow/`, `constraints/`): both levels go from synthesis through
+  scan, clock trees, routing, fill and GDS with no routing or DRC violation.
+- The project's own checks (`make checks`) all pass on the routed layouts:
+  scan shift through all 42 chains, the four-state reset check, latency,
+  utilization, channels, hold cells, idle power, flat timing and the slice's
+  port buffers. The clock-pin slew check is skipped with a printed reason,
+  because no SDC sets a clock-path transition limit.
+- Open: the `fe_` port-buffer item above, the kit-update ECO and the
+  hand-off views.
 
 ## Building
 
@@ -59,7 +72,9 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | --- | --- |
 | `make place-slice` | slice from RTL to detailed placement |
 | `make place-top` | top to detailed placement, with the slice's abstract |
-| `make checks` | the project's own checks (scan, reset, latency, utilization, channels, hold cells, idle power, clock slew, flat timing) |
+| `make route-slice gds-slice` | slice through routing and GDS |
+| `make route-top gds-top` | top through routing and GDS |
+| `make checks` | the project's own checks (scan, reset, latency, utilization, channels, hold cells, idle power, clock slew, flat timing, partition port buffers) |
 | `make signoff` | the whole sign-off of both levels, then the project's checks |
 | `bash .ci/run` | the landing checks |
 
