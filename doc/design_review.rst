@@ -40,7 +40,7 @@ commit, and other figures name their run in the run records.
        budget.
      - flat timing across the hierarchy (slow and fast, hold on every
        ``fe_`` bit), hold-buffer area
-     - built; at placement (ideal clocks) all 772 ``fe_`` bits meet hold, worst +0.203 ns fast
+     - passes on the routed levels: all 772 ``fe_`` bits meet hold, worst +0.003 ns fast at nominal RC
    * - 2
      - Top utilization. With a 4,310 x 2,156 um die and 1,030 x 1,670 um
        slices, the top keeps 0.75 to 1.36 mm2 for about 0.34 mm2 of cells
@@ -148,7 +148,7 @@ commit, and other figures name their run in the run records.
        bank keep at least 0.3 ns at every corner (Budgets).
      - sign-off timing at the slow and fast corners, with the bank paths
        quoted in the run records
-     - no routed layout yet
+     - passes: bank read path 2.54 ns slow, hold into the banks 0.32 ns fast (slice) and 0.355 ns (top)
    * - 13
      - Each delay cell that the kit update removes costs about 2.3 times its
        area in buffers.
@@ -156,7 +156,7 @@ commit, and other figures name their run in the run records.
      - All hold cells together stay under 4% of cell area in the frozen
        design (Budgets).
      - hold-buffer area, frozen and ECO layouts
-     - built; not yet run on a frozen routed top
+     - passes on the routed levels: 1.48% (slice), 0.23% (top); ECO not run yet
    * - 14
      - A 101 um band along the slice's south edge cannot hold the 960 input
        and staging flops with their load multiplexers at 52%.

@@ -192,16 +192,21 @@ and the block's ECO views timed with the updated RC rules.
 Figures
 -------
 
-=============================== ============================== ========================
-Figure                          Value                          Status
-=============================== ============================== ========================
-block outline                   about 4,260 x 2,130 um         first floorplan, solved
-                                                               again at RTL freeze
-slice outline                   about 1,017 x 1,662 um         as above
-placed cells                    about 76,000                   estimate before synthesis
-power at full load              not yet measured
-idle standard-cell power        at most 15% of full load       budget, not yet measured
-static IR drop                  at most 3% per rail            budget, not yet measured
-scan chain lengths              at most 512 flops              chains not yet stitched
-timing at the ports             budgets above                  not yet signed off
-=============================== ============================== ========================
+=============================== ============================== ==============================
+Figure                          Value                          Source
+=============================== ============================== ==============================
+block outline                   4,324.32 x 2,162.16 um         outline at RTL freeze
+slice outline                   1,027.20 x 1,685.88 um         outline at RTL freeze
+placed cells                    72,438 (four slices and top)   sign-off of the routed top
+power at full load              232.5 mW, of which 207.6 mW    sign-off, workload run,
+                                in the top's banks and slices  typical corner
+idle standard-cell power        8.6% of full load              estimate: RTL activity on
+                                                               the routed netlists
+static IR drop                  0.48% (top) and 0.03% (slice)  sign-off of each level
+scan chain lengths              99 to 502 flops, 42 chains     scan shift check
+timing at the ports             budgets above, met             sign-off of each level
+=============================== ============================== ==============================
+
+The figures are those of the layouts of commit ``c012629``. The block is not
+signed off: the top's sign-off leaves the ``fe_`` port-buffer item open (see
+the run record "Top level, first routed pass").
