@@ -33,3 +33,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at RTL freeze: 1,027.20 x 1,685.88 um, sized for 52% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1731735
+max = 1731737

@@ -79,3 +79,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 32832
+
+# outline at RTL freeze: 4,324.32 x 2,162.16 um, exactly 2:1, sized for 52% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9349871
+max = 9349872
