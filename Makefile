@@ -752,3 +752,6 @@ doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def $(SLICE)/final.def $(TOP)/fina
 	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(SLICE)/logs/doc_picture.log 2>&1
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/7_dpl.def PICTURE_PNG=doc/images/vbf_top_placed.png \
 	  PICTURE_RESOLUTION=3.0 openroad -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
+
+# kit update and ECO
+include flow/eco/eco.mk
