@@ -15,6 +15,8 @@ PNR_RUN = $(PNR_TOOL) -exit
 # equivalence: reference, job file and run in one script
 EQ_RUN = tools/eqcheck/run.sh
 EQ_BUDGET_S := 900
+# two netlists of one level, registers paired by name
+EQ_NETLISTS_RUN = tools/eqcheck/netlists.sh
 
 TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL); do \
 	printf '%s: ' $$tool; $$tool --version 2>&1 | head -n 1; done
