@@ -390,9 +390,11 @@ need = for file in $(1) _; do [ "$$file" = _ ] || [ -s "$$file" ] || { echo "mis
 	check-clock-slew check-clock-slew-bad check-flat-timing check-flat-timing-bad signoff
 
 checks: check-scan check-reset check-latency check-utilization check-channels check-hold check-power \
-	check-clock-slew check-flat-timing check-partition-buffers
+	check-clock-slew check-flat-timing check-partition-buffers check-ir-sources check-ir-sum
 checks-bad: check-scan-bad check-reset-bad check-latency-bad check-utilization-bad check-channels-bad check-hold-bad check-power-bad \
-	check-clock-slew-bad check-flat-timing-bad check-partition-buffers-bad
+	check-clock-slew-bad check-flat-timing-bad check-partition-buffers-bad check-ir-sources-bad check-ir-sum-bad
+
+include scripts/ir_drop.mk
 
 # buffers at the slice's fe_ inputs
 # The top's fe_ ports meet the slice pins straight above them, and sign-off
