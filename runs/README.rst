@@ -31,6 +31,8 @@ Records
 - Top level, first routed pass (``top-first-pass.rst``): clock tree with the
   slices' pins delivered early, routing, GDS and two whole sign-off runs, the
   last one SIGNOFF OPEN on the ``fe_`` port-buffer item alone.
+- Static IR drop across the two levels (``ir-drop.rst``): the slice fed at
+  the top's vias onto its pins, and the drops of both levels added up.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the
