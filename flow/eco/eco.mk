@@ -53,3 +53,144 @@ kit-eco-bad: $(KIT_ECO_FILES)
 	@if $(call kit_update,$(KIT_ECO)/lib,$(KIT_ECO)/bad,$(KIT_ECO)/bad/kit_update.rpt) > $(KIT_ECO)/bad/run.log 2>&1; then \
 	  echo "the kit update passed a kit without the banned cells"; exit 1; fi
 	@grep -m 1 'not found' $(KIT_ECO)/bad/run.log | sed 's/^/fails as expected: /'
+
+# slice ECO
+# The frozen routed slice with the updated kit's cells, RC and rules. Only
+# the cells that the ECO adds or resizes move, and only their nets are routed
+# again.
+SLICE_ECO := $(BUILD)/vbf_slice_eco
+SLICE_ECO_INPUT := $(SLICE)/final.odb
+SLICE_ECO_COMMON := $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/clock_report.tcl $(SLICE_FLOW)/strict_sdc.tcl \
+	$(SLICE_SDC) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(KIT_ECO_FILES)
+SLICE_ECO_ENV = $(SLICE_ROUTE_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_LEF) SC_LEF=$(ECO_CELL_LEF) \
+	LIB_FILES='$(call eco_liberty,slow_1p08V_125C) $(BANK_LIB_SLOW)' \
+	FAST_LIB_FILES='$(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST)' \
+	ECO_INPUT=$(SLICE_ECO_INPUT) RESULTS_DIR=$(SLICE_ECO) REPORTS_DIR=$(SLICE_ECO)/reports \
+	BANNED_CELLS='$(KIT_ECO_BANNED)'
+
+$(SLICE_ECO)/stamps/eco: $(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl FORCE
+	$(call stamp,$(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl,$(SLICE_ECO_ENV))
+$(SLICE_ECO)/final.odb $(SLICE_ECO)/final.def $(SLICE_ECO)/final.v $(SLICE_ECO)/split_instances.txt &: $(SLICE_ECO)/stamps/eco
+	@mkdir -p $(SLICE_ECO)/logs $(SLICE_ECO)/reports
+	env $(SLICE_ECO_ENV) $(PNR_RUN) flow/eco/slice_eco.tcl 2>&1 | tee $(SLICE_ECO)/logs/eco.log
+	cat $(SLICE_ECO)/reports/eco_banned_after.rpt $(SLICE_ECO)/reports/final_timing.rpt
+
+# Sign-off compares the final netlist with a synthesized one, register by
+# register, and reads both with the updated kit: the RTL is synthesized again
+# on that kit.
+$(SLICE_ECO)/1_synth.v: CELL_LIB_SLOW := $(call eco_liberty,slow_1p08V_125C)
+$(SLICE_ECO)/1_synth.v: TECH_LEF := $(ECO_TECH_LEF)
+$(SLICE_ECO)/1_synth.v: CELL_LEF := $(ECO_CELL_LEF)
+$(SLICE_ECO)/stamps/1_synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(KIT_ECO_FILES) FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(KIT_ECO_FILES) $(BANK_LIB_SLOW) $(BANK_LEF),$(SYNTH_DONT_USE) $(SLICE_RTL) $(SLICE_RESETS))
+$(SLICE_ECO)/1_synth.v: $(SLICE_ECO)/stamps/1_synth
+	$(call synthesize,vbf_slice_eco,vbf_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_RESETS),)
+
+SLICE_ECO_GDS_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF)
+
+$(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.def $(SLICE_FLOW)/gds.py $(SLICE_ECO_GDS_LEFS) $(LAYER_MAP) $(CELL_GDS) $(BANK_GDS)
+	klayout -zz -r $(SLICE_FLOW)/gds.py -rd design_def=$(abspath $<) -rd top_cell=vbf_slice \
+	  -rd lefs='$(abspath $(SLICE_ECO_GDS_LEFS))' -rd layouts='$(abspath $(CELL_GDS) $(BANK_GDS))' \
+	  -rd layer_map=$(abspath $(LAYER_MAP)) -rd gds_out=$(abspath $(@:.gds=.new.gds)) > $(SLICE_ECO)/logs/gds.log 2>&1 \
+	  || { tail -n 5 $(SLICE_ECO)/logs/gds.log; exit 1; }
+	tail -n 1 $(SLICE_ECO)/logs/gds.log
+	mv $(@:.gds=.new.gds) $@
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v
+
+# The sign-off tools cannot read the router's own database, so the start of
+# the frozen comparison is the frozen DEF read with the LEFs it was built on.
+SLICE_ECO_START := $(SLICE_ECO)/start.odb
+$(SLICE_ECO_START): $(SLICE)/final.def flow/eco/start_db.tcl $(PLATFORM_FILES) $(BANK_LEF)
+	@mkdir -p $(@D)/logs
+	env START_LEFS='$(TECH_LEF) $(CELL_LEF) $(BANK_LEF)' START_DEF=$< START_DB=$@.new \
+	  openroad -no_splash -exit flow/eco/start_db.tcl > $(@D)/logs/start.log 2>&1 || { tail -n 5 $(@D)/logs/start.log; exit 1; }
+	mv $@.new $@
+
+# equivalence of the ECO netlist with the frozen one
+# Both are read with the installed kit, which still has the removed cells.
+ECO_EQ_LIBS := $(CELL_LIB_SLOW) $(BANK_LIB_SLOW)
+EQ_SLICE_ECO = $(EQ_NETLISTS_RUN) vbf_slice $(1) $(SLICE)/final.v $(2) '$(ECO_EQ_LIBS)' core_clk $(THREADS) $(EQ_BUDGET_S)
+
+.PHONY: equiv-slice-eco equiv-slice-eco-bad
+equiv-slice-eco: $(SLICE)/final.v $(SLICE_ECO)/final.v
+	$(call EQ_SLICE_ECO,$(SLICE_ECO),$(SLICE_ECO)/final.v)
+
+# The first split with the inputs of its nor2b exchanged must fail.
+equiv-slice-eco-bad: $(SLICE)/final.v $(SLICE_ECO)/final.v
+	@mkdir -p $(SLICE_ECO)/bad/eq
+	awk '!done && /sg13g2_nor2b_1 .*_nor \(\.A\(/ { first = $$0; getline second; \
+	  sub(/\.A\(/, ".B_N(", first); sub(/\.B_N\(/, ".A(", second); print first; print second; done = 1; next } { print }' \
+	  $(SLICE_ECO)/final.v > $(SLICE_ECO)/bad/eq/final.v
+	@! cmp -s $(SLICE_ECO)/final.v $(SLICE_ECO)/bad/eq/final.v
+	@if $(call EQ_SLICE_ECO,$(SLICE_ECO)/bad/eq,$(SLICE_ECO)/bad/eq/final.v) > $(SLICE_ECO)/bad/eq/run.log 2>&1; then \
+	  echo "equivalence passed a split with its inputs exchanged"; exit 1; fi
+	@tail -n 1 $(SLICE_ECO)/bad/eq/run.log | sed 's/^/fails as expected: /'
+
+# checks of the ECO layouts
+# Each level after the kit update: no banned instance in its final netlist,
+# clock trees and scan included, and its macros and the supply shapes on
+# Metal1, Metal5 and TopMetal1 as in the frozen layout. A level whose ECO
+# layout is missing fails.
+ECO_LEVELS := vbf_slice vbf_top
+ECO_SUPPLY_LAYERS := Metal1 Metal5 TopMetal1
+eco_dir = $(BUILD)/$(1)_eco
+eco_frozen_lefs = $(TECH_LEF) $(CELL_LEF) $(BANK_LEF) $(if $(filter vbf_top,$(1)),$(TOP)/abstract/vbf_slice.lef)
+eco_final_lefs = $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF) $(if $(filter vbf_top,$(1)),$(call eco_dir,vbf_slice)/abstract/vbf_slice.lef)
+# four banks in the slice; four banks and four slices at the top
+eco_macros = $(if $(filter vbf_top,$(1)),8,4)
+ECO_CHECKS := $(CHECKS)/eco
+BANNED_CHECK = python3 scripts/banned_cells.py $(foreach cell,$(KIT_ECO_BANNED),--ban $(cell))
+
+# $(call supply_macros,LEFS,DEF,OUT)
+supply_macros = env CHECK_LEFS='$(1)' CHECK_DEF=$(2) CHECK_LAYERS='$(ECO_SUPPLY_LAYERS)' CHECK_OUT=$(3) \
+	openroad -no_splash -exit scripts/supply_macros.tcl > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
+# $(call compare_frozen,LEVEL,FINAL_DEF,FOLDER)
+define compare_frozen
+	@mkdir -p $(3)
+	@$(call need,$(BUILD)/$(1)/final.def $(2),2)
+	$(call supply_macros,$(call eco_frozen_lefs,$(1)),$(BUILD)/$(1)/final.def,$(3)/$(1)_frozen.txt)
+	$(call supply_macros,$(call eco_final_lefs,$(1)),$(2),$(3)/$(1)_eco.txt)
+	python3 scripts/compare_frozen_layout.py --start $(3)/$(1)_frozen.txt --final $(3)/$(1)_eco.txt \
+	  $(foreach layer,$(ECO_SUPPLY_LAYERS),--layer $(layer)) --macros $(call eco_macros,$(1))
+endef
+
+.PHONY: check-banned-cells check-banned-cells-bad check-eco-layout check-eco-layout-bad
+check-banned-cells:
+	@status=0; for level in $(ECO_LEVELS); do \
+	  $(BANNED_CHECK) --level $${level}_eco --netlist $(BUILD)/$${level}_eco/final.v || status=1; \
+	done; exit $$status
+
+# the frozen slice, full of them
+check-banned-cells-bad:
+	@$(call need,$(SLICE)/final.v,1)
+	@if $(BANNED_CHECK) --level vbf_slice --netlist $(SLICE)/final.v > $(SLICE_ECO)/logs/banned_bad.log 2>&1; then \
+	  echo "the banned-cell check passed the frozen slice"; exit 1; fi
+	@grep -m 1 '^FAIL' $(SLICE_ECO)/logs/banned_bad.log | sed 's/^/fails as expected: /'
+
+check-eco-layout:
+	@status=0; for level in $(ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory -s eco-layout-run LEVEL=$$level || status=1; \
+	done; exit $$status
+
+.PHONY: eco-layout-run
+eco-layout-run:
+	$(call compare_frozen,$(LEVEL),$(call eco_dir,$(LEVEL))/final.def,$(ECO_CHECKS))
+
+# The slice's ECO layout with a bank moved 10 um east and one Metal5 via of
+# the grid taken out.
+check-eco-layout-bad:
+	@mkdir -p $(ECO_CHECKS)/bad
+	@$(call need,$(SLICE_ECO)/final.def,1)
+	awk '/^ *- .* $(BANK_MASTER) / && !moved { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3) + 10000; \
+	  $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
+	  /^ *NEW Metal5 .*via/ && !dropped { dropped = 1; next } { print }' \
+	  $(SLICE_ECO)/final.def > $(ECO_CHECKS)/bad/vbf_slice.def
+	@if $(MAKE) --no-print-directory -s eco-layout-bad-run > $(ECO_CHECKS)/bad/run.log 2>&1; then \
+	  echo "the ECO layout check passed a moved bank and a missing via"; exit 1; fi
+	@grep '^FAIL' $(ECO_CHECKS)/bad/run.log | sed 's/^/fails as expected: /'
+
+.PHONY: eco-layout-bad-run
+eco-layout-bad-run:
+	$(call compare_frozen,vbf_slice,$(ECO_CHECKS)/bad/vbf_slice.def,$(ECO_CHECKS)/bad)
