@@ -695,41 +695,6 @@ check-clock-slew-bad:
 	  echo "the clock slew check passed a limit of 1 ps"; exit 1; fi
 	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/run.log | sed 's/^/fails as expected: /'
 
-# flat timing across the hierarchy
-FLAT := $(CHECKS)/flat_timing
-FLAT_CORNERS := slow fast
-
-# $(call flat_timing,CORNER,SDC,LOG)
-flat_timing = env CHECK_LIBS='$(LIBS_$(1))' $(FLAT_NETLISTS) $(call flat_parasitics,$(1)) CHECK_MODE=func \
-	CHECK_SDC=$(2) CHECK_CORNER=$(1) $(PNR_RUN) scripts/flat_timing.tcl > $(3) 2>&1
-
-# $(call flat_corner,CORNER)
-define flat_corner
-	@echo "flat timing at $(1): $(strip $(call flat_basis,$(1)))"
-	@$(call flat_timing,$(1),$(TOP_SDC),$(FLAT)/$(1).log) || { tail -n 20 $(FLAT)/$(1).log; exit 1; }
-	@grep -E '^FIGURE|fe_ ports' $(FLAT)/$(1).log
-
-endef
-
-check-flat-timing: $(if $(call ROUTED,slow),,check-parasitics)
-	@$(call need,$(call level_netlist,vbf_slice) $(call level_netlist,vbf_top),2)
-	@mkdir -p $(FLAT)
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner)))
-	@! grep -q '^RESULT fail' $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).log)
-	@test $$(grep -c '^RESULT pass' $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner).log) | awk -F: '{ s += $$NF } END { print s }') \
-	  -eq $(words $(FLAT_CORNERS))
-
-# every fe_ input arriving 3 ns before the clock edge, which no register holds
-check-flat-timing-bad: $(if $(call ROUTED,slow),,check-parasitics)
-	@mkdir -p $(CHECKS_BAD)/flat_timing
-	{ cat $(TOP_SDC); echo 'set_input_delay {*}$$core_outside -min -3.0 [get_ports {fe_data[*] fe_strobe[*]}]'; } \
-	  > $(CHECKS_BAD)/flat_timing/vbf_top.sdc
-	@$(call flat_timing,slow,$(CHECKS_BAD)/flat_timing/vbf_top.sdc,$(CHECKS_BAD)/flat_timing/run.log) \
-	  || { tail -n 20 $(CHECKS_BAD)/flat_timing/run.log; exit 1; }
-	@if grep -q '^RESULT pass' $(CHECKS_BAD)/flat_timing/run.log; then \
-	  echo "flat timing passed fe_ inputs 3 ns early"; exit 1; fi
-	@grep -E '^FIGURE flat_fe|fe_ ports' $(CHECKS_BAD)/flat_timing/run.log | sed 's/^/fails as expected: /'
-
 # sign-off of both levels, one at a time, then the checks above
 SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
 
@@ -757,3 +722,6 @@ doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def $(SLICE)/final.def $(TOP)/fina
 
 # kit update and ECO
 include flow/eco/eco.mk
+
+# flat timing and the capacitance preview
+include scripts/flat_timing.mk

@@ -1,0 +1,123 @@
+# Flat timing across the hierarchy and the capacitance preview, included by the project Makefile
+
+# flat timing across the hierarchy
+# The flat design is read as sign-off left each level: its netlist and its
+# own extraction, at max RC for the slow corner and min RC for the fast one.
+# Sign-off times with the Liberty of the kit's OpenROAD platform, whose cells
+# are 15 to 30 ps apart from the kit's newer release on short hold paths, so
+# these runs read the same files.
+FLAT := $(CHECKS)/flat_timing
+FLAT_SIGNOFF := $(BUILD)/signoff
+FLAT_VIEWS := flat slice top
+FLAT_MODES := func idle shift
+FLAT_CORNERS := slow fast
+FLAT_THREADS := 2
+FLAT_WORST := 10
+FLAT_LIB_DIR := $(PLATFORM_SOURCE)/lib
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+FLAT_LIBS_slow := $(FLAT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLAT_LIB_DIR)/$(BANK_MASTER)_slow_1p08V_125C.lib
+FLAT_LIBS_fast := $(FLAT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLAT_LIB_DIR)/$(BANK_MASTER)_fast_1p32V_m55C.lib
+
+# least flat hold slack of each boundary class, in ns
+# The specification sets these from the flat and alone figures of this check.
+FLAT_HOLD_MARGIN_FE ?= 0.0
+FLAT_HOLD_MARGIN_BROADCAST ?= 0.0
+FLAT_HOLD_MARGIN_SUM ?= 0.0
+FLAT_MARGINS = --margin fe=$(FLAT_HOLD_MARGIN_FE) --margin broadcast=$(FLAT_HOLD_MARGIN_BROADCAST) \
+	--margin sum=$(FLAT_HOLD_MARGIN_SUM)
+
+signoff_netlist = $(FLAT_SIGNOFF)/$(1)/layout/final.v
+signoff_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(FLAT_CORNER_$(2)).spef
+FLAT_SIGNOFF_FILES := $(foreach level,vbf_slice vbf_top,$(FLAT_SIGNOFF)/$(level)/report.json $(call signoff_netlist,$(level)) \
+	$(foreach corner,$(FLAT_CORNERS),$(call signoff_spef,$(level),$(corner))))
+FLAT_VIEW_LIBS := $(foreach corner,$(FLAT_CORNERS),$(TOP)/abstract/vbf_slice_$(corner).lib)
+
+$(FLAT_SIGNOFF_FILES):
+	@echo "missing input: $@ (make signoff runs the whole sign-off of both levels first)"; exit 1
+
+flat_netlists_flat = $(call signoff_netlist,vbf_slice) $(call signoff_netlist,vbf_top)
+flat_netlists_slice = $(call signoff_netlist,vbf_slice)
+flat_netlists_top = $(call signoff_netlist,vbf_top)
+flat_level = $(if $(filter slice,$(1)),vbf_slice,vbf_top)
+
+# $(call flat_run,VIEW,MODE,CORNER,FOLDER,TOP_SDC,SPEF_FUNCTION)
+flat_run = env CHECK_THREADS=$(FLAT_THREADS) CHECK_WORST=$(FLAT_WORST) CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+	CHECK_LIBS='$(FLAT_LIBS_$(3)) $(if $(filter top,$(1)),$(TOP)/abstract/vbf_slice_$(3).lib)' \
+	CHECK_NETLISTS='$(flat_netlists_$(1))' CHECK_SDC=$(if $(filter slice,$(1)),$(SLICE_SDC),$(5)) \
+	CHECK_SPEF=$(call $(6),$(call flat_level,$(1)),$(3)) CHECK_SLICE_SPEF=$(call $(6),vbf_slice,$(3)) \
+	CHECK_TABLE=$(4)/$(1)_$(2)_$(3).tsv $(PNR_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -n 20 $(4)/$(1)_$(2)_$(3).log; exit 1; }
+
+FLAT_BASIS = sign-off netlists and parasitics (max RC slow, min RC fast) of $(FLAT_SIGNOFF)/vbf_slice and \
+	$(FLAT_SIGNOFF)/vbf_top, the platform Liberty, and the slice views in $(TOP)/abstract for the top alone
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing: $(FLAT_SIGNOFF_FILES)
+	@$(call need,$(FLAT_VIEW_LIBS) $(FLAT_LIBS_slow) $(FLAT_LIBS_fast),6)
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.tsv
+	@echo "flat timing: $(strip $(FLAT_BASIS))"
+	@$(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(view),$(mode),$(corner),$(FLAT),$(TOP_SDC),signoff_spef);)))
+	python3 scripts/flat_timing_summary.py $(FLAT)/*.tsv --views '$(FLAT_VIEWS)' --modes '$(FLAT_MODES)' \
+	  --corners '$(FLAT_CORNERS)' $(FLAT_MARGINS) --signoff $(FLAT_SIGNOFF) --basis '$(strip $(FLAT_BASIS))' \
+	  --json $(FLAT)/summary.json --rst $(FLAT)/summary.rst
+
+# Every fe_ input arriving 3 ns before the clock edge, which no register
+# holds. The check's own margins are then tried on the good runs with an fe_
+# margin of 1 ns, which no flat run meets.
+check-flat-timing-bad: $(FLAT_SIGNOFF_FILES)
+	@mkdir -p $(CHECKS_BAD)/flat_timing
+	@rm -f $(CHECKS_BAD)/flat_timing/*.tsv
+	{ cat $(TOP_SDC); echo 'set_input_delay {*}$$core_outside -min -3.0 [get_ports {fe_data[*] fe_strobe[*]}]'; } \
+	  > $(CHECKS_BAD)/flat_timing/vbf_top.sdc
+	@$(call flat_run,flat,func,fast,$(CHECKS_BAD)/flat_timing,$(CHECKS_BAD)/flat_timing/vbf_top.sdc,signoff_spef)
+	@if python3 scripts/flat_timing_summary.py $(CHECKS_BAD)/flat_timing/flat_func_fast.tsv --views flat --modes func \
+	  --corners fast $(FLAT_MARGINS) --basis 'bad input' > $(CHECKS_BAD)/flat_timing/summary.log 2>&1; then \
+	  echo "flat timing passed fe_ inputs 3 ns early"; exit 1; fi
+	@grep -m 1 '^FAIL flat func fast fe' $(CHECKS_BAD)/flat_timing/summary.log | sed 's/^/fails as expected: /'
+	@test -s $(FLAT)/flat_func_fast.tsv || { echo "missing input: $(FLAT)/flat_func_fast.tsv (make check-flat-timing)"; exit 1; }
+	@if python3 scripts/flat_timing_summary.py $(FLAT)/flat_func_fast.tsv --views flat --modes func --corners fast \
+	  $(FLAT_MARGINS) --margin fe=1.0 --basis 'margin of 1 ns' > $(CHECKS_BAD)/flat_timing/margin.log 2>&1; then \
+	  echo "flat timing passed an fe_ hold margin of 1 ns"; exit 1; fi
+	@grep -m 1 '^FAIL flat func fast fe' $(CHECKS_BAD)/flat_timing/margin.log | sed 's/^/fails as expected: /'
+
+# capacitance preview
+# The frozen layouts as sign-off read them, extracted again with the kit
+# update's rules. Sign-off's max and min RC differ from its nominal SPEF in
+# the C_UNIT line alone, so the preview scales its own nominal SPEF by the
+# factors read from sign-off's files.
+PREVIEW := $(BUILD)/flat_preview
+PREVIEW_LEFS := $(PLATFORM_SOURCE)/lef/sg13g2_tech.lef $(PLATFORM_SOURCE)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_SOURCE)/lef/$(BANK_MASTER).lef
+preview_spef = $(PREVIEW)/$(1)_$(2).spef
+signoff_c_unit = $$(awk '$$1 == "*C_UNIT" && $$3 == "PF" { print $$2; exit }' $(call signoff_spef,$(1),$(2)))
+
+# $(call preview_extract,LEVEL,EXTRA_LEF)
+define preview_extract
+	@$(call need,$(FLAT_SIGNOFF)/$(1)/layout/final.def $(ECO_SIGNOFF_RULES) $(2),$(words _ _ $(2)))
+	env CHECK_LEFS='$(PREVIEW_LEFS) $(2)' CHECK_DEF=$(FLAT_SIGNOFF)/$(1)/layout/final.def CHECK_RULES=$(ECO_SIGNOFF_RULES) \
+	  CHECK_SPEF=$(PREVIEW)/$(1)_nominal.spef openroad -no_splash -threads $(FLAT_THREADS) -exit scripts/preview_extract.tcl \
+	  > $(PREVIEW)/$(1)_extract.log 2>&1 || { tail -n 20 $(PREVIEW)/$(1)_extract.log; exit 1; }
+	$(foreach corner,$(FLAT_CORNERS),scale=$(call signoff_c_unit,$(1),$(corner)); \
+	  [ -n "$$scale" ] || { echo "no C_UNIT in $(call signoff_spef,$(1),$(corner))"; exit 1; }; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(PREVIEW)/$(1)_nominal.spef > $(call preview_spef,$(1),$(corner)); \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(call preview_spef,$(1),$(corner)) || { echo "C_UNIT of $(1) not scaled"; exit 1; };)
+endef
+
+PREVIEW_BASIS = frozen layouts of $(FLAT_SIGNOFF) extracted with $(ECO_SIGNOFF_RULES) (max RC slow, min RC fast), \
+	the platform Liberty, and the frozen slice views for the top alone
+
+.PHONY: cap-preview
+cap-preview: $(FLAT_SIGNOFF_FILES) $(ECO_SIGNOFF_RULES)
+	@$(call need,$(FLAT_VIEW_LIBS) $(TOP)/abstract/vbf_slice.lef,3)
+	@test -s $(FLAT)/summary.json || { echo "missing input: $(FLAT)/summary.json (make check-flat-timing)"; exit 1; }
+	@mkdir -p $(PREVIEW)
+	@rm -f $(PREVIEW)/*.tsv
+	$(call preview_extract,vbf_slice,)
+	$(call preview_extract,vbf_top,$(TOP)/abstract/vbf_slice.lef)
+	@$(foreach view,$(FLAT_VIEWS),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(view),func,$(corner),$(PREVIEW),$(TOP_SDC),preview_spef);))
+	python3 scripts/cap_preview.py --frozen $(FLAT) --preview $(PREVIEW) --basis '$(strip $(PREVIEW_BASIS))' \
+	  --json $(PREVIEW)/summary.json --rst $(PREVIEW)/summary.rst
