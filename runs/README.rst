@@ -33,6 +33,11 @@ Records
   last one SIGNOFF OPEN on the ``fe_`` port-buffer item alone.
 - Static IR drop across the two levels (``ir-drop.rst``): the slice fed at
   the top's vias onto its pins, and the drops of both levels added up.
+- Flat timing on sign-off's parasitics (``flat-timing.rst``): the boundary
+  classes of the slices and the top in every mode, flat and each level
+  alone, and why the ``fe_`` hold is the thinnest.
+- Capacitance preview (``cap-preview.rst``): the frozen layouts timed once
+  under the kit update's wire capacitance.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

@@ -6,7 +6,7 @@ import json
 import sys
 from pathlib import Path
 
-from flat_timing_summary import SummaryError, read_tables, rst_table
+from flat_timing_summary import SummaryError, read_tables, rst_table, signoff_run
 
 VIEWS = ['flat', 'slice', 'top']
 CLASSES = ['fe', 'broadcast', 'sum', 'overall']
@@ -39,12 +39,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--frozen', required=True, help='folder of the flat timing tables')
     parser.add_argument('--preview', required=True, help='folder of the preview tables')
+    parser.add_argument('--signoff', required=True, help='sign-off folder that the frozen tables were timed from')
     parser.add_argument('--basis', required=True)
     parser.add_argument('--json')
     parser.add_argument('--rst')
     args = parser.parse_args()
 
     try:
+        # The frozen tables must come from the sign-off runs that are there now.
+        frozen_runs = json.loads((Path(args.frozen) / 'summary.json').read_text())['signoff_runs']
+        for level, run in frozen_runs.items():
+            now = signoff_run(args.signoff, level)
+            if (now['final_def_sha256'], now['written_utc']) != (run['final_def_sha256'], run['written_utc']):
+                raise SummaryError(f'the flat timing tables are older than the sign-off run of {level}: '
+                                   'run make check-flat-timing again')
         names = [f'{view}_func_{corner}.tsv' for view in VIEWS for corner in ('slow', 'fast')]
         frozen = read_tables([Path(args.frozen) / name for name in names])
         preview = read_tables([Path(args.preview) / name for name in names])
@@ -62,7 +70,7 @@ def main():
                 print(f'FIGURE preview_{view}_{name}_hold_fast_ns {hold[1]:.3f}')
         worst = {view: {'frozen': worst_list(frozen, view), 'preview': worst_list(preview, view)}
                  for view in ('top', 'flat')}
-    except (SummaryError, OSError, ValueError) as error:
+    except (SummaryError, OSError, ValueError, KeyError) as error:
         print(f'cap_preview: {error}', file=sys.stderr)
         print('RESULT fail')
         return 1

@@ -119,5 +119,5 @@ cap-preview: $(FLAT_SIGNOFF_FILES) $(ECO_SIGNOFF_RULES)
 	$(call preview_extract,vbf_top,$(TOP)/abstract/vbf_slice.lef)
 	@$(foreach view,$(FLAT_VIEWS),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,$(view),func,$(corner),$(PREVIEW),$(TOP_SDC),preview_spef);))
-	python3 scripts/cap_preview.py --frozen $(FLAT) --preview $(PREVIEW) --basis '$(strip $(PREVIEW_BASIS))' \
+	python3 scripts/cap_preview.py --frozen $(FLAT) --preview $(PREVIEW) --signoff $(FLAT_SIGNOFF) --basis '$(strip $(PREVIEW_BASIS))' \
 	  --json $(PREVIEW)/summary.json --rst $(PREVIEW)/summary.rst

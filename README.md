@@ -31,7 +31,7 @@ routed figures are from the layouts of commit `c012629` with the RTL frozen at
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, slow corner, 5% OCV | 10 ns | setup slack slice +1.532 ns, top +0.253 ns; hold slack +0.095 and +0.078 ns | whole sign-off of each level |
-| Flat timing across the hierarchy | slack not negative | setup +0.542 ns slow, hold +0.003 ns fast, `fe_` hold +0.003 ns fast (nominal RC at both corners) | `make check-flat-timing` |
+| Flat timing across the hierarchy | slack not negative, hold margins of the specification | setup +0.558 ns slow, `fe_` hold +0.072 ns fast, with sign-off's parasitics (max RC slow, min RC fast) in func, idle and shift | `make check-flat-timing`, `runs/flat-timing.rst` |
 | Starting standard-cell utilization | 52% | slice 55.3%, top 56.6% after placement (the outline is sized to 52.0% and 51.9%) | `make check-utilization` |
 | Plain channels between slices | at most 50 um | 40.32 um | `make check-channels` |
 | Issue to slice adder register | at most 24 cycles | 23 cycles | `make check-latency` |
@@ -76,6 +76,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make route-top gds-top` | top through routing and GDS |
 | `make checks` | the project's own checks (scan, reset, latency, utilization, channels, hold cells, idle power, clock slew, flat timing, partition port buffers) |
 | `make signoff` | the whole sign-off of both levels, then the project's checks |
+| `make cap-preview` | the frozen layouts timed flat and alone under the kit update's wire capacitance (after `make check-flat-timing`) |
 | `bash .ci/run` | the landing checks |
 
 Each flow stage writes a database under `build/` and is redone only when the
