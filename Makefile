@@ -390,30 +390,11 @@ need = for file in $(1) _; do [ "$$file" = _ ] || [ -s "$$file" ] || { echo "mis
 	check-clock-slew check-clock-slew-bad check-flat-timing check-flat-timing-bad signoff
 
 checks: check-scan check-reset check-latency check-utilization check-channels check-hold check-power \
-	check-clock-slew check-flat-timing check-partition-buffers check-ir-sources check-ir-sum
+	check-clock-slew check-flat-timing check-ir-sources check-ir-sum
 checks-bad: check-scan-bad check-reset-bad check-latency-bad check-utilization-bad check-channels-bad check-hold-bad check-power-bad \
-	check-clock-slew-bad check-flat-timing-bad check-partition-buffers-bad check-ir-sources-bad check-ir-sum-bad
+	check-clock-slew-bad check-flat-timing-bad check-ir-sources-bad check-ir-sum-bad
 
 include scripts/ir_drop.mk
-
-# buffers at the slice's fe_ inputs
-# The top's fe_ ports meet the slice pins straight above them, and sign-off
-# looks for their buffers at the top only. The slice buffers each of these
-# inputs beside its pin, which this check holds to: one buffer and nothing
-# else on every fe_ input. Its bad input is the placed netlist, from before
-# the clock-tree stage adds the port buffers.
-PARTITION_BUFFERS = python3 scripts/partition_port_buffers.py --top vbf_slice --ports 'fe_data[*]' fe_strobe
-
-.PHONY: check-partition-buffers check-partition-buffers-bad
-check-partition-buffers:
-	test -s $(SLICE)/final.v || { echo "missing input: $(SLICE)/final.v"; exit 1; }
-	$(PARTITION_BUFFERS) --netlist $(SLICE)/final.v
-
-check-partition-buffers-bad:
-	test -s $(SLICE)/7_dpl.v || { echo "missing input: $(SLICE)/7_dpl.v"; exit 1; }
-	@if $(PARTITION_BUFFERS) --netlist $(SLICE)/7_dpl.v > $(SLICE)/logs/partition_buffers_bad.log; then \
-	  echo "check-partition-buffers passed a netlist without port buffers"; exit 1; fi
-	@tail -n 2 $(SLICE)/logs/partition_buffers_bad.log
 
 # scan shift
 # The kit's models give a flop's Q no delay, so in a zero-delay run a flop

@@ -390,6 +390,31 @@ vbf_top     Metal1 to TopMetal1    Metal1 rails, TopMetal1 and TopMetal2  TopMet
                                    straps
 =========== ====================== ====================================== ============
 
+Front-end buffer band. Every top port drives one buffer of the top beside
+its pin, so the integrator sees one known load on each. The 772 ``fe_``
+buffers (``sg13g2_buf_2``, 2.4 um wide, against a pin pitch of about 5.3 um)
+stand in one full-width row taken from the south core margin. The die edge,
+the band and the slices stack up as follows:
+
+=============================== ===================== ==========================
+Item                            From the die edge     Note
+=============================== ===================== ==========================
+``fe_`` pins                    0                     straight below the slice pins
+core and band row               3.78 to 7.56 um       one row of 3.78 um
+gap                             7.56 to 11.34 um      one row, rails kept apart
+slices                          from 11.34 um         as at RTL freeze
+=============================== ===================== ==========================
+
+The band's upper rail is then a full row clear of the slices' lowest rail,
+and the slices stay where the outline put them at RTL freeze. The top band
+above the slices keeps its rows, so its utilization only gains the 772
+buffers and the 4,304 x 3.78 = 16,270 um2 of the band row. Each slice that
+moved north by d um would have cost the top band about 4,300 d um2 of rows.
+No TopMetal2 strap lies that low, so the band's rails are fed by the
+TopMetal1 straps that run down the channels and at both ends of the core
+(three on ``VDD``, four on ``VSS``). The TopMetal2 straps keep their places
+(the first 24.57 um above the die edge, then every 52.92 um).
+
 TopMetal2 carries power only. The top joins each slice's TopMetal1 supply pins
 from its TopMetal2 straps, which are fed from the chip grid at both ends.
 Every bank's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are
@@ -504,10 +529,13 @@ The kit update raises wire capacitance by up to 12%, so the top keeps at
 least 0.4 ns of slow-corner slack on these paths at freeze. That covers a 12%
 rise on up to 0.4 / 0.12 = 3.3 ns of delay that scales with the wires.
 
-The samples reach a slice from the top's ``fe_`` pins straight below its own.
-The top's input delay of 4.0 ns plus 0.5 ns for that short route gives the
-slice's 4.5 ns, which leaves the slice 9.7 - 4.5 = 5.2 ns to its input
-registers.
+The samples reach a slice from the top's ``fe_`` pins straight below its own,
+through the top's port buffer in the band row. The top's input delay of
+4.0 ns plus 0.5 ns for the buffer and that short route gives the slice's
+4.5 ns, which leaves the slice 9.7 - 4.5 = 5.2 ns to its input registers. The
+buffer takes about 0.15 ns of the 0.5 ns at the slow corner. For hold the
+same buffer is a gain: its fast-corner delay adds to the ``fe_`` hold margin
+at the slice's input registers.
 
 Clock arrival. The whole design is timed against one mean clock arrival at
 the registers. Each slice's SDC gives ``core_clk`` a source latency equal to
@@ -568,11 +596,16 @@ hold grows to 1.22 ns on data and 1.38 ns on address. At the top of the window t
 ``A_MEN`` and ``A_WEN`` have 6.8 ns after their 0.97 ns of setup.
 
 Hold cells. Hold is met by skew first (the clock arrival and the bank lead
-above). The kit update bans the delay cells, and each one is replaced by about
-2.3 times its area in buffers. If all of the frozen design's 4% were delay
-cells, they would become 4 x 2.3 = 9.2% of the old cell area, in a design
-grown to 100 - 4 + 9.2 = 105.2%. That is 9.2 / 105.2 = 8.7%, which leaves
-1.3 points under the 10% limit for the hold repair that the ECO adds.
+above). The flow keeps the delay cells out from synthesis on, so hold repair
+inserts buffers, most of them ``sg13g2_buf_1``. The kit update bans that
+buffer, and each one becomes an ``sg13g2_buf_2``, 1.25 times its area, or is
+rebalanced. Hold cells are counted by the names that hold repair gives them
+(``hold*``). If all of the frozen design's 4% were ``buf_1``, they would
+become 4 x 1.25 = 5.0% of the old cell area, in a design grown to
+100 - 4 + 5.0 = 101% of it. That is 5.0 / 101 = 4.95%, which leaves about
+5 points under the 10% limit for the hold repair that the ECO adds under the
+new capacitance. The budget is therefore under 4% of cell area in the frozen
+design and under 10% after the ECO.
 
 Idle power. Between compounds the root gates are closed, so only the host
 link, the register file, the sequencer's control and the ``core_clk`` trunk

@@ -128,9 +128,9 @@ foreach inst $slices {
     set ok 0
     lappend notes "[$inst getName] is [$inst getOrient]"
   }
-  if {[um [expr {[$box yMin] - [$core yMin]}]] > 1.0} {
+  if {abs([um [expr {[$box yMin] - [$die yMin]}]] - $core_margin_y) > 0.005} {
     set ok 0
-    lappend notes "[$inst getName] is [um [expr {[$box yMin] - [$core yMin]}]] um off the south edge"
+    lappend notes "[$inst getName] is [um [expr {[$box yMin] - [$die yMin]}]] um off the south edge"
   }
   if {$previous ne ""} {
     set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]

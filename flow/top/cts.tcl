@@ -9,19 +9,81 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# front-end nets
-# Each fe_ port lies straight below its slice pin, and no rows are near them.
-# Repair must leave these nets alone, because a buffer would land in the band
-# 1.6 mm away. Hold at the slice's fe_ registers is the slice's to pad.
-set_dont_touch [get_nets -of_objects [get_ports fe_*]]
-
 # port buffers
-# Every other port gets a buffer beside its pin. test_mode is constant under
-# case analysis, which the port buffering leaves out, so it gets its own.
+# Every port gets a buffer beside its pin. test_mode is constant under case
+# analysis, which the port buffering leaves out, so it gets its own.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -net test_mode -buffer_cell $::env(PORT_BUFFER) \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# front-end buffers
+# Each fe_ buffer goes into the band row straight above its port, which lies
+# straight below the slice pin that it drives, so both of its nets are a few
+# microns long. Legalization then only spreads neighbours along the row.
+set band_y [[$block getCoreArea] yMin]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMin] == $band_y} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set fe_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match fe_* [$bterm getName]]} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: port [$bterm getName] drives [llength $loads] pins, expected its buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[[$buffer getMaster] getName] ne $::env(PORT_BUFFER)} {
+    error "cts: port [$bterm getName] drives [[$buffer getMaster] getName], expected $::env(PORT_BUFFER)"
+  }
+  set pin_box [$bterm getBBox]
+  set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set site [expr {round(0.48 * $dbu)}]
+  set x [expr {(($centre - [[$buffer getMaster] getWidth] / 2) / $site) * $site}]
+  $buffer setLocation $x $band_y
+  $buffer setPlacementStatus PLACED
+  incr fe_buffers
+}
+puts "cts: $fe_buffers fe_ port buffers in the band row"
 detailed_placement
+
+# The port buffers and the nets between them and their ports are kept as
+# they are. Repair would otherwise remove some of them and drive a port
+# straight from its new slew buffers, which leaves the port without a buffer.
+# An input that placement's repair had already buffered (core_rst_n) keeps
+# that buffer; one that drives anything else gets a buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells [$net getITerms]
+  set lone [expr {[llength $cells] == 1 ? [[lindex $cells 0] getInst] : ""}]
+  if {$lone eq "" || ![string match sg13g2_buf_* [[$lone getMaster] getName]]} {
+    if {[$bterm getIoType] ne "INPUT"} {
+      error "cts: output [$bterm getName] is not driven by a lone buffer"
+    }
+    set name "port_buffer_$port_buffers"
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name ${name}_net
+    set lone [$block findInst $name]
+  }
+  $lone setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr port_buffers
+}
+detailed_placement
+puts "cts: $port_buffers port buffers kept"
 
 # root gates
 # The six root gates are moved to the rows under the core_clk pin, so that
@@ -115,7 +177,7 @@ detailed_placement
 # gates behind its pins. A diode goes into the first row above each north
 # input of a slice, and beside every cell input that a slice output drives.
 # The fe_ inputs get none: their net at the top is the short drop from the
-# port straight below the pin, and no rows lie beside the slices.
+# port buffer straight below the pin.
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set row_y [expr {round(($slice_halo + 0.5) * $dbu)}]
 set diodes 0

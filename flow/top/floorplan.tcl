@@ -73,7 +73,7 @@ if {$slice_gap > $slice_gap_max || $row_width + 2 * ($core_margin_x + $slice_hal
   error "floorplan: four slices with $slice_gap um channels do not fit a die $die_width um wide"
 }
 set core_llx $core_margin_x
-set core_lly $core_margin_y
+set core_lly $fe_band_bottom
 set core_urx [expr {$die_width - $core_margin_x}]
 set core_ury [expr {$die_height - $core_margin_y}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
@@ -87,7 +87,7 @@ puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, %.0f um2 of c
 # The row is centred, and every slice origin sits on the 0.48 um track grid so
 # that the slice's fe_ pins line up with the top's own pins below them.
 set row_x [expr {($die_width - $row_width) / 2.0}]
-set slice_y $core_lly
+set slice_y $core_margin_y
 foreach name $slices index {0 1 2 3} {
   set x [on_grid [expr {$row_x + $index * ($slice_width + $slice_gap)}] 0.48]
   place_macro -macro_name $name -location [list $x $slice_y] -orientation R0 -exact
@@ -112,14 +112,35 @@ set gap_west [expr {$west_inner + $bank_width + $bank_halo}]
 set gap_east [expr {$east_inner - $bank_halo}]
 
 # rows
-# Rows go around the banks with their halo, and none are left beside or under
-# the slices: the gaps between slices are routing channels only.
+# Rows go around the banks with their halo. Under the slices only the fe_
+# buffer band is kept, and none are left beside them: the gaps between slices
+# are routing channels only.
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+set band_top [expr {$core_lly + $fe_band_rows * 3.78}]
+if {$band_top > $slice_y - 3.78 + 0.005} {
+  error "floorplan: the fe_ band reaches $band_top um, less than a row below the slices at $slice_y um"
+}
 foreach row [$block getRows] {
   if {[microns [[$row getBBox] yMin]] < $band_bottom} {
     odb::dbRow_destroy $row
   }
 }
+
+# The cut above also trims the band around the slices' halo, so its rows are
+# made again over the full core width.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set band_sites [expr {($core_urx - $core_llx) * $dbu / $site_width}]
+for {set row 0} {$row < $fe_band_rows} {incr row} {
+  odb::dbRow_create $block FE_BAND_$row $site [expr {round($core_llx * $dbu)}] \
+    [expr {round(($core_lly + 3.78 * $row) * $dbu)}] [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL \
+    [expr {int($band_sites)}] $site_width
+}
+
+# The band is kept free of logic until the clock-tree stage buffers the
+# fe_ ports, since the placer would otherwise park loosely tied cells there.
+odb::dbBlockage_create $block [expr {round($core_llx * $dbu)}] [expr {round($core_lly * $dbu)}] \
+  [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($band_top * $dbu)}]
 
 # front-end pins
 # Each fe_ port is placed straight below the slice pin that its net reaches,

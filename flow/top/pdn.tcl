@@ -18,7 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.16 -offset 12.54
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 52.92 -offset 13.23 -extend_to_boundary
+# The TopMetal2 offset counts from the core's south edge, which lies 7.56 um
+# below the slices' south edge for the fe_ band: the straps stay 24.57 um
+# above the die edge and then every 52.92 um.
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 52.92 -offset 20.79 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
