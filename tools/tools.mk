@@ -11,6 +11,9 @@ SYNTH_DONT_USE := sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1
 
 # place and route: one Tcl script a stage, OpenROAD commands
 PNR_RUN = $(PNR_TOOL) -exit
+# Block abstracts keep their real shapes within 3 um of the edges, so that
+# wires into the pins there stay clear of the closed interior.
+ABSTRACT_LEF_OPTIONS := -edge_detail 3
 
 # equivalence: reference, job file and run in one script
 EQ_RUN = tools/eqcheck/run.sh
