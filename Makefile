@@ -706,3 +706,6 @@ include flow/eco/eco.mk
 
 # flat timing and the capacitance preview
 include scripts/flat_timing.mk
+
+# hand-off views
+include flow/handoff/handoff.mk

@@ -1,0 +1,313 @@
+# Hand-off views of both levels, as frozen and after the ECO, included by the project Makefile
+
+# The hand-off packs what the layout stages, the slice views and the whole
+# sign-off runs left in the build folder. It starts none of them, and stops
+# at the first input that is missing or that changed after its sign-off run.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_VERSIONS := frozen eco
+HANDOFF_LEVELS := vbf_slice vbf_top
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func idle shift
+HANDOFF_THREADS := 2
+HANDOFF_LATENCY_SLEW := 0.1
+HANDOFF_SDC_vbf_slice := $(SLICE_SDC)
+HANDOFF_SDC_vbf_top := $(TOP_SDC)
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_RUN = python3 scripts/handoff.py
+
+# frozen
+HANDOFF_frozen_vbf_slice ?= $(SLICE)
+HANDOFF_frozen_vbf_top ?= $(TOP)
+HANDOFF_frozen_vbf_slice_SIGNOFF ?= $(BUILD)/signoff/vbf_slice
+HANDOFF_frozen_vbf_top_SIGNOFF ?= $(BUILD)/signoff/vbf_top
+HANDOFF_frozen_SLICE_VIEWS ?= $(TOP_ABSTRACT)
+HANDOFF_frozen_LEFS := $(TECH_LEF) $(CELL_LEF) $(BANK_LEF)
+handoff_frozen_cells = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+
+# after the ECO
+HANDOFF_eco_vbf_slice ?= $(BUILD)/vbf_slice_eco
+HANDOFF_eco_vbf_top ?= $(BUILD)/vbf_top_eco
+HANDOFF_eco_vbf_slice_SIGNOFF ?= $(BUILD)/signoff/vbf_slice_eco
+HANDOFF_eco_vbf_top_SIGNOFF ?= $(BUILD)/signoff/vbf_top_eco
+HANDOFF_eco_SLICE_VIEWS ?= $(HANDOFF_eco_vbf_slice)/abstract
+HANDOFF_eco_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF)
+handoff_eco_cells = $(call eco_liberty,$(1))
+
+# libraries of a corner
+# The banks' fast view is characterized at -55 C and stands in at -40 C.
+handoff_short = $(firstword $(subst _, ,$(1)))
+handoff_upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(call handoff_short,$(1)))))
+handoff_bank = $(KIT)/sg13g2_sram/lib/$(BANK_MASTER)_$(subst m40C,m55C,$(1)).lib
+handoff_slice_lib = $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice_$(call handoff_short,$(2)).lib
+# $(call handoff_libs,VERSION,LEVEL,CORNER)
+handoff_libs = $(call handoff_$(1)_cells,$(3)) $(call handoff_bank,$(3)) \
+	$(if $(filter vbf_top,$(2)),$(call handoff_slice_lib,$(1),$(3)))
+handoff_all_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(2),$(corner)))
+handoff_lefs = $(HANDOFF_$(1)_LEFS) $(if $(filter vbf_top,$(2)),$(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef)
+handoff_need = missing=0; for file in $(1); do [ -s "$$file" ] || { echo "missing input: $$file"; missing=1; }; done; \
+	[ $$missing -eq 0 ]
+
+# $(call handoff_level,VERSION,LEVEL) sets the folders and files of one level
+define handoff_level
+$(1)_$(2)_LAYOUT := $(HANDOFF_$(1)_$(2))
+$(1)_$(2)_SIGNOFF := $(HANDOFF_$(1)_$(2)_SIGNOFF)
+$(1)_$(2)_OUT := $(HANDOFF)/$(1)/$(2)
+$(1)_$(2)_STAMPS := $(HANDOFF_WORK)/$(1)/$(2)/stamps
+$(1)_$(2)_LOGS := $(HANDOFF_WORK)/$(1)/$(2)/logs
+$(1)_$(2)_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef)
+$(1)_$(2)_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib)
+$(1)_$(2)_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc)
+$(1)_$(2)_SIGNED_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1)_$(2)_SIGNOFF)/parasitics/$(corner).spef)
+endef
+
+$(foreach version,$(HANDOFF_VERSIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(version),$(level)))))
+
+# GDS and netlist, once the parasitics show that sign-off read this layout
+# $(call handoff_layout,VERSION,LEVEL)
+define handoff_layout
+$($(1)_$(2)_STAMPS)/layout: $($(1)_$(2)_SPEF) FORCE
+	@$$(call handoff_need,$($(1)_$(2)_LAYOUT)/final.gds $($(1)_$(2)_LAYOUT)/final.v)
+	$$(call stamp,$($(1)_$(2)_LAYOUT)/final.gds $($(1)_$(2)_LAYOUT)/final.v,)
+$($(1)_$(2)_OUT)/$(2).gds $($(1)_$(2)_OUT)/$(2).v &: $($(1)_$(2)_STAMPS)/layout
+	@mkdir -p $($(1)_$(2)_OUT)
+	cp $($(1)_$(2)_LAYOUT)/final.gds $($(1)_$(2)_OUT)/$(2).gds
+	cp $($(1)_$(2)_LAYOUT)/final.v $($(1)_$(2)_OUT)/$(2).v
+endef
+
+# parasitics
+# Each corner's SPEF is the one that the level's last whole sign-off run
+# extracted and judged, and that run must have read the DEF of this layout.
+# $(call handoff_spef,VERSION,LEVEL)
+define handoff_spef
+$($(1)_$(2)_STAMPS)/spef: FORCE
+	@$$(call handoff_need,$($(1)_$(2)_SIGNOFF)/report.json $($(1)_$(2)_LAYOUT)/final.def $($(1)_$(2)_SIGNED_SPEF))
+	$$(call stamp,$($(1)_$(2)_SIGNOFF)/report.json $($(1)_$(2)_LAYOUT)/final.def $($(1)_$(2)_SIGNED_SPEF),)
+$($(1)_$(2)_SPEF) &: $($(1)_$(2)_STAMPS)/spef
+	@mkdir -p $($(1)_$(2)_OUT)
+	$(HANDOFF_RUN) signed --report $($(1)_$(2)_SIGNOFF)/report.json --file $($(1)_$(2)_LAYOUT)/final.def
+	$(foreach corner,$(HANDOFF_CORNERS),cp $($(1)_$(2)_SIGNOFF)/parasitics/$(corner).spef $($(1)_$(2)_OUT)/$(2)_$(corner).spef;)
+endef
+
+# constraints
+# One SDC a mode, read on the routed layout with all three corners and
+# written out with every value and object resolved. This runs in OpenROAD,
+# where the sign-off helper that the constraints source finds the register
+# nearest the mean clock arrival the same way as in sign-off's timing.
+# $(call handoff_sdc,VERSION,LEVEL)
+define handoff_sdc
+$(1)_$(2)_SDC_INPUTS := $($(1)_$(2)_LAYOUT)/final.def $(call handoff_lefs,$(1),$(2)) $(call handoff_all_libs,$(1),$(2)) \
+	$(HANDOFF_SDC_$(2)) $(HANDOFF_SDC_HELPER)
+
+$($(1)_$(2)_STAMPS)/sdc: $($(1)_$(2)_SPEF) FORCE
+	@$$(call handoff_need,$$($(1)_$(2)_SDC_INPUTS))
+	$$(call stamp,$$($(1)_$(2)_SDC_INPUTS) $($(1)_$(2)_SPEF) flow/handoff/sdc.tcl,$(HANDOFF_MODES))
+$($(1)_$(2)_SDCS) &: $($(1)_$(2)_STAMPS)/sdc
+	@mkdir -p $($(1)_$(2)_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$$(call handoff_sdc_mode,$(1),$(2),$(mode)))
+endef
+
+# $(call handoff_sdc_mode,VERSION,LEVEL,MODE)
+define handoff_sdc_mode
+	env SDC_DESIGN=$(2) SDC_MODE=$(3) SDC_SOURCE=$(HANDOFF_SDC_$(2)) SDC_DEF=$($(1)_$(2)_LAYOUT)/final.def \
+	  SDC_LEFS='$(call handoff_lefs,$(1),$(2))' SDC_OUT=$($(1)_$(2)_OUT)/$(2)_$(3).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),SDC_LIBS_$(call handoff_upper,$(corner))='$(call handoff_libs,$(1),$(2),$(corner))' \
+	    SDC_SPEF_$(call handoff_upper,$(corner))=$($(1)_$(2)_OUT)/$(2)_$(corner).spef) \
+	  openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl > $($(1)_$(2)_LOGS)/sdc_$(3).log 2>&1 \
+	  || { tail -n 5 $($(1)_$(2)_LOGS)/sdc_$(3).log; exit 1; }
+	@! grep -m 3 -E 'STA-16[0-9]{2}|STA-3192|STA-3366' $($(1)_$(2)_LOGS)/sdc_$(3).log \
+	  || { echo "handoff: the parasitics do not fit $($(1)_$(2)_LAYOUT)/final.def"; exit 1; }
+
+endef
+
+# read back
+# Each SDC is read onto the delivered netlist and parasitics, where it must
+# find every object, and the worst setup and hold of the slow and fast
+# corners are reported.
+# $(call handoff_readback,VERSION,LEVEL)
+define handoff_readback
+$(HANDOFF_WORK)/$(1)/$(2)/readback.rpt: $($(1)_$(2)_OUT)/$(2).v $($(1)_$(2)_SPEF) $($(1)_$(2)_SDCS) \
+	  $(if $(filter vbf_top,$(2)),$($(1)_vbf_slice_LIBS)) flow/handoff/readback.tcl
+	@mkdir -p $($(1)_$(2)_LOGS)
+	@rm -f $$@.new
+	$(foreach mode,$(HANDOFF_MODES),$$(call handoff_readback_mode,$(1),$(2),$(mode)))
+	mv $$@.new $$@
+	cat $$@
+endef
+
+# $(call handoff_readback_libs,VERSION,LEVEL,CORNER)
+handoff_readback_libs = $(call handoff_$(1)_cells,$(3)) $(call handoff_bank,$(3)) \
+	$(if $(filter vbf_top,$(2)),$($(1)_vbf_slice_OUT)/vbf_slice_$(3).lib)
+
+# $(call handoff_readback_mode,VERSION,LEVEL,MODE)
+define handoff_readback_mode
+	env READ_DESIGN=$(2) READ_NETLIST=$($(1)_$(2)_OUT)/$(2).v READ_SDC=$($(1)_$(2)_OUT)/$(2)_$(3).sdc \
+	  READ_LIBS_SLOW='$(call handoff_readback_libs,$(1),$(2),slow_1p08V_125C)' \
+	  READ_LIBS_FAST='$(call handoff_readback_libs,$(1),$(2),fast_1p32V_m40C)' \
+	  READ_SPEF_SLOW=$($(1)_$(2)_OUT)/$(2)_slow_1p08V_125C.spef READ_SPEF_FAST=$($(1)_$(2)_OUT)/$(2)_fast_1p32V_m40C.spef \
+	  sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback.tcl > $($(1)_$(2)_LOGS)/readback_$(3).log 2>&1 \
+	  || { tail -n 5 $($(1)_$(2)_LOGS)/readback_$(3).log; exit 1; }
+	@! grep -m 3 -i -E '^(warning|error)' $($(1)_$(2)_LOGS)/readback_$(3).log \
+	  || { echo "handoff: $(2)_$(3).sdc does not read cleanly onto $(2).v"; exit 1; }
+	@test $$(grep -c '^worst slack' $($(1)_$(2)_LOGS)/readback_$(3).log) -eq 2 \
+	  || { echo "handoff: no worst slack in $($(1)_$(2)_LOGS)/readback_$(3).log"; exit 1; }
+	sed 's/^worst slack/$(2) $(3) worst slack/' $($(1)_$(2)_LOGS)/readback_$(3).log >> $@.new
+
+endef
+
+$(foreach version,$(HANDOFF_VERSIONS),$(foreach level,$(HANDOFF_LEVELS),\
+	$(eval $(call handoff_layout,$(version),$(level)))\
+	$(eval $(call handoff_spef,$(version),$(level)))\
+	$(eval $(call handoff_sdc,$(version),$(level)))\
+	$(eval $(call handoff_readback,$(version),$(level)))))
+
+# slice views
+# The slice's LEF and Liberty are those that the top's sign-off run read.
+# $(call handoff_slice_views,VERSION)
+define handoff_slice_views
+$(1)_SLICE_VIEW_FILES := $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_slice_lib,$(1),$(corner)))
+
+$($(1)_vbf_slice_STAMPS)/views: FORCE
+	@$$(call handoff_need,$($(1)_vbf_top_SIGNOFF)/report.json $$($(1)_SLICE_VIEW_FILES))
+	$$(call stamp,$($(1)_vbf_top_SIGNOFF)/report.json $$($(1)_SLICE_VIEW_FILES),)
+$($(1)_vbf_slice_OUT)/vbf_slice.lef $($(1)_vbf_slice_LIBS) &: $($(1)_vbf_slice_STAMPS)/views
+	@mkdir -p $($(1)_vbf_slice_OUT)
+	$(HANDOFF_RUN) signed --report $($(1)_vbf_top_SIGNOFF)/report.json $$(foreach file,$$($(1)_SLICE_VIEW_FILES),--file $$(file))
+	cp $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef $($(1)_vbf_slice_OUT)/vbf_slice.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_slice_lib,$(1),$(corner)) $($(1)_vbf_slice_OUT)/vbf_slice_$(corner).lib;)
+endef
+
+# top views
+# Each corner's Liberty is written in a session of its own from the sign-off
+# parasitics of that corner, so that it keeps that corner's delays. The LEF
+# comes with the slow one.
+# $(call handoff_top_views,VERSION)
+define handoff_top_views
+$(1)_TOP_VIEW_INPUTS := $($(1)_vbf_top_LAYOUT)/final.def $(call handoff_lefs,$(1),vbf_top) \
+	$(HANDOFF_SDC_vbf_top) $(HANDOFF_SDC_HELPER) $(call handoff_all_libs,$(1),vbf_top)
+
+$($(1)_vbf_top_STAMPS)/views: $($(1)_vbf_top_SPEF) FORCE
+	@$$(call handoff_need,$$($(1)_TOP_VIEW_INPUTS))
+	$$(call stamp,$$($(1)_TOP_VIEW_INPUTS) $($(1)_vbf_top_SPEF) flow/handoff/abstract.tcl,$(ABSTRACT_LEF_OPTIONS))
+$($(1)_vbf_top_OUT)/vbf_top.lef $($(1)_vbf_top_LIBS) &: $($(1)_vbf_top_STAMPS)/views
+	@mkdir -p $($(1)_vbf_top_OUT) $($(1)_vbf_top_LOGS)
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_top_view,$(1),$(corner)))
+endef
+
+# $(call handoff_top_view,VERSION,CORNER)
+define handoff_top_view
+	env NUM_CORES=$(HANDOFF_THREADS) VIEW_DESIGN=vbf_top VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_WORK)/$(1)/vbf_top \
+	  VIEW_DEF=$($(1)_vbf_top_LAYOUT)/final.def VIEW_LEFS='$(call handoff_lefs,$(1),vbf_top)' VIEW_SDC=$(HANDOFF_SDC_vbf_top) \
+	  VIEW_LIBS='$(call handoff_libs,$(1),vbf_top,$(2))' VIEW_SPEF=$($(1)_vbf_top_OUT)/vbf_top_$(2).spef \
+	  $(if $(filter slow%,$(2)),VIEW_LEF=$($(1)_vbf_top_OUT)/vbf_top.lef VIEW_LEF_OPTIONS='$(ABSTRACT_LEF_OPTIONS)') \
+	  $(PNR_RUN) flow/handoff/abstract.tcl > $($(1)_vbf_top_LOGS)/views_$(2).log 2>&1 \
+	  || { tail -n 5 $($(1)_vbf_top_LOGS)/views_$(2).log; exit 1; }
+	@! grep -m 3 -E 'STA-16[0-9]{2}|STA-3192|STA-3366' $($(1)_vbf_top_LOGS)/views_$(2).log \
+	  || { echo "handoff: the parasitics do not fit $($(1)_vbf_top_LAYOUT)/final.def"; exit 1; }
+	mv $(HANDOFF_WORK)/$(1)/vbf_top/vbf_top_$(2).lib $($(1)_vbf_top_OUT)/vbf_top_$(2).lib
+
+endef
+
+# a version's folder: every view checked, the clock latency of the views and
+# the source of each file
+# $(call handoff_version,VERSION)
+define handoff_version
+$(1)_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$($(1)_$(level)_OUT)/$(level).gds $($(1)_$(level)_OUT)/$(level).v \
+	$($(1)_$(level)_OUT)/$(level).lef $($(1)_$(level)_LIBS) $($(1)_$(level)_SPEF) $($(1)_$(level)_SDCS))
+
+$(HANDOFF)/$(1)/clock_latency.rpt: $($(1)_vbf_slice_LIBS) $($(1)_vbf_top_LIBS) scripts/handoff.py
+	$(HANDOFF_RUN) latency --slew $(HANDOFF_LATENCY_SLEW) $($(1)_vbf_slice_LIBS) $($(1)_vbf_top_LIBS) > $$@.new
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/$(1)/sources: $$($(1)_VIEWS) $(HANDOFF)/$(1)/clock_latency.rpt \
+	  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/readback.rpt) scripts/handoff.py
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN) check --folder $($(1)_$(level)_OUT) --design $(level) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) $(foreach mode,$(HANDOFF_MODES),--mode $(mode));)
+	{ $(foreach level,$(HANDOFF_LEVELS),$$(call handoff_sources,$(1),$(level))) \
+	  echo "$(1)/clock_latency.rpt clock tree paths of the Liberty views at $(HANDOFF_LATENCY_SLEW) ns of clock slew"; } > $$@.new
+	mv $$@.new $$@
+endef
+
+# $(call handoff_sources,VERSION,LEVEL)
+handoff_sources = \
+	echo "$(1)/$(2)/$(2).gds $($(1)_$(2)_LAYOUT)/final.gds"; \
+	echo "$(1)/$(2)/$(2).v $($(1)_$(2)_LAYOUT)/final.v"; \
+	$(if $(filter vbf_slice,$(2)),$(call handoff_slice_sources,$(1)),$(call handoff_top_sources,$(1))) \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "$(1)/$(2)/$(2)_$(corner).spef $($(1)_$(2)_SIGNOFF)/parasitics/$(corner).spef \
+	  of a sign-off run with verdict $$($(HANDOFF_RUN) verdict --report $($(1)_$(2)_SIGNOFF)/report.json)";) \
+	$(foreach mode,$(HANDOFF_MODES),echo "$(1)/$(2)/$(2)_$(mode).sdc $(HANDOFF_SDC_$(2)) resolved in mode $(mode)";)
+handoff_slice_sources = echo "$(1)/vbf_slice/vbf_slice.lef $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef"; \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "$(1)/vbf_slice/vbf_slice_$(corner).lib $(call handoff_slice_lib,$(1),$(corner))";)
+handoff_top_sources = echo "$(1)/vbf_top/vbf_top.lef written from $($(1)_vbf_top_LAYOUT)/final.def"; \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "$(1)/vbf_top/vbf_top_$(corner).lib written from \
+	  $($(1)_vbf_top_LAYOUT)/final.def with the $(corner) SPEF";)
+
+$(foreach version,$(HANDOFF_VERSIONS),\
+	$(eval $(call handoff_slice_views,$(version)))\
+	$(eval $(call handoff_top_views,$(version)))\
+	$(eval $(call handoff_version,$(version))))
+
+$(HANDOFF)/kit_update.py: scripts/kit_update.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+# manifest of the versions that a target built
+# $(call handoff_manifest,VERSIONS)
+define handoff_manifest
+	echo "kit_update.py scripts/kit_update.py" > $(HANDOFF_WORK)/kit.sources
+	$(HANDOFF_RUN) manifest --root $(HANDOFF) --file kit_update.py --sources $(HANDOFF_WORK)/kit.sources \
+	  $(foreach version,$(1),--folder $(version) --sources $(HANDOFF_WORK)/$(version)/sources) \
+	  --header '# Mothallah-VBF hand-off, $(1): path, bytes, sha256, source' \
+	  --header "# written by make $@ at commit $$(git rev-parse --short HEAD)" --out $(HANDOFF)/MANIFEST
+endef
+
+.PHONY: handoff handoff-frozen handoff-eco
+handoff: $(foreach version,$(HANDOFF_VERSIONS),$(HANDOFF_WORK)/$(version)/sources) $(HANDOFF)/kit_update.py
+	$(call handoff_manifest,$(HANDOFF_VERSIONS))
+
+handoff-frozen: $(HANDOFF_WORK)/frozen/sources $(HANDOFF)/kit_update.py
+	$(call handoff_manifest,frozen)
+
+handoff-eco: $(HANDOFF_WORK)/eco/sources $(HANDOFF)/kit_update.py
+	$(call handoff_manifest,eco)
+
+# The hand-off on bad inputs: a slice layout that is not there, a DEF that
+# changed after its sign-off run, a constraint file left unresolved, and
+# constraints that name a register missing from the netlist. Each must fail.
+HANDOFF_BAD := $(HANDOFF)/bad
+HANDOFF_BAD_SLICE := $(HANDOFF_BAD)/vbf_slice
+
+.PHONY: handoff-bad
+handoff-bad:
+	@$(call handoff_need,$(frozen_vbf_slice_SDCS) $(frozen_vbf_slice_OUT)/vbf_slice.v $(frozen_vbf_slice_SIGNOFF)/report.json)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD_SLICE)
+	@if $(MAKE) --no-print-directory handoff-frozen HANDOFF=$(HANDOFF_BAD)/missing \
+	  HANDOFF_frozen_vbf_slice=$(HANDOFF_BAD)/no_layout > $(HANDOFF_BAD)/missing.log 2>&1; then \
+	  echo "the hand-off passed without the slice's layout"; exit 1; fi
+	@grep -m 1 '^missing input' $(HANDOFF_BAD)/missing.log | sed 's/^/fails as expected: /'
+	sed -E 's/("$(subst /,\/,$(frozen_vbf_slice_LAYOUT))\/final.def": ")[0-9a-f]+/\10000/' \
+	  $(frozen_vbf_slice_SIGNOFF)/report.json > $(HANDOFF_BAD)/report.json
+	@if $(HANDOFF_RUN) signed --report $(HANDOFF_BAD)/report.json --file $(frozen_vbf_slice_LAYOUT)/final.def \
+	  > $(HANDOFF_BAD)/signed.log 2>&1; then echo "the hand-off took a DEF that sign-off did not read"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/signed.log | sed 's/^/fails as expected: /'
+	for file in $(frozen_vbf_slice_OUT)/*; do ln -s $$PWD/$$file $(HANDOFF_BAD_SLICE)/; done
+	rm $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
+	cp $(HANDOFF_SDC_vbf_slice) $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
+	@if $(HANDOFF_RUN) check --folder $(HANDOFF_BAD_SLICE) --design vbf_slice $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) \
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "the hand-off check passed an unresolved SDC"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/check.log | sed 's/^/fails as expected: /'
+	sed -E '0,/-reference_pin \[get_pins \{[^}]*\}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $(frozen_vbf_slice_OUT)/vbf_slice_func.sdc > $(HANDOFF_BAD)/vbf_slice_func.sdc
+	@grep -q no_such_register $(HANDOFF_BAD)/vbf_slice_func.sdc
+	@if env READ_DESIGN=vbf_slice READ_NETLIST=$(frozen_vbf_slice_OUT)/vbf_slice.v READ_SDC=$(HANDOFF_BAD)/vbf_slice_func.sdc \
+	  READ_LIBS_SLOW='$(call handoff_readback_libs,frozen,vbf_slice,slow_1p08V_125C)' \
+	  READ_LIBS_FAST='$(call handoff_readback_libs,frozen,vbf_slice,fast_1p32V_m40C)' \
+	  READ_SPEF_SLOW=$(frozen_vbf_slice_OUT)/vbf_slice_slow_1p08V_125C.spef \
+	  READ_SPEF_FAST=$(frozen_vbf_slice_OUT)/vbf_slice_fast_1p32V_m40C.spef \
+	  sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback.tcl > $(HANDOFF_BAD)/readback.log 2>&1 \
+	  && ! grep -q -i -E '^(warning|error)' $(HANDOFF_BAD)/readback.log; then \
+	  echo "the read-back passed a register that the netlist lacks"; exit 1; fi
+	@grep -m 1 -i -E '^(warning|error)' $(HANDOFF_BAD)/readback.log | sed 's/^/fails as expected: /'
