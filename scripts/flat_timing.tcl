@@ -42,6 +42,28 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $view
 
+# every loaded net annotated
+# Bank outputs that the design leaves open have no wire, so only a driver
+# with some load on its net counts.
+with_output_to_variable text {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[catch {get_pins $name} driver]} {
+    set driver [get_ports $name]
+  }
+  set net [get_nets -of_objects $driver]
+  if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
+    puts "unannotated: $name"
+    incr unannotated
+  }
+}
+
 # boundary classes
 if {$view eq "slice"} {
   set fe_ports [get_ports {fe_data[*] fe_strobe}]
@@ -95,6 +117,7 @@ proc launch_latency {text start} {
 
 set table [open $::env(CHECK_TABLE) w]
 puts $table [join {view mode corner class side slack_ns paths startpoint endpoint launch_latency_ns capture_latency_ns} \t]
+puts $table [join [list $view $mode $corner unannotated count $unannotated 0 - - - -] \t]
 foreach {class selector} $classes {
   set count [expr {$class eq "overall" ? 1 : 100000}]
   foreach side {max min} {

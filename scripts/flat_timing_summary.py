@@ -98,6 +98,11 @@ def main():
         for view in views:
             for mode in modes:
                 for corner in corners:
+                    annotation = rows.get((view, mode, corner, 'unannotated', 'count'))
+                    if annotation is None:
+                        raise SummaryError(f'{view} {mode} {corner}: no count of unannotated nets')
+                    if annotation['slack_ns'] != '0':
+                        failures.append(f'{view} {mode} {corner}: {annotation["slack_ns"]} loaded nets without parasitics')
                     ports = rows.get((view, mode, corner, 'fe_ports', 'count'))
                     if ports is None:
                         raise SummaryError(f'{view} {mode} {corner}: no fe_ port count')
