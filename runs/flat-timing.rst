@@ -180,10 +180,10 @@ The margins
 -----------
 
 The check fails when a class's flat hold slack at any mode and corner is
-under its margin, given in ns as ``FLAT_HOLD_MARGIN_FE``,
-``FLAT_HOLD_MARGIN_BROADCAST`` and ``FLAT_HOLD_MARGIN_SUM``. They stand at
-0.0 until the specification sets them from the figures above. Setup must not
-be negative in any class. ``make check-flat-timing-bad`` shows both failures:
+under its margin, which the specification sets from the figures above and
+make takes in ns as ``FLAT_HOLD_MARGIN_FE``, ``FLAT_HOLD_MARGIN_BROADCAST``
+and ``FLAT_HOLD_MARGIN_SUM``. Setup must not be negative in any class, and
+every loaded net must have parasitics from the SPEF files. ``make check-flat-timing-bad`` shows both failures:
 every ``fe_`` input 3 ns early (fe hold -2.928 ns) and an fe margin of 1 ns
 on the good run.
 
