@@ -38,6 +38,175 @@ SDC                             func, idle,      func, idle,
 The banks' fast Liberty is characterized at 1.32 V and -55 C, and it is used
 at the fast corner (1.32 V, -40 C).
 
+Hand-off
+--------
+
+``make handoff`` collects both versions of both levels under
+``build/handoff``, one folder a version and level
+(``frozen/vbf_slice``, ``frozen/vbf_top``, ``eco/vbf_slice``,
+``eco/vbf_top``), with a copy of the kit-update script
+(``kit_update.py``) and a ``MANIFEST`` that lists every file with its size,
+sha256 and source. ``make handoff-frozen`` and ``make handoff-eco`` build one
+version each. The target packs what the layout, the slice views and the
+whole sign-off runs have left in the build folder and starts none of them,
+so it runs after ``make signoff`` and the ECO's own targets. A missing input
+stops it with the file's name. In the names below, ``LEVEL`` is
+``vbf_slice`` or ``vbf_top``, and the corners and modes are those of the
+two tables after it.
+
+=========================== ==================================== ==========================================
+File                        Contents                             Made from
+=========================== ==================================== ==========================================
+``LEVEL.gds``               layout; the top's with the slices    the level's final GDS
+                            and banks merged in
+``LEVEL.lef``               abstract: outline, pins, supply      slice: the view the top was built and
+                            pins, obstructions                   signed off with; top: written here
+``LEVEL_CORNER.lib``        timing model of one corner           as the LEF
+``LEVEL.v``                 routed netlist                       the level's final netlist
+``LEVEL_CORNER.spef``       parasitics of one corner             the level's last whole sign-off run
+``LEVEL_MODE.sdc``          constraints of one mode, resolved    ``constraints/LEVEL.sdc`` on the routed
+                                                                 layout
+``clock_latency.rpt``       clock tree paths of every Liberty    the Liberty views above
+                            view, at 0.1 ns of clock slew
+=========================== ==================================== ==========================================
+
+=================== ============ ================= =========================
+Corner              Cells        Banks             Wire capacitance in SPEF
+=================== ============ ================= =========================
+``slow_1p08V_125C`` 1.08 V 125 C slow_1p08V_125C   1.12 (max RC)
+``typ_1p20V_25C``   1.20 V 25 C  typ_1p20V_25C     1.00
+``fast_1p32V_m40C`` 1.32 V -40 C fast_1p32V_m55C   0.88 (min RC)
+=================== ============ ================= =========================
+
+=========== =========================================== =====================================
+Mode        Clocks                                      Test controls
+=========== =========================================== =====================================
+``func``    ``core_clk`` 10 ns, ``host_clk`` 20 ns      ``test_mode`` 0, ``scan_en`` free
+``idle``    as ``func``                                 as ``func``
+``shift``   both 40 ns                                  ``test_mode`` and ``scan_en`` 1
+=========== =========================================== =====================================
+
+``idle`` has the same constraints as ``func``. It is kept as a mode of its
+own because the block's idle power is a separate figure.
+
+The SPEF files are sign-off's own extraction with the kit's rules, one
+extraction written three times with a different ``*C_UNIT`` line. The
+hand-off takes them only when the report of that sign-off run lists the
+level's current DEF with the same sha256, so the parasitics always belong to
+the delivered layout. In the same way, the slice's LEF and Liberty are taken
+only when the top's sign-off run lists them, because they are the views that
+the top was built and timed with. They come from the flow's own extraction
+at nominal RC (``make top-abstract``).
+
+The top's LEF and Liberty are written by the hand-off from the top's final
+DEF, one corner a session, so that each view keeps its own corner's delays.
+Each session reads that corner's sign-off SPEF and the top's constraints
+without ``set_driving_cell``, which the timing model would otherwise count
+into every arc. The LEF keeps the real shapes within 3 um of the edges, so
+the signal pins on the die edge stay open to the chip's wires, and it carries
+``VDD`` and ``VSS`` as the TopMetal2 straps that run across the block.
+
+The constraints are sourced with the mode set (``SIGNOFF_MODE``) on the
+routed layout, with all three corners and their SPEF loaded and the clocks
+propagated, and written out again by OpenROAD. The result holds only
+numbers and objects, and it needs neither the constraint file's Tcl nor the
+sign-off helper that it sources. The reason for each exception stays in
+``constraints/``. Every SDC is then read back onto the delivered netlist and
+SPEF, where it must find every object. ``make handoff-bad`` shows the target
+failing on a missing layout, on a DEF that changed after its sign-off run, on
+an unresolved SDC and on an SDC that names a register that the netlist
+lacks.
+
+The views and the resolved constraints use the kit's Liberty (revision
+0.1.4), as the flow does. Sign-off reads the Liberty of the kit's OpenROAD
+platform (revision 0.1.3), which gives more slack. Read back with 0.1.4 by
+``make handoff-frozen``, the frozen slice's worst slack in ``func`` is
+1.199 ns of setup and 0.065 ns of hold, where its sign-off run gave 1.532 and
+0.095 ns. The run record "Flat timing on sign-off's parasitics" compares the
+two releases.
+
+Budgets at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the level's
+registers, not from the clock pin (see Port budgets below). In the resolved
+SDC each budget is written as a ``set_input_delay`` or ``set_output_delay``
+with ``-reference_pin`` on the clock pin of one register, the register
+nearest the mean arrival at all three corners. Sign-off picks that register
+at each corner on its own, and the two choices differ by a few ps. The SDC
+is therefore meant for the level's own netlist with its SPEF, and it sets
+the clocks propagated itself. A chip that times the block by its Liberty
+view sees the block's real setup and hold requirements at the pins instead,
+with the insertion delay included, and the budgets are what those
+requirements were closed against.
+
+The slice's budgets are internal to ``vbf_top``. They matter only to a
+design that places ``vbf_slice`` directly:
+
+============================================ =============== ===============
+Slice ports                                  Input delay     Output delay
+============================================ =============== ===============
+``fe_data``, ``fe_strobe``                   0 to 4.5 ns
+``vox_*``, ``cfg_*``, ``acq_*``,             0 to 6.0 ns
+``slice_id``, ``scan_en``, ``scan_in``
+``core_rst_n`` (``func``, ``idle``)          0 to 6.0 ns
+``sum_data``, ``scan_out``                                   0 to 6.0 ns
+============================================ =============== ===============
+
+In ``shift`` the slice's ``core_rst_n`` is bounded by one period (40 ns)
+instead. Every slice port is registered at the slice's edge, so the slice
+has the rest of the cycle (10 ns less 0.3 ns of setup uncertainty) from its
+pin to its port register. The Mothallah-VBF specification (Budgets)
+derives the split and the 0.4 ns of slow-corner slack that the top's
+boundary paths keep at freeze for the kit update.
+
+Clock latency of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's Liberty views give its internal clock latency on ``core_clk`` as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The top's tree delivers
+each slice's ``core_clk`` pin early by the maximum path, so that the slice's
+registers share the mean arrival of the top's own registers (Mothallah-VBF
+specification, Budgets). Anyone who places the slice must do the same. The
+frozen views give, at 0.1 ns of clock slew and for a rising edge:
+
+=================== ================ ================
+Corner              Latest register  Earliest
+=================== ================ ================
+slow_1p08V_125C     1.717 ns         0.300 ns
+typ_1p20V_25C       1.121 ns         0.210 ns
+fast_1p32V_m40C     0.762 ns         0.154 ns
+=================== ================ ================
+
+These are the views that the top's sign-off read (layout of commit
+``c012629``). The ECO keeps the top's tree as frozen while the slice's
+latency moves with the new wire capacitance, and the difference appears as
+skew at the slice's ports. ``eco/clock_latency.rpt`` gives the ECO views'
+latency, and flat timing of the ECO layouts judges the skew.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO replaced every banned instance and repaired timing under the new
+capacitance (see Kit update below). The slice's figures come from the
+reports of its ECO run (``build/vbf_slice_eco/reports``), taken before that
+layout's sign-off. The top's ECO has not run yet, and its figures will come
+from its run record in ``runs/``.
+
+=============================== ================= =================
+``vbf_slice``                   Frozen            After the ECO
+=============================== ================= =================
+``sg13g2_inv_1``                1,784             0
+``sg13g2_buf_1``                1,514             0
+``sg13g2_a221oi_1``             182               0
+delay cells (``dlygate4sd*``)   0                 0
+cells                           18,096            18,372
+cell area                       353,378.0 um2     361,390.4 um2
+hold buffers                    688               760
+hold buffer area                5,216.4 um2       6,987.3 um2
+                                (1.48%)           (1.93%)
+=============================== ================= =================
+
 Outline and pins
 ----------------
 
