@@ -91,19 +91,14 @@ def text_head(path, size=1 << 16):
         return stream.read(size).decode(errors='replace')
 
 
-def check_view(path, design, kind):
+def check_view(path, design, kind, supply_layer):
     if kind == 'gds':
         tops = gds_top_cells(path)
         if tops != {design}:
             raise HandoffError(f'{path}: top cells {sorted(tops)}, expected {design}')
         return
     if kind == 'lef':
-        text = path.read_text(errors='replace')
-        if not re.search(rf'^MACRO {design}\s*$', text, re.M):
-            raise HandoffError(f'{path}: no MACRO {design}')
-        for net in ('VDD', 'VSS'):
-            if not re.search(rf'^\s*PIN {net}\s*$', text, re.M):
-                raise HandoffError(f'{path}: no supply pin {net}')
+        check_lef(path, design, supply_layer)
         return
     head = text_head(path)
     patterns = {
@@ -126,6 +121,30 @@ def check_view(path, design, kind):
         raise HandoffError(f'{path}: ends before its last endmodule')
 
 
+def check_lef(path, design, supply_layer):
+    text = path.read_text(errors='replace')
+    if not re.search(rf'^MACRO {design}\s*$', text, re.M):
+        raise HandoffError(f'{path}: no MACRO {design}')
+    size = re.search(r'^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)', text, re.M)
+    if not size:
+        raise HandoffError(f'{path}: no SIZE')
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = dict(re.findall(r'^  PIN (\S+)\n(.*?)^  END \1\s*$', text, re.M | re.S))
+    for net in ('VDD', 'VSS'):
+        if net not in pins:
+            raise HandoffError(f'{path}: no supply pin {net}')
+        if not re.search(rf'LAYER {supply_layer} ;', pins[net]):
+            raise HandoffError(f'{path}: supply pin {net} has no shape on {supply_layer}')
+    signals = [name for name, body in pins.items() if 'USE SIGNAL' in body or 'USE CLOCK' in body]
+    if not signals:
+        raise HandoffError(f'{path}: no signal pins')
+    for name in signals:
+        rects = [tuple(map(float, rect)) for rect in
+                 re.findall(r'RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)', pins[name])]
+        if not any(x0 <= 0 or y0 <= 0 or x1 >= width or y1 >= height for x0, y0, x1, y1 in rects):
+            raise HandoffError(f'{path}: pin {name} does not reach the edge')
+
+
 def expected_views(design, corners, modes):
     views = [(f'{design}.gds', 'gds'), (f'{design}.lef', 'lef'), (f'{design}.v', 'v')]
     views += [(f'{design}_{corner}.lib', 'lib') for corner in corners]
@@ -140,7 +159,7 @@ def check(args):
         path = folder / name
         if not path.is_file() or path.stat().st_size == 0:
             raise HandoffError(f'missing view: {path}')
-        check_view(path, args.design, kind)
+        check_view(path, args.design, kind, args.supply_layer)
         print(f'view {path}: {kind}')
     return 0
 
@@ -246,6 +265,7 @@ def main():
     command.add_argument('--design', required=True)
     command.add_argument('--corner', action='append', required=True)
     command.add_argument('--mode', action='append', required=True)
+    command.add_argument('--supply-layer', required=True)
     command.set_defaults(run=check)
 
     command = commands.add_parser('latency', help='clock tree paths of Liberty views')
@@ -265,7 +285,7 @@ def main():
     args = parser.parse_args()
     try:
         return args.run(args)
-    except (HandoffError, OSError) as error:
+    except (HandoffError, OSError, ValueError) as error:
         print(f'FAIL {error}', file=sys.stderr)
         return 1
 

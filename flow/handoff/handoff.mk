@@ -14,6 +14,8 @@ HANDOFF_LATENCY_SLEW := 0.1
 HANDOFF_SDC_vbf_slice := $(SLICE_SDC)
 HANDOFF_SDC_vbf_top := $(TOP_SDC)
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SUPPLY_vbf_slice := TopMetal1
+HANDOFF_SUPPLY_vbf_top := TopMetal2
 HANDOFF_RUN = python3 scripts/handoff.py
 
 # frozen
@@ -223,7 +225,8 @@ $(HANDOFF)/$(1)/clock_latency.rpt: $($(1)_vbf_slice_LIBS) $($(1)_vbf_top_LIBS) s
 $(HANDOFF_WORK)/$(1)/sources: $$($(1)_VIEWS) $(HANDOFF)/$(1)/clock_latency.rpt \
 	  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/readback.rpt) scripts/handoff.py
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN) check --folder $($(1)_$(level)_OUT) --design $(level) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) $(foreach mode,$(HANDOFF_MODES),--mode $(mode));)
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) \
+	  --supply-layer $(HANDOFF_SUPPLY_$(level));)
 	{ $(foreach level,$(HANDOFF_LEVELS),$$(call handoff_sources,$(1),$(level))) \
 	  echo "$(1)/clock_latency.rpt clock tree paths of the Liberty views at $(HANDOFF_LATENCY_SLEW) ns of clock slew"; } > $$@.new
 	mv $$@.new $$@
@@ -296,7 +299,7 @@ handoff-bad:
 	rm $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
 	cp $(HANDOFF_SDC_vbf_slice) $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
 	@if $(HANDOFF_RUN) check --folder $(HANDOFF_BAD_SLICE) --design vbf_slice $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) \
-	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) --supply-layer $(HANDOFF_SUPPLY_vbf_slice) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  echo "the hand-off check passed an unresolved SDC"; exit 1; fi
 	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/check.log | sed 's/^/fails as expected: /'
 	sed -E '0,/-reference_pin \[get_pins \{[^}]*\}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
