@@ -503,6 +503,7 @@ slice input delay, ``vox_``, ``cfg_``, ``acq_``   6.0 ns                        
 slice input delay, ``fe_``                        4.5 ns                           as above
 slice output delay, ``sum_``                      6.0 ns                           as above
 boundary paths, slack at freeze (slow)            at least 0.4 ns                  as above
+boundary paths, flat hold (fast, min RC)          at least 0.05 ns, every mode     flat timing across the hierarchy
 bank clock lead over the mean flop arrival        1.0 to 1.5 ns at slow,           sign-off timing, bank paths in
                                                   clock slew at most 0.2 ns        the run records
 bank read path and hold into the bank             at least 0.3 ns, every corner    as above
@@ -537,11 +538,31 @@ buffer takes about 0.15 ns of the 0.5 ns at the slow corner. For hold the
 same buffer is a gain: its fast-corner delay adds to the ``fe_`` hold margin
 at the slice's input registers.
 
+Boundary hold. Every path across the slice boundary keeps at least 0.05 ns
+of hold slack when the flat design (the top with its four routed slices) is
+timed at the fast corner with minimum RC, in every mode. The ``fe_``, the
+``vox_``, ``cfg_`` and ``acq_``, and the ``sum_`` paths are checked as
+classes (``make check-flat-timing``). Flat timing is the right basis, because
+each level alone counts its port budgets from its own mean clock arrival and
+misses the real launch or capture on the other side. For the ``fe_`` class
+that costs up to 0.06 ns: the flat path runs from the top's mean arrival
+through the slice's separate branch, and the early and late derates act on
+about 1.1 ns of tree on each side, where the slice alone sees 0.7 ns. The
+margin covers what the kit-update ECO does to these paths after freeze. It
+swaps the banned ``sg13g2_buf_1`` and ``sg13g2_inv_1`` on them for stronger
+cells, which shortens a path by a few picoseconds a cell, and the added
+wire capacitance took 8 ps off the ``fe_`` hold in the preview of the
+frozen layouts (run record "Capacitance preview"). That is about 25 ps for a
+path through a port buffer and an inverter, and the margin is twice that.
+It is met by the clock arrival below and the top's ``fe_`` port buffers
+first. Padding inside the slice comes last, because it costs hold cells in
+four copies.
+
 Clock arrival. The whole design is timed against one mean clock arrival at
-the registers. Each slice's SDC gives ``core_clk`` a source latency equal to
-the top's trunk up to the slice's clock pin, and the top's tree delivers that
-pin early by the slice's internal insertion delay, as the slice's timing
-views give it. The registers of both levels then share the mean arrival
+the registers. Both levels' SDCs count their port budgets from the mean
+clock arrival at their own registers, not from the clock port, and the top's
+tree delivers each slice's clock pin early by the slice's internal insertion
+delay, as the slice's timing views give it. The registers of both levels then share the mean arrival
 within the port-skew windows. Without this, the path from a top ``fe_`` pin
 into a slice register would see the whole trunk latency (about 2 mm across
 the top and 1.6 mm down the slice's column) as a hold miss on all 772 bits,

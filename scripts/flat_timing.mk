@@ -19,11 +19,10 @@ FLAT_CORNER_fast := fast_1p32V_m40C
 FLAT_LIBS_slow := $(FLAT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLAT_LIB_DIR)/$(BANK_MASTER)_slow_1p08V_125C.lib
 FLAT_LIBS_fast := $(FLAT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLAT_LIB_DIR)/$(BANK_MASTER)_fast_1p32V_m55C.lib
 
-# least flat hold slack of each boundary class, in ns
-# The specification sets these from the flat and alone figures of this check.
-FLAT_HOLD_MARGIN_FE ?= 0.0
-FLAT_HOLD_MARGIN_BROADCAST ?= 0.0
-FLAT_HOLD_MARGIN_SUM ?= 0.0
+# least flat hold slack of each boundary class, in ns (specification, Budgets)
+FLAT_HOLD_MARGIN_FE ?= 0.05
+FLAT_HOLD_MARGIN_BROADCAST ?= 0.05
+FLAT_HOLD_MARGIN_SUM ?= 0.05
 FLAT_MARGINS = --margin fe=$(FLAT_HOLD_MARGIN_FE) --margin broadcast=$(FLAT_HOLD_MARGIN_BROADCAST) \
 	--margin sum=$(FLAT_HOLD_MARGIN_SUM)
 
