@@ -12,3 +12,13 @@ SIM_NETLIST := -nospecify
 
 # Switching activity from TICK (ps) to the end of the run, as SAIF.
 sim_activity = --activity $(1) --activity-from $(2)
+
+# $(call sim_window,TOP,SOURCES,LOG,SAIF,START,END,SCOPE[,OPTIONS])
+# Switching activity of the instance SCOPE (top/dut) from START to END (ps) as
+# SAIF, with the run stopped at END. A stopped run exits 1, so its status
+# file decides: no error, and stopped at exactly END.
+sim_window = rm -f $(4).status; \
+	$(SIM_TOOL) sim $(2) --top $(1) --threads $(THREADS) -notimingchecks --seed 1 $(8) \
+	  --activity $(4) --activity-scope $(subst /,.,$(7)) --activity-from $(5) -timeout $(6) \
+	  --status $(4).status --status-ended > $(3) 2>&1 || true; \
+	printf 'stopped 0\ntimeout %s\n' $(6) | cmp -s - $(4).status
