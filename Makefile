@@ -591,45 +591,7 @@ flat_basis = $(if $(call ROUTED,$(1)),routed netlists with extracted parasitics,
 	estimate: $(call level_netlist,vbf_slice) and $(call level_netlist,vbf_top) with placement parasitics and ideal clocks)
 FLAT_NETLISTS = CHECK_SLICE_NETLIST=$(call level_netlist,vbf_slice) CHECK_TOP_NETLIST=$(call level_netlist,vbf_top)
 
-# idle power
-# The testbench's idle and workload runs are simulated once for their
-# windows and twice more for activity from each window's start and end.
-POWER := $(CHECKS)/power
-IDLE_LIMIT := 15
-POWER_SOURCES := -f tb/rtl.f -f tb/kit.f tb/vbf_tb_pkg.sv tb/vbf_tb.sv
-POWER_BLOCKS := --block u_slice0 --block u_slice1 --block u_slice2 --block u_slice3
-
-# $(call power_window,RUN,BUSY_OPTIONS)
-define power_window
-	$(call sim_run,vbf_tb,$(POWER_SOURCES) +test=$(1) +period_ns=10,$(POWER)/$(1).log) || { tail -n 20 $(POWER)/$(1).log; exit 1; }
-	python3 scripts/bench_window.py --log $(POWER)/$(1).log --run $(1) > $(POWER)/$(1).window
-	$(call sim_run,vbf_tb,$(POWER_SOURCES) +test=$(1) +period_ns=10,$(POWER)/$(1)_start.log,\
-	  $(call sim_activity,$(POWER)/$(1)_start.saif,$$(cut -d ' ' -f 1 $(POWER)/$(1).window)))
-	$(call sim_run,vbf_tb,$(POWER_SOURCES) +test=$(1) +period_ns=10,$(POWER)/$(1)_end.log,\
-	  $(call sim_activity,$(POWER)/$(1)_end.saif,$$(cut -d ' ' -f 2 $(POWER)/$(1).window)))
-	python3 scripts/saif_window.py --start $(POWER)/$(1)_start.saif --end $(POWER)/$(1)_end.saif \
-	  --scope vbf_tb/dut $(POWER_BLOCKS) $(2) --top vbf_top \
-	  --netlist $(call level_netlist,vbf_top) --netlist $(call level_netlist,vbf_slice) --out $(POWER)/$(1).saif
-	env CHECK_LIBS='$(LIBS_typ)' $(FLAT_NETLISTS) $(call flat_parasitics,typ) CHECK_MODE=func CHECK_SDC=$(TOP_SDC) \
-	  CHECK_SAIF=$(POWER)/$(1).saif CHECK_POWER_JSON=$(POWER)/$(1).json \
-	  $(PNR_RUN) scripts/flat_power.tcl > $(POWER)/$(1)_power.log 2>&1 || { tail -n 20 $(POWER)/$(1)_power.log; exit 1; }
-endef
-
-check-power: $(if $(call ROUTED,typ),,check-parasitics)
-	@$(call need,$(call level_netlist,vbf_slice) $(call level_netlist,vbf_top),2)
-	@mkdir -p $(POWER)
-	$(call power_window,idle,)
-	$(call power_window,workload,--busy u_sequencer/issue_valid --busy-share 0.24)
-	python3 scripts/idle_power.py --idle $(POWER)/idle.json --full $(POWER)/workload.json --limit $(IDLE_LIMIT) \
-	  --basis '$(strip $(call flat_basis,typ)), activity of the RTL'
-
-# the full-load report given as the idle one
-check-power-bad:
-	@$(call need,$(POWER)/idle.json $(POWER)/workload.json,2)
-	@if python3 scripts/idle_power.py --idle $(POWER)/workload.json --full $(POWER)/workload.json --limit $(IDLE_LIMIT) \
-	  --basis 'bad input' > $(CHECKS_BAD)/power.log 2>&1; then \
-	  echo "the idle power check passed full load as idle"; exit 1; fi
-	@grep -m 1 '^FAIL' $(CHECKS_BAD)/power.log | sed 's/^/fails as expected: /'
+include scripts/power.mk
 
 # clock-pin slew
 # Measured only where the constraints set a clock-path slew limit, at every

@@ -22,5 +22,26 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 read_saif -scope dut $::env(CHECK_SAIF)
+
+# Every pin must take its activity from the file, or from a clock definition
+# or a constant, whose rates are then compared with the file.
+set listing [open $::env(CHECK_ORIGINS) w]
+set others 0
+foreach object [concat [get_ports *] [get_pins -hierarchical *]] {
+  lassign [get_property $object activity] density duty origin
+  if {$origin eq "saif"} {
+    continue
+  }
+  puts $listing "$origin [get_full_name $object] $density $duty"
+  if {$origin ni {clock constant}} {
+    incr others
+  }
+}
+close $listing
+if {$others} {
+  puts "ERROR $others pins of the design took no activity from $::env(CHECK_SAIF) (see $::env(CHECK_ORIGINS))"
+  exit 1
+}
+
 report_power -digits 6
 report_power -format json -digits 6 > $::env(CHECK_POWER_JSON)
