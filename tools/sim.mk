@@ -10,9 +10,6 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 # Gate-level runs take the kit's cell models without their specify blocks.
 SIM_NETLIST := -nospecify
 
-# Switching activity from TICK (ps) to the end of the run, as SAIF.
-sim_activity = --activity $(1) --activity-from $(2)
-
 # $(call sim_window,TOP,SOURCES,LOG,SAIF,START,END,SCOPE[,OPTIONS])
 # Switching activity of the instance SCOPE (top/dut) from START to END (ps) as
 # SAIF, with the run stopped at END. A stopped run exits 1, so its status
