@@ -194,3 +194,28 @@ check-eco-layout-bad:
 .PHONY: eco-layout-bad-run
 eco-layout-bad-run:
 	$(call compare_frozen,vbf_slice,$(ECO_CHECKS)/bad/vbf_slice.def,$(ECO_CHECKS)/bad)
+
+# views of the ECO slice
+# Each corner's Liberty is written in a session of its own from the ECO
+# slice, extracted with the updated rules, and the LEF with the slow one.
+SLICE_ECO_ABSTRACT := $(SLICE_ECO)/abstract
+SLICE_ECO_VIEW_CORNERS := slow typ fast
+SLICE_ECO_VIEWS := $(SLICE_ECO_ABSTRACT)/vbf_slice.lef \
+	$(foreach corner,$(SLICE_ECO_VIEW_CORNERS),$(SLICE_ECO_ABSTRACT)/vbf_slice_$(corner).lib)
+eco_view_libs_slow := $(call eco_liberty,slow_1p08V_125C) $(BANK_LIB_SLOW)
+eco_view_libs_typ := $(call eco_liberty,typ_1p20V_25C) $(KIT)/sg13g2_sram/lib/$(BANK_MASTER)_typ_1p20V_25C.lib
+eco_view_libs_fast := $(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST)
+
+$(SLICE_ECO)/stamps/abstract: $(SLICE_ECO)/final.odb $(SLICE_SDC) flow/eco/slice_abstract.tcl $(KIT_ECO_FILES) FORCE
+	$(call stamp,$(SLICE_ECO)/final.odb $(SLICE_SDC) flow/eco/slice_abstract.tcl $(KIT_ECO_FILES) \
+	  $(foreach corner,$(SLICE_ECO_VIEW_CORNERS),$(eco_view_libs_$(corner))),$(SLICE_ECO_VIEW_CORNERS) $(ABSTRACT_LEF_OPTIONS))
+$(SLICE_ECO_VIEWS) &: $(SLICE_ECO)/stamps/abstract
+	@mkdir -p $(SLICE_ECO_ABSTRACT) $(SLICE_ECO)/logs
+	$(foreach corner,$(SLICE_ECO_VIEW_CORNERS),env NUM_CORES=$(THREADS) CORNER=$(corner) ABSTRACT_DIR=$(SLICE_ECO_ABSTRACT) \
+	  CORNER_LIBS='$(eco_view_libs_$(corner))' SLICE_DB=$(SLICE_ECO)/final.odb SLICE_SDC=$(SLICE_SDC) PLATFORM_DIR=$(KIT_ECO) \
+	  LEF_OPTIONS='$(ABSTRACT_LEF_OPTIONS)' \
+	  $(PNR_RUN) flow/eco/slice_abstract.tcl > $(SLICE_ECO)/logs/abstract_$(corner).log 2>&1 \
+	  || { tail -n 5 $(SLICE_ECO)/logs/abstract_$(corner).log; exit 1; };)
+
+.PHONY: views-slice-eco
+views-slice-eco: $(SLICE_ECO_VIEWS)
