@@ -369,8 +369,9 @@ slice outline                   1,027.20 x 1,685.88 um         outline at RTL fr
 placed cells                    72,438 (four slices and top)   sign-off of the routed top
 power at full load              232.5 mW, of which 207.6 mW    sign-off, workload run,
                                 in the top's banks and slices  typical corner
-idle standard-cell power        8.6% of full load              estimate: RTL activity on
-                                                               the routed netlists
+idle standard-cell power        12.3% of full load             gate-level activity of the
+                                                               routed netlists, typical
+                                                               corner
 static IR drop                  0.48% (top) and 0.03% (slice)  sign-off of each level
 scan chain lengths              99 to 502 flops, 42 chains     scan shift check
 timing at the ports             budgets above, met             sign-off of each level

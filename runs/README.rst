@@ -38,6 +38,9 @@ Records
   alone, and why the ``fe_`` hold is the thinnest.
 - Capacitance preview (``cap-preview.rst``): the frozen layouts timed once
   under the kit update's wire capacitance.
+- Idle power on netlist activity (``idle-power.rst``): the idle and
+  workload runs simulated on the routed netlists of both levels, and why
+  the idle share rose from 8.6% to 12.3%.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

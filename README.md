@@ -36,7 +36,7 @@ routed figures are from the layouts of commit `c012629` with the RTL frozen at
 | Plain channels between slices | at most 50 um | 40.32 um | `make check-channels` |
 | Issue to slice adder register | at most 24 cycles | 23 cycles | `make check-latency` |
 | Slab pass | at most 32,832 cycles | 32,804 cycles | testbench workload run |
-| Idle standard-cell power | at most 15% of full load | 8.6% (estimate: RTL activity on the routed netlists with extracted parasitics) | `make check-power` |
+| Idle standard-cell power | at most 15% of full load | 12.3% (gate-level activity of the routed netlists, typical corner, extracted parasitics) | `make check-power`, `runs/idle-power.rst` |
 | Hold buffers | under 10% of cell area (4% frozen) | slice 1.48%, top 0.23% | `make check-hold` |
 | Static IR drop | 3% per rail, 1.5% each level | slice 0.03%, top 0.48% | whole sign-off of each level |
 | Cells | slice about 15,000, top about 16,000 | 13,858 and 20,350 at synthesis | sign-off `size`, FRAC_BITS study |
