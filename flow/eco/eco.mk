@@ -96,9 +96,6 @@ $(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.def $(SLICE_FLOW)/gds.py $(SLICE_ECO_
 	tail -n 1 $(SLICE_ECO)/logs/gds.log
 	mv $(@:.gds=.new.gds) $@
 
-.PHONY: eco-slice
-eco-slice: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v
-
 # The sign-off tools cannot read the router's own database, so the start of
 # the frozen comparison is the frozen DEF read with the LEFs it was built on.
 SLICE_ECO_START := $(SLICE_ECO)/start.odb
@@ -107,6 +104,9 @@ $(SLICE_ECO_START): $(SLICE)/final.def flow/eco/start_db.tcl $(PLATFORM_FILES) $
 	env START_LEFS='$(TECH_LEF) $(CELL_LEF) $(BANK_LEF)' START_DEF=$< START_DB=$@.new \
 	  openroad -no_splash -exit flow/eco/start_db.tcl > $(@D)/logs/start.log 2>&1 || { tail -n 5 $(@D)/logs/start.log; exit 1; }
 	mv $@.new $@
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v
 
 # equivalence of the ECO netlist with the frozen one
 # Both are read with the installed kit, which still has the removed cells.
@@ -219,3 +219,14 @@ $(SLICE_ECO_VIEWS) &: $(SLICE_ECO)/stamps/abstract
 
 .PHONY: views-slice-eco
 views-slice-eco: $(SLICE_ECO_VIEWS)
+
+# hold cells of each ECO level, against the budget after the kit update
+ECO_HOLD_LIMIT := 10
+ECO_HOLD_CHECK = python3 scripts/hold_area.py --lef $(ECO_CELL_LEF) --lef $(BANK_LEF) --name 'hold*' \
+	--master 'sg13g2_dlygate*' --master 'sg13g2_dlyhold*' --limit $(ECO_HOLD_LIMIT)
+
+.PHONY: check-hold-eco
+check-hold-eco:
+	@$(call need,$(SLICE_ECO)/final.def $(call eco_dir,vbf_top)/final.def $(SLICE_ECO_ABSTRACT)/vbf_slice.lef,3)
+	$(ECO_HOLD_CHECK) --level vbf_slice_eco --def $(SLICE_ECO)/final.def
+	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level vbf_top_eco --def $(call eco_dir,vbf_top)/final.def
