@@ -390,9 +390,9 @@ need = for file in $(1) _; do [ "$$file" = _ ] || [ -s "$$file" ] || { echo "mis
 	check-clock-slew check-clock-slew-bad check-flat-timing check-flat-timing-bad signoff
 
 checks: check-scan check-reset check-latency check-utilization check-channels check-hold check-power \
-	check-clock-slew check-flat-timing check-ir-sources check-ir-sum
+	check-clock-slew check-flat-timing check-ir-sources check-ir-sum check-antenna-strict
 checks-bad: check-scan-bad check-reset-bad check-latency-bad check-utilization-bad check-channels-bad check-hold-bad check-power-bad \
-	check-clock-slew-bad check-flat-timing-bad check-ir-sources-bad check-ir-sum-bad
+	check-clock-slew-bad check-flat-timing-bad check-ir-sources-bad check-ir-sum-bad check-antenna-strict-bad
 
 include scripts/ir_drop.mk
 
@@ -637,6 +637,8 @@ check-clock-slew-bad:
 	@if $(call clock_slew,vbf_slice,slow,func,$(CHECKS_BAD)/clock_slew/vbf_slice.sdc,$(CHECKS_BAD)/clock_slew/run.log); then \
 	  echo "the clock slew check passed a limit of 1 ps"; exit 1; fi
 	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/run.log | sed 's/^/fails as expected: /'
+
+include scripts/antenna.mk
 
 # sign-off of both levels, one at a time, then the checks above
 SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
