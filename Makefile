@@ -306,7 +306,7 @@ signoff-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/1_synth.v
 ci-top: place-top check-top check-top-bad picture-top
 
 # every check of the slice flow on its bad inputs
-ci-bad-inputs: check-slice-bad check-slice-flow-bad equiv-slice-bad
+ci-bad-inputs: check-slice-bad check-slice-flow-bad equiv-slice-bad prove-acquisition-bad
 
 # equivalence of the placed, stitched netlist with the RTL
 EQ_SLICE = $(EQ_RUN) vbf_slice $(1) $(2) $(SLICE)/1_stages '$(SLICE_RTL)' '$(CELL_LIB_SLOW) $(BANK_LIB_SLOW)' \
@@ -639,6 +639,7 @@ check-clock-slew-bad:
 	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/run.log | sed 's/^/fails as expected: /'
 
 include scripts/antenna.mk
+include tests/acquisition_proof.mk
 
 # sign-off of both levels, one at a time, then the checks above
 SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
