@@ -91,7 +91,7 @@ own because the block's idle power is a separate figure.
 
 The SPEF files are sign-off's own extraction with the kit's rules, one
 extraction written three times with a different ``*C_UNIT`` line. The
-hand-off takes them only when the report of that sign-off run lists the
+hand-off takes them only from a whole run, and only when its report lists the
 level's current DEF with the same sha256, so the parasitics always belong to
 the delivered layout. In the same way, the slice's LEF and Liberty are taken
 only when the top's sign-off run lists them, because they are the views that
@@ -114,8 +114,8 @@ sign-off helper that it sources. The reason for each exception stays in
 ``constraints/``. Every SDC is then read back onto the delivered netlist and
 SPEF, where it must find every object. ``make handoff-bad`` shows the target
 failing on a missing layout, on a DEF that changed after its sign-off run, on
-an unresolved SDC and on an SDC that names a register that the netlist
-lacks.
+the report of a partial sign-off run, on an unresolved SDC and on an SDC that
+names a register that the netlist lacks.
 
 The views and the resolved constraints use the kit's Liberty (revision
 0.1.4), as the flow does. Sign-off reads the Liberty of the kit's OpenROAD

@@ -40,6 +40,8 @@ def signed(args):
     inputs = data.get('inputs')
     if not isinstance(inputs, dict) or 'verdict' not in data:
         raise HandoffError(f'{report}: no inputs or verdict, so the run did not finish')
+    if data['verdict'] == 'PARTIAL' or data.get('not_run'):
+        raise HandoffError(f'{report}: a partial run, which judged only some checks')
     for name in args.file:
         need(name)
         if name not in inputs:

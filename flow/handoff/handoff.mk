@@ -276,8 +276,9 @@ handoff-eco: $(HANDOFF_WORK)/eco/sources $(HANDOFF)/kit_update.py
 	$(call handoff_manifest,eco)
 
 # The hand-off on bad inputs: a slice layout that is not there, a DEF that
-# changed after its sign-off run, a constraint file left unresolved, and
-# constraints that name a register missing from the netlist. Each must fail.
+# changed after its sign-off run, the report of a partial run, a constraint
+# file left unresolved, and constraints that name a register missing from the
+# netlist. Each must fail.
 HANDOFF_BAD := $(HANDOFF)/bad
 HANDOFF_BAD_SLICE := $(HANDOFF_BAD)/vbf_slice
 
@@ -295,6 +296,10 @@ handoff-bad:
 	@if $(HANDOFF_RUN) signed --report $(HANDOFF_BAD)/report.json --file $(frozen_vbf_slice_LAYOUT)/final.def \
 	  > $(HANDOFF_BAD)/signed.log 2>&1; then echo "the hand-off took a DEF that sign-off did not read"; exit 1; fi
 	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/signed.log | sed 's/^/fails as expected: /'
+	sed -E 's/"verdict": "[A-Z]+"/"verdict": "PARTIAL"/' $(frozen_vbf_slice_SIGNOFF)/report.json > $(HANDOFF_BAD)/partial.json
+	@if $(HANDOFF_RUN) signed --report $(HANDOFF_BAD)/partial.json --file $(frozen_vbf_slice_LAYOUT)/final.def \
+	  > $(HANDOFF_BAD)/partial.log 2>&1; then echo "the hand-off took the parasitics of a partial run"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/partial.log | sed 's/^/fails as expected: /'
 	for file in $(frozen_vbf_slice_OUT)/*; do ln -s $$PWD/$$file $(HANDOFF_BAD_SLICE)/; done
 	rm $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
 	cp $(HANDOFF_SDC_vbf_slice) $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
