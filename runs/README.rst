@@ -16,6 +16,7 @@ slice, FRAC_BITS 3      6221480  detailed placement    +1.189     0.000      -0.
 top, FRAC_BITS 3        6221480  detailed placement    +0.151     0.000      -0.119     not run    not run    441,712
 slice, routed           c012629  sign-off, PASS        +1.532     0.000      +0.095     0          0          353,383
 top, routed             c012629  sign-off, OPEN        +0.253     0.000      +0.078     0          0          not recorded
+slice, kit-update ECO   ce16a3b  sign-off, OPEN        +0.667     0.000      +0.070     unknown    0          361,396
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -41,6 +42,10 @@ Records
 - Idle power on netlist activity (``idle-power.rst``): the idle and
   workload runs simulated on the routed netlists of both levels, and why
   the idle share rose from 8.6% to 12.3%.
+- Receive slice, kit-update ECO (``slice-eco.rst``): the banned cells
+  swapped or split on the frozen slice, repair under the new capacitance,
+  the slice's views for the top, and two whole sign-off runs on the updated
+  kit, OPEN on the frozen logic comparison alone.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

@@ -15,6 +15,22 @@ vbf_slice,setup_slack_ns,1.53152
 vbf_slice,synth_cells,13858
 vbf_slice,timed_endpoints,29051
 vbf_slice,wire_length_um,1.03349e+06
+vbf_slice_eco,bench_idle_end_ns,63327
+vbf_slice_eco,bench_idle_start_ns,3335
+vbf_slice_eco,bench_pass_cycles,32804
+vbf_slice_eco,cell_area_um2,361396
+vbf_slice_eco,core_area_um2,1.72397e+06
+vbf_slice_eco,die_area_um2,1.73174e+06
+vbf_slice_eco,excepted_endpoints,96
+vbf_slice_eco,exceptions,5
+vbf_slice_eco,hold_slack_ns,0.069566
+vbf_slice_eco,max_delays_ns,40
+vbf_slice_eco,period_ns,10
+vbf_slice_eco,power_mw,51.9006
+vbf_slice_eco,setup_slack_ns,0.666727
+vbf_slice_eco,synth_cells,14345
+vbf_slice_eco,timed_endpoints,29051
+vbf_slice_eco,wire_length_um,1.0414e+06
 vbf_top,bench_idle_end_ns,63327
 vbf_top,bench_idle_start_ns,3335
 vbf_top,bench_pass_cycles,32804

@@ -230,3 +230,10 @@ check-hold-eco:
 	@$(call need,$(SLICE_ECO)/final.def $(call eco_dir,vbf_top)/final.def $(SLICE_ECO_ABSTRACT)/vbf_slice.lef,3)
 	$(ECO_HOLD_CHECK) --level vbf_slice_eco --def $(SLICE_ECO)/final.def
 	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level vbf_top_eco --def $(call eco_dir,vbf_top)/final.def
+
+# whole sign-off of the ECO slice; one whole run at a time on the machine
+SIGNOFF_LOCK ?= /var/cache/mothallah-vbf/signoff.lock
+
+.PHONY: signoff-slice-eco
+signoff-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v $(KIT_ECO_FILES)
+	flock $(SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/vbf_slice_eco.toml

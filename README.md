@@ -19,7 +19,9 @@ electrical item, the buffer at each of the 772 `fe_` ports, which the
 sign-off command looks for at the top while the slice buffers each of these
 inputs beside its own pin. That item stays open in `signoff/pending` with a
 'tool:' reason, and the project's own check `make check-partition-buffers`
-stands in for it. The kit-update ECO has not been run yet.
+stands in for it. After the kit-update ECO the slice gives SIGNOFF OPEN on
+one item, the frozen logic comparison, which cannot read the cells that the
+update removed (`runs/slice-eco.rst`); the top's ECO has not been run yet.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ routed figures are from the layouts of commit `c012629` with the RTL frozen at
 | Hold buffers | under 10% of cell area (4% frozen) | slice 1.48%, top 0.23% | `make check-hold` |
 | Static IR drop | 3% per rail, 1.5% each level | slice 0.03%, top 0.48% | whole sign-off of each level |
 | Cells | slice about 15,000, top about 16,000 | 13,858 and 20,350 at synthesis | sign-off `size`, FRAC_BITS study |
-| Banned cells after the kit update | none | ECO not yet run | |
+| Banned cells after the kit update | none | slice 0 (3,480 frozen); top ECO not yet run | `make check-banned-cells`, slice ECO sign-off |
 
 ## Status
 
@@ -58,8 +60,13 @@ routed figures are from the layouts of commit `c012629` with the RTL frozen at
   utilization, channels, hold cells, idle power, flat timing and the slice's
   port buffers. The clock-pin slew check is skipped with a printed reason,
   because no SDC sets a clock-path transition limit.
-- Open: the `fe_` port-buffer item above, the kit-update ECO and the
-  hand-off views.
+- Kit update (`flow/eco/`): `make kit-eco` writes the updated kit and
+  `make eco-slice` applies it to the frozen slice, which then holds no
+  banned cell and meets timing at every corner under the new capacitance
+  (setup +0.667 ns, hold +0.070 ns); its netlist is proved equal to the
+  frozen one.
+- Open: the `fe_` port-buffer item above, the slice ECO's frozen logic
+  item, the top's ECO and the hand-off views.
 
 ## Building
 
