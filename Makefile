@@ -644,10 +644,16 @@ include tests/acquisition_proof.mk
 # sign-off of both levels, one at a time, then the checks above
 SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Where other whole runs may
+# go on at the same time, SIGNOFF_LOCK names a lock file that each run holds.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOCK ?=
+SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
+
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
-	signoff run signoff/vbf_slice.toml || status=1; \
-	signoff run signoff/vbf_top.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/vbf_slice.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/vbf_top.toml || status=1; \
 	$(MAKE) --no-print-directory check-routed-parasitics || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
