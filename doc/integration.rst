@@ -188,10 +188,10 @@ What the ECO changed
 ~~~~~~~~~~~~~~~~~~~~
 
 The ECO replaced every banned instance and repaired timing under the new
-capacitance (see Kit update below). The slice's figures come from the
-reports of its ECO run (``build/vbf_slice_eco/reports``), taken before that
-layout's sign-off. The top's ECO has not run yet, and its figures will come
-from its run record in ``runs/``.
+capacitance (see Kit update below). The slice's figures are those of the run
+record "Receive slice, kit-update ECO", whose recorded whole sign-off run
+gave SIGNOFF OPEN with its ``frozen`` check open. The top's ECO has not run
+yet, and its figures will come from its own run record in ``runs/``.
 
 =============================== ================= =================
 ``vbf_slice``                   Frozen            After the ECO
@@ -200,12 +200,15 @@ from its run record in ``runs/``.
 ``sg13g2_buf_1``                1,514             0
 ``sg13g2_a221oi_1``             182               0
 delay cells (``dlygate4sd*``)   0                 0
-cells                           18,096            18,372
-cell area                       353,378.0 um2     361,390.4 um2
-hold buffers                    688               760
-hold buffer area                5,216.4 um2       6,987.3 um2
-                                (1.48%)           (1.93%)
+standard cells, fill aside      18,096            18,372
+standard-cell area (sign-off)   353,383 um2       361,396 um2
+hold cells (``hold*``)          688, 1.48%        760, 1.93%
 =============================== ================= =================
+
+The slice's views written from the ECO layout give a clock latency of
+1.778 ns at slow, 1.159 ns at typical and 0.788 ns at fast (latest register,
+0.1 ns of clock slew), between 26 and 61 ps more than the frozen views. The
+top's ECO will be the first to read them.
 
 Outline and pins
 ----------------
