@@ -68,8 +68,8 @@ SLICE_ECO_ENV = $(SLICE_ROUTE_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_L
 	ECO_INPUT=$(SLICE_ECO_INPUT) RESULTS_DIR=$(SLICE_ECO) REPORTS_DIR=$(SLICE_ECO)/reports \
 	BANNED_CELLS='$(KIT_ECO_BANNED)'
 
-$(SLICE_ECO)/stamps/eco: $(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl FORCE
-	$(call stamp,$(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl,$(SLICE_ECO_ENV))
+$(SLICE_ECO)/stamps/eco: $(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl flow/eco/common.tcl FORCE
+	$(call stamp,$(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl flow/eco/common.tcl,$(SLICE_ECO_ENV))
 $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.def $(SLICE_ECO)/final.v $(SLICE_ECO)/split_instances.txt &: $(SLICE_ECO)/stamps/eco
 	@mkdir -p $(SLICE_ECO)/logs $(SLICE_ECO)/reports
 	env $(SLICE_ECO_ENV) $(PNR_RUN) flow/eco/slice_eco.tcl 2>&1 | tee $(SLICE_ECO)/logs/eco.log
@@ -88,8 +88,13 @@ $(SLICE_ECO)/1_synth.v: $(SLICE_ECO)/stamps/1_synth
 
 SLICE_ECO_GDS_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF)
 
-$(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.def $(SLICE_FLOW)/gds.py $(SLICE_ECO_GDS_LEFS) $(LAYER_MAP) $(CELL_GDS) $(BANK_GDS)
-	klayout -zz -r $(SLICE_FLOW)/gds.py -rd design_def=$(abspath $<) -rd top_cell=vbf_slice \
+# The GDS carries the time it was written, and sign-off's levels check pairs
+# the top with the slice's run by the GDS's hash, so it is written again only
+# when its inputs' content changes.
+$(SLICE_ECO)/stamps/gds: $(SLICE_ECO)/final.def $(SLICE_FLOW)/gds.py $(SLICE_ECO_GDS_LEFS) $(LAYER_MAP) $(CELL_GDS) $(BANK_GDS) FORCE
+	$(call stamp,$(SLICE_ECO)/final.def $(SLICE_FLOW)/gds.py $(SLICE_ECO_GDS_LEFS) $(LAYER_MAP) $(CELL_GDS) $(BANK_GDS),)
+$(SLICE_ECO)/final.gds: $(SLICE_ECO)/stamps/gds
+	klayout -zz -r $(SLICE_FLOW)/gds.py -rd design_def=$(abspath $(SLICE_ECO)/final.def) -rd top_cell=vbf_slice \
 	  -rd lefs='$(abspath $(SLICE_ECO_GDS_LEFS))' -rd layouts='$(abspath $(CELL_GDS) $(BANK_GDS))' \
 	  -rd layer_map=$(abspath $(LAYER_MAP)) -rd gds_out=$(abspath $(@:.gds=.new.gds)) > $(SLICE_ECO)/logs/gds.log 2>&1 \
 	  || { tail -n 5 $(SLICE_ECO)/logs/gds.log; exit 1; }
@@ -231,9 +236,100 @@ check-hold-eco:
 	$(ECO_HOLD_CHECK) --level vbf_slice_eco --def $(SLICE_ECO)/final.def
 	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level vbf_top_eco --def $(call eco_dir,vbf_top)/final.def
 
-# whole sign-off of the ECO slice; one whole run at a time on the machine
-SIGNOFF_LOCK ?= /var/cache/mothallah-vbf/signoff.lock
+# whole sign-off of the ECO slice; one whole run at a time on the machine, so
+# these runs always take a lock, the machine's unless SIGNOFF_LOCK names one
+ECO_SIGNOFF_LOCK = $(or $(SIGNOFF_LOCK),/var/cache/mothallah-vbf/signoff.lock)
 
 .PHONY: signoff-slice-eco
 signoff-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v $(KIT_ECO_FILES)
-	flock $(SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/vbf_slice_eco.toml
+	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/vbf_slice_eco.toml
+
+# top ECO
+# The frozen routed top on the updated kit, with the ECO slice's abstract,
+# its Liberty of each corner and its GDS. The clock trees stay as frozen.
+# Setup is repaired with a margin for sign-off, whose max RC and mean clock
+# arrival read the top's worst path about 0.2 ns later than the flow's
+# nominal extraction does.
+TOP_ECO := $(BUILD)/vbf_top_eco
+TOP_ECO_INPUT := $(TOP)/final.odb
+TOP_ECO_SETUP_MARGIN := 0.3
+TOP_ECO_HOLD_MARGIN := 0.05
+# Each slice's scan_en pin is driven from the earliest stage of its chain
+# within reach, which takes the last stages off the top's worst setup path.
+TOP_ECO_SHORTCUT_PINS := u_slice0/scan_en u_slice1/scan_en u_slice2/scan_en u_slice3/scan_en
+TOP_ECO_SHORTCUT_REACH := 300
+TOP_ECO_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/figures.tcl $(SLICE_FLOW)/clock_report.tcl $(TOP_SDC) \
+	$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(KIT_ECO_FILES) $(SLICE_ECO_VIEWS)
+TOP_ECO_ENV = $(TOP_ROUTED_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_LEF) SC_LEF=$(ECO_CELL_LEF) \
+	LIB_FILES='$(eco_view_libs_slow) $(SLICE_ECO_ABSTRACT)/vbf_slice_slow.lib' \
+	FAST_LIB_FILES='$(eco_view_libs_fast) $(SLICE_ECO_ABSTRACT)/vbf_slice_fast.lib' \
+	SLICE_LEF=$(SLICE_ECO_ABSTRACT)/vbf_slice.lef ECO_INPUT=$(TOP_ECO_INPUT) \
+	RESULTS_DIR=$(TOP_ECO) REPORTS_DIR=$(TOP_ECO)/reports BANNED_CELLS='$(KIT_ECO_BANNED)' \
+	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ANTENNA_DIODE=$(TOP_DIODE) \
+	SHORTCUT_PINS='$(TOP_ECO_SHORTCUT_PINS)' SHORTCUT_REACH=$(TOP_ECO_SHORTCUT_REACH)
+
+$(TOP_ECO)/stamps/eco: $(TOP_ECO_INPUT) $(TOP_ECO_COMMON) flow/eco/top_eco.tcl flow/eco/common.tcl FORCE
+	$(call stamp,$(TOP_ECO_INPUT) $(TOP_ECO_COMMON) flow/eco/top_eco.tcl flow/eco/common.tcl,$(TOP_ECO_ENV))
+$(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/split_instances.txt &: $(TOP_ECO)/stamps/eco
+	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
+	env $(TOP_ECO_ENV) $(PNR_RUN) flow/eco/top_eco.tcl 2>&1 | tee $(TOP_ECO)/logs/eco.log
+	cat $(TOP_ECO)/reports/eco_banned_after.rpt $(TOP_ECO)/reports/eco_clock_tree.rpt $(TOP_ECO)/reports/final_timing.rpt
+
+# the RTL synthesized again on the updated kit, for sign-off's equiv
+$(TOP_ECO)/1_synth.v: CELL_LIB_SLOW := $(call eco_liberty,slow_1p08V_125C)
+$(TOP_ECO)/1_synth.v: TECH_LEF := $(ECO_TECH_LEF)
+$(TOP_ECO)/1_synth.v: CELL_LEF := $(ECO_CELL_LEF)
+$(TOP_ECO)/stamps/1_synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_ECO_FILES) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_ECO_FILES) $(BANK_LIB_SLOW) $(BANK_LEF),$(SYNTH_DONT_USE) $(TOP_RTL) $(TOP_RESETS) $(TOP_PARTITIONS))
+$(TOP_ECO)/1_synth.v: $(TOP_ECO)/stamps/1_synth
+	$(call synthesize,vbf_top_eco,vbf_top,$(TOP_RTL),$(TOP_SDC),$(TOP_RESETS),$(TOP_PARTITIONS))
+
+# GDS with the ECO slice's GDS merged in
+TOP_ECO_GDS_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF) $(SLICE_ECO_ABSTRACT)/vbf_slice.lef
+TOP_ECO_GDS_INPUTS := $(TOP_ECO)/final.def $(TOP_FLOW)/gds.py $(TOP_ECO_GDS_LEFS) $(TOP_GDS_LAYOUTS) $(SLICE_ECO)/final.gds $(TOP_LAYER_MAP)
+$(TOP_ECO)/stamps/gds: $(TOP_ECO_GDS_INPUTS) FORCE
+	$(call stamp,$(TOP_ECO_GDS_INPUTS),)
+$(TOP_ECO)/final.gds: $(TOP_ECO)/stamps/gds
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd design_def=$(abspath $(TOP_ECO)/final.def) -rd top_cell=vbf_top \
+	  -rd lefs='$(abspath $(TOP_ECO_GDS_LEFS))' -rd layouts='$(abspath $(TOP_GDS_LAYOUTS))' \
+	  -rd blocks='$(abspath $(SLICE_ECO)/final.gds)' \
+	  -rd layer_map=$(TOP_LAYER_MAP) -rd gds_out=$(abspath $(@:.gds=.new.gds)) > $(TOP_ECO)/logs/gds.log 2>&1 \
+	  || { tail -n 5 $(TOP_ECO)/logs/gds.log; exit 1; }
+	tail -n 1 $(TOP_ECO)/logs/gds.log
+	mv $(@:.gds=.new.gds) $@
+
+# start of sign-off's frozen comparison: the frozen DEF with the LEFs it was built on
+TOP_ECO_START := $(TOP_ECO)/start.odb
+$(TOP_ECO_START): $(TOP)/final.def flow/eco/start_db.tcl $(PLATFORM_FILES) $(BANK_LEF) $(TOP_ABSTRACT)/vbf_slice.lef
+	@mkdir -p $(@D)/logs
+	env START_LEFS='$(TECH_LEF) $(CELL_LEF) $(BANK_LEF) $(TOP_ABSTRACT)/vbf_slice.lef' START_DEF=$< START_DB=$@.new \
+	  openroad -no_splash -exit flow/eco/start_db.tcl > $(@D)/logs/start.log 2>&1 || { tail -n 5 $(@D)/logs/start.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v
+
+# equivalence of the top ECO netlist with the frozen one, the slices black boxes
+EQ_TOP_ECO = $(EQ_NETLISTS_RUN) vbf_top $(1) $(TOP)/final.v $(2) '$(ECO_EQ_LIBS) $(TOP_ABSTRACT)/vbf_slice_slow.lib' \
+	'core_clk host_clk' $(THREADS) $(EQ_BUDGET_S)
+
+.PHONY: equiv-top-eco equiv-top-eco-bad
+equiv-top-eco: $(TOP)/final.v $(TOP_ECO)/final.v
+	$(call EQ_TOP_ECO,$(TOP_ECO),$(TOP_ECO)/final.v)
+
+# The first split with the inputs of its nor2b exchanged must fail.
+equiv-top-eco-bad: $(TOP)/final.v $(TOP_ECO)/final.v
+	@mkdir -p $(TOP_ECO)/bad/eq
+	awk '!done && /sg13g2_nor2b_1 .*_nor \(\.A\(/ { first = $$0; getline second; \
+	  sub(/\.A\(/, ".B_N(", first); sub(/\.B_N\(/, ".A(", second); print first; print second; done = 1; next } { print }' \
+	  $(TOP_ECO)/final.v > $(TOP_ECO)/bad/eq/final.v
+	@! cmp -s $(TOP_ECO)/final.v $(TOP_ECO)/bad/eq/final.v
+	@if $(call EQ_TOP_ECO,$(TOP_ECO)/bad/eq,$(TOP_ECO)/bad/eq/final.v) > $(TOP_ECO)/bad/eq/run.log 2>&1; then \
+	  echo "equivalence passed a split with its inputs exchanged"; exit 1; fi
+	@tail -n 1 $(TOP_ECO)/bad/eq/run.log | sed 's/^/fails as expected: /'
+
+# whole sign-off of the ECO top, after the ECO slice's own
+.PHONY: signoff-top-eco
+signoff-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v $(KIT_ECO_FILES) \
+	$(SLICE_ECO_VIEWS) $(SLICE_ECO)/final.gds
+	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/vbf_top_eco.toml

@@ -1,0 +1,310 @@
+# Kit-update ECO of the routed top: banned cells out, repair under the new RC, incremental route
+
+set stage_input $::env(ECO_INPUT)
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+source $::env(SLICE_FLOW_DIR)/clock_report.tcl
+source [file dirname [info script]]/common.tcl
+
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ECO slice abstract
+# The database holds the frozen slice's abstract. A LEF whose library name is
+# already taken is skipped, so the ECO slice's LEF is read from a copy under
+# a name of its own, and the four slices take its master.
+file copy -force $::env(SLICE_LEF) $results/vbf_slice_eco.lef
+read_lef $results/vbf_slice_eco.lef
+set slice_master [[[ord::get_db] findLib vbf_slice_eco] findMaster vbf_slice]
+set slices [instances_of vbf_slice]
+foreach name $slices {
+  set inst [$block findInst $name]
+  $inst swapMaster $slice_master
+  if {[[[$inst getMaster] getLib] getName] ne "vbf_slice_eco"} {
+    error "eco: $name keeps the frozen slice abstract"
+  }
+}
+puts "eco: [llength $slices] slices on the ECO slice abstract"
+
+# clock trees
+# Every cell from the clock ports to the register, bank and slice clock pins,
+# traced forward; a clock gate is followed from its clock pin alone.
+proc clock_tree {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set nets [dict create]
+  set queue {}
+  foreach port {core_clk host_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[string match *lgcp* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+      } elseif {[$master isSequential]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          dict set cells [$inst getName] [[$inst getMaster] getName]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $cells [dict keys $nets]]
+}
+
+# frozen state
+remove_fillers
+set frozen_masters [master_counts]
+set banned_before [banned_report $reports/eco_banned_before.rpt $frozen_masters]
+cell_summary $reports/eco_cells_before.rpt
+report_hold_cells $reports/eco_hold_cells_before.rpt
+set frozen_instances [instance_state]
+set frozen_nets [net_state]
+
+# The trees hold no banned cell and stay as they are: their cells and nets
+# are kept from every repair.
+lassign [clock_tree] tree_cells tree_nets
+set tree_banned [dict filter $tree_cells script {name master} { expr {$master in $::env(BANNED_CELLS)} }]
+set out [open $reports/eco_clock_tree.rpt w]
+puts $out "clock tree cells [dict size $tree_cells], nets [llength $tree_nets], banned cells [dict size $tree_banned]"
+foreach master [lsort -unique [dict values $tree_cells]] {
+  puts $out [format "  %-20s %5d" $master [llength [dict keys [dict filter $tree_cells value $master]]]]
+}
+close $out
+if {[dict size $tree_banned] > 0} {
+  error "eco: the clock trees hold [dict size $tree_banned] banned cells"
+}
+set tree_state [dict create]
+foreach name [dict keys $tree_cells] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  dict set tree_state $name [dict get $frozen_instances $name]
+}
+foreach name $tree_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+
+# global routes of the frozen layout, for the estimates and the incremental route
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing $reports eco_frozen
+
+global_route -start_incremental
+
+# like-for-like swaps
+# The delay cells have no allowed twin; they become buffers, and hold repair
+# pads whatever delay they gave.
+set swaps {
+  sg13g2_inv_1 sg13g2_inv_2
+  sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_dlygate4sd1_1 sg13g2_buf_2
+  sg13g2_dlygate4sd2_1 sg13g2_buf_2
+  sg13g2_dlygate4sd3_1 sg13g2_buf_2
+}
+set swapped [swap_masters $swaps]
+puts "eco: $swapped cells swapped"
+
+# a221oi split
+set splits [split_a221oi $results/split_instances.txt]
+puts "eco: $splits a221oi cells split"
+global_connect
+
+# broadcast pins on shorter chains
+# The scan_en tree reaches the slices through long chains of inverters and
+# buffers, the last stages of which drive little more than the slice pin. A
+# pin named in SHORTCUT_PINS is moved to the earliest net of its chain that
+# carries its polarity and whose driver lies within SHORTCUT_REACH microns of
+# it, with the antenna diode beside it; the stages it leaves keep their other
+# loads.
+proc chain_source {pin reach} {
+  set block [ord::get_db_block]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set limit [expr {round($reach * $::dbu)}]
+  set net [$pin getNet]
+  set best $net
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set driver_box [$driver getBBox]
+    set upstream [lindex [$input getITerms] 0]
+    foreach iterm [$input getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set upstream $iterm
+      }
+    }
+    set source_box [[$upstream getInst] getBBox]
+    set distance [expr {abs([$source_box xMin] - $pin_x) + abs([$source_box yMin] - $pin_y)}]
+    if {$distance > $limit} {
+      break
+    }
+    set net $input
+    if {!$inverted} {
+      set best $net
+    }
+  }
+  return $best
+}
+
+set shortcuts 0
+foreach name $::env(SHORTCUT_PINS) {
+  lassign [split $name /] inst_name pin_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set old_net [$pin getNet]
+  set new_net [chain_source $pin $::env(SHORTCUT_REACH)]
+  if {$new_net eq $old_net} {
+    continue
+  }
+  set box [$pin getBBox]
+  foreach iterm [$old_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+      lassign [$inst getLocation] x y
+      if {abs($x - [$box xMin]) < round(10 * $dbu)} {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+  }
+  $pin disconnect
+  $pin connect $new_net
+  puts "eco: $name moved from [$old_net getName] to [$new_net getName]"
+  incr shortcuts
+}
+
+# setup, slew and capacitance under the new RC
+# Hold waits for the extracted wires: on global routes the accumulator's
+# branch of the tree reads later than it comes out, and hold repair there
+# pads paths that need nothing.
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_stage_timing $reports eco_swapped
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+
+# legalize and route again
+legalize_changed $frozen_instances
+check_placement -verbose
+global_connect
+lassign [unroute_changed $frozen_instances $frozen_nets] changed rerouted
+puts "eco: $changed cells changed or moved, $rerouted nets to route again"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_timing $reports eco_grt
+set_thread_count $::env(ROUTE_THREADS)
+lassign [route_changed $reports $frozen_instances] markers antennas
+puts "eco: first route, $markers router markers, $antennas antenna violations"
+
+# hold on extracted wires
+# Any pad that the fe_ inputs need lands on the nets between the port
+# buffers and the slice pins, since the port buffers and their port nets are
+# kept as they are.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage_timing $reports eco_routed
+set routed_instances [instance_state]
+set routed_nets [net_state]
+global_route -start_incremental
+repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+legalize_changed $frozen_instances
+check_placement -verbose
+global_connect
+lassign [unroute_changed $routed_instances $routed_nets] changed rerouted
+puts "eco: hold repair, $changed cells changed or moved, $rerouted nets to route again"
+global_route -end_incremental
+lassign [route_changed $reports $frozen_instances] markers antennas
+
+detailed_route -check_only -output_drc $reports/eco_route_check.rpt
+set file [open $reports/eco_route_check.rpt]
+set checked [regexp -all {violation type} [read $file]]
+close $file
+set faults [check_wiring]
+puts "eco: $markers router markers, $checked on the check, $antennas antenna violations, $faults wiring faults"
+if {$markers > 0 || $checked > 0 || $antennas > 0 || $faults > 0} {
+  write_db $results/eco_failed.odb
+  error "eco: the routed top is not clean"
+}
+
+# The trees must come out as frozen.
+foreach name [dict keys $tree_state] {
+  set inst [$block findInst $name]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {$state ne [dict get $tree_state $name]} {
+    error "eco: clock tree cell $name changed: [dict get $tree_state $name] -> $state"
+  }
+  $inst setDoNotTouch 0
+}
+foreach name $tree_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+# fill and results
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set eco_masters [master_counts]
+set banned_after [banned_report $reports/eco_banned_after.rpt $eco_masters]
+cell_summary $reports/eco_cells_after.rpt
+report_hold_cells $reports/eco_hold_cells_after.rpt
+if {$banned_after > 0} {
+  error "eco: $banned_after banned cells are left"
+}
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+# timing on the updated extraction rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_clock_figures $reports/final_clock.rpt
+report_stage_timing $reports final
+report_checks -through [get_pins u_slice0/scan_en] -path_delay max -fields {slew capacitance fanout} \
+  -digits 3 > $reports/final_scan_en.rpt
+report_checks -to [get_pins u_slice*/fe_*] -path_delay min -scene fast -group_path_count 5 \
+  -digits 3 > $reports/final_fe_hold.rpt
+report_design_area > $reports/final_area.rpt
+write_spef $results/final.spef
+puts "eco: banned cells $banned_before before, $banned_after after"
