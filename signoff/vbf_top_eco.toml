@@ -1,0 +1,261 @@
+include = "signoff/vbf_top.limits.toml"
+name = "vbf_top_eco"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/vbf_top_eco/1_synth.v"
+def = "build/vbf_top_eco/final.def"
+gds = "build/vbf_top_eco/final.gds"
+
+# The flat top holds about 100,000 cells with its slices; the kit's extra
+# rules would more than double the deck's time and memory at that size.
+[decks]
+extra_rules = false
+
+# the updated kit, written by make kit-eco
+[platform]
+lef = ["build/kit_eco/lef/sg13g2_tech.lef", "build/kit_eco/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit_eco/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_eco/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit_eco/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_eco/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit_eco/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_eco/IHP_rcx_patterns.rules"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# The slice after its own ECO: its views from make views-slice-eco, its GDS,
+# and its whole sign-off run, which the levels check reads.
+[[macro]]
+name = "vbf_slice"
+lef = "build/vbf_slice_eco/abstract/vbf_slice.lef"
+gds = "build/vbf_slice_eco/final.gds"
+lib = { slow = "build/vbf_slice_eco/abstract/vbf_slice_slow.lib", typical = "build/vbf_slice_eco/abstract/vbf_slice_typ.lib", fast = "build/vbf_slice_eco/abstract/vbf_slice_fast.lib" }
+report = "build/signoff/vbf_slice_eco/report.json"
+
+# The start is the frozen final DEF read with the LEFs it was built on, the
+# frozen slice abstract among them (make eco-top writes it), since sign-off
+# cannot read the router's own database. The names under except are the
+# split cells, as the ECO writes them to build/vbf_top_eco/split_instances.txt.
+# TopMetal2 holds the grid alone; every other layer carries signals.
+[frozen]
+start = "build/vbf_top_eco/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+layers = ["TopMetal2"]
+except = [
+  "_16719_", "_17256_", "_17270_", "_17293_", "_17298_", "_17307_", "_17312_", "_17319_",
+  "_17324_", "_17335_", "_17353_", "_17358_", "_17366_", "_17371_", "_17380_", "_17395_",
+  "_17404_", "_17413_", "_17423_", "_17442_", "_19323_", "_19326_", "_19469_", "_19502_",
+  "_19597_", "_19688_", "_19842_", "_19926_", "_19964_", "_25711_", "_25712_", "_25713_",
+  "_25714_", "_25715_", "_25716_", "_25717_", "_25718_", "_25719_", "_25720_", "_25721_",
+  "_25722_", "_25723_", "_25730_", "_25731_", "_25732_", "_25733_", "_25734_", "_25735_",
+  "_25736_", "_25737_", "_25738_", "_25739_", "_25776_", "_25778_", "_27086_", "_27091_",
+  "_27103_", "_27114_", "_27124_", "_27130_", "_27145_", "_27505_", "_27508_", "_27519_",
+  "_27546_", "_27643_", "_27650_", "_27792_", "_27795_", "_27807_", "_27813_", "_27830_",
+  "_27916_", "_27940_", "_27951_", "_27978_", "_28000_", "_28019_", "_28041_", "_28062_",
+  "_28097_", "_28118_", "_28120_", "_28131_", "_28196_", "_28217_", "_28245_", "_28295_",
+  "_28303_", "_28318_", "_28338_", "_28359_", "_28382_", "_28402_", "_28423_", "_28448_",
+  "_28605_", "_28609_", "_28620_", "_28631_", "_28721_", "_28777_", "_28783_", "_28806_",
+  "_29095_", "_29102_", "_29468_", "_29474_", "_32300_", "_32454_", "_32459_", "_32474_",
+  "_32484_", "_32491_", "_32501_", "_32506_", "_32512_", "_32524_", "_32534_", "_32540_",
+  "_32548_", "_32549_", "_32588_"
+]
+reason = "each banned sg13g2_a221oi_1 is rebuilt as sg13g2_a22oi_1 into sg13g2_nor2b_1 (names in build/vbf_top_eco/split_instances.txt); equivalence with the frozen netlist (make equiv-top-eco) proves the split"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vbf_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "idle"
+sdc = ["constraints/vbf_top.sdc"]
+vars = { SIGNOFF_MODE = "idle" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vbf_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# scan ports, and every port in shift mode, where the functional budgets keep
+# their values and the clocks run at 40 ns
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["fe_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["seq_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["host_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock domain crossings of the host link
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one step per edge of their own clock, each into a two-flop vbf_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_in_fifo.storage", "u_link.u_out_fifo.storage"]
+reason = "FIFO words, written before the write pointer that announces them and read only once that pointer has come through the read side's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func", "idle"]
+reason = "asynchronous resets, asserted at once and released through a vbf_reset_sync in each domain, the other domain's reset passed the same way"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func", "idle"]
+reason = "scan_en is held low in functional use and changes only between shift and capture, with the clocks at the shift rate"
+
+# supply: the chip grid feeds both ends of every TopMetal2 strap
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.0, 51.03], ["TopMetal2", 4323.32, 51.03],
+  ["TopMetal2", 1.0, 103.95], ["TopMetal2", 4323.32, 103.95],
+  ["TopMetal2", 1.0, 156.87], ["TopMetal2", 4323.32, 156.87],
+  ["TopMetal2", 1.0, 209.79], ["TopMetal2", 4323.32, 209.79],
+  ["TopMetal2", 1.0, 262.71], ["TopMetal2", 4323.32, 262.71],
+  ["TopMetal2", 1.0, 315.63], ["TopMetal2", 4323.32, 315.63],
+  ["TopMetal2", 1.0, 368.55], ["TopMetal2", 4323.32, 368.55],
+  ["TopMetal2", 1.0, 421.47], ["TopMetal2", 4323.32, 421.47],
+  ["TopMetal2", 1.0, 474.39], ["TopMetal2", 4323.32, 474.39],
+  ["TopMetal2", 1.0, 527.31], ["TopMetal2", 4323.32, 527.31],
+  ["TopMetal2", 1.0, 580.23], ["TopMetal2", 4323.32, 580.23],
+  ["TopMetal2", 1.0, 633.15], ["TopMetal2", 4323.32, 633.15],
+  ["TopMetal2", 1.0, 686.07], ["TopMetal2", 4323.32, 686.07],
+  ["TopMetal2", 1.0, 738.99], ["TopMetal2", 4323.32, 738.99],
+  ["TopMetal2", 1.0, 791.91], ["TopMetal2", 4323.32, 791.91],
+  ["TopMetal2", 1.0, 844.83], ["TopMetal2", 4323.32, 844.83],
+  ["TopMetal2", 1.0, 897.75], ["TopMetal2", 4323.32, 897.75],
+  ["TopMetal2", 1.0, 950.67], ["TopMetal2", 4323.32, 950.67],
+  ["TopMetal2", 1.0, 1003.59], ["TopMetal2", 4323.32, 1003.59],
+  ["TopMetal2", 1.0, 1056.51], ["TopMetal2", 4323.32, 1056.51],
+  ["TopMetal2", 1.0, 1109.43], ["TopMetal2", 4323.32, 1109.43],
+  ["TopMetal2", 1.0, 1162.35], ["TopMetal2", 4323.32, 1162.35],
+  ["TopMetal2", 1.0, 1215.27], ["TopMetal2", 4323.32, 1215.27],
+  ["TopMetal2", 1.0, 1268.19], ["TopMetal2", 4323.32, 1268.19],
+  ["TopMetal2", 1.0, 1321.11], ["TopMetal2", 4323.32, 1321.11],
+  ["TopMetal2", 1.0, 1374.03], ["TopMetal2", 4323.32, 1374.03],
+  ["TopMetal2", 1.0, 1426.95], ["TopMetal2", 4323.32, 1426.95],
+  ["TopMetal2", 1.0, 1479.87], ["TopMetal2", 4323.32, 1479.87],
+  ["TopMetal2", 1.0, 1532.79], ["TopMetal2", 4323.32, 1532.79],
+  ["TopMetal2", 1.0, 1585.71], ["TopMetal2", 4323.32, 1585.71],
+  ["TopMetal2", 1.0, 1638.63], ["TopMetal2", 4323.32, 1638.63],
+  ["TopMetal2", 1.0, 1691.55], ["TopMetal2", 4323.32, 1691.55],
+  ["TopMetal2", 1.0, 1744.47], ["TopMetal2", 4323.32, 1744.47],
+  ["TopMetal2", 1.0, 1797.39], ["TopMetal2", 4323.32, 1797.39],
+  ["TopMetal2", 1.0, 1850.31], ["TopMetal2", 4323.32, 1850.31],
+  ["TopMetal2", 1.0, 1903.23], ["TopMetal2", 4323.32, 1903.23],
+  ["TopMetal2", 1.0, 1956.15], ["TopMetal2", 4323.32, 1956.15],
+  ["TopMetal2", 1.0, 2009.07], ["TopMetal2", 4323.32, 2009.07],
+  ["TopMetal2", 1.0, 2061.99], ["TopMetal2", 4323.32, 2061.99],
+  ["TopMetal2", 1.0, 2114.91], ["TopMetal2", 4323.32, 2114.91],
+]
+sources.VSS = [
+  ["TopMetal2", 1.0, 24.57], ["TopMetal2", 4323.32, 24.57],
+  ["TopMetal2", 1.0, 77.49], ["TopMetal2", 4323.32, 77.49],
+  ["TopMetal2", 1.0, 130.41], ["TopMetal2", 4323.32, 130.41],
+  ["TopMetal2", 1.0, 183.33], ["TopMetal2", 4323.32, 183.33],
+  ["TopMetal2", 1.0, 236.25], ["TopMetal2", 4323.32, 236.25],
+  ["TopMetal2", 1.0, 289.17], ["TopMetal2", 4323.32, 289.17],
+  ["TopMetal2", 1.0, 342.09], ["TopMetal2", 4323.32, 342.09],
+  ["TopMetal2", 1.0, 395.01], ["TopMetal2", 4323.32, 395.01],
+  ["TopMetal2", 1.0, 447.93], ["TopMetal2", 4323.32, 447.93],
+  ["TopMetal2", 1.0, 500.85], ["TopMetal2", 4323.32, 500.85],
+  ["TopMetal2", 1.0, 553.77], ["TopMetal2", 4323.32, 553.77],
+  ["TopMetal2", 1.0, 606.69], ["TopMetal2", 4323.32, 606.69],
+  ["TopMetal2", 1.0, 659.61], ["TopMetal2", 4323.32, 659.61],
+  ["TopMetal2", 1.0, 712.53], ["TopMetal2", 4323.32, 712.53],
+  ["TopMetal2", 1.0, 765.45], ["TopMetal2", 4323.32, 765.45],
+  ["TopMetal2", 1.0, 818.37], ["TopMetal2", 4323.32, 818.37],
+  ["TopMetal2", 1.0, 871.29], ["TopMetal2", 4323.32, 871.29],
+  ["TopMetal2", 1.0, 924.21], ["TopMetal2", 4323.32, 924.21],
+  ["TopMetal2", 1.0, 977.13], ["TopMetal2", 4323.32, 977.13],
+  ["TopMetal2", 1.0, 1030.05], ["TopMetal2", 4323.32, 1030.05],
+  ["TopMetal2", 1.0, 1082.97], ["TopMetal2", 4323.32, 1082.97],
+  ["TopMetal2", 1.0, 1135.89], ["TopMetal2", 4323.32, 1135.89],
+  ["TopMetal2", 1.0, 1188.81], ["TopMetal2", 4323.32, 1188.81],
+  ["TopMetal2", 1.0, 1241.73], ["TopMetal2", 4323.32, 1241.73],
+  ["TopMetal2", 1.0, 1294.65], ["TopMetal2", 4323.32, 1294.65],
+  ["TopMetal2", 1.0, 1347.57], ["TopMetal2", 4323.32, 1347.57],
+  ["TopMetal2", 1.0, 1400.49], ["TopMetal2", 4323.32, 1400.49],
+  ["TopMetal2", 1.0, 1453.41], ["TopMetal2", 4323.32, 1453.41],
+  ["TopMetal2", 1.0, 1506.33], ["TopMetal2", 4323.32, 1506.33],
+  ["TopMetal2", 1.0, 1559.25], ["TopMetal2", 4323.32, 1559.25],
+  ["TopMetal2", 1.0, 1612.17], ["TopMetal2", 4323.32, 1612.17],
+  ["TopMetal2", 1.0, 1665.09], ["TopMetal2", 4323.32, 1665.09],
+  ["TopMetal2", 1.0, 1718.01], ["TopMetal2", 4323.32, 1718.01],
+  ["TopMetal2", 1.0, 1770.93], ["TopMetal2", 4323.32, 1770.93],
+  ["TopMetal2", 1.0, 1823.85], ["TopMetal2", 4323.32, 1823.85],
+  ["TopMetal2", 1.0, 1876.77], ["TopMetal2", 4323.32, 1876.77],
+  ["TopMetal2", 1.0, 1929.69], ["TopMetal2", 4323.32, 1929.69],
+  ["TopMetal2", 1.0, 1982.61], ["TopMetal2", 4323.32, 1982.61],
+  ["TopMetal2", 1.0, 2035.53], ["TopMetal2", 4323.32, 2035.53],
+  ["TopMetal2", 1.0, 2088.45], ["TopMetal2", 4323.32, 2088.45],
+  ["TopMetal2", 1.0, 2141.37], ["TopMetal2", 4323.32, 2141.37],
+]
+
+# the sequencer's state register holds only the codes of its listed states
+[[coverage.exclude]]
+module = "vbf_sequencer"
+text = ["default: begin"]
+reason = "no input leads to an unused state code; the default arm only returns a corrupted state to IDLE"
