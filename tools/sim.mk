@@ -19,3 +19,6 @@ sim_window = rm -f $(4).status; \
 	  --activity $(4) --activity-scope $(subst /,.,$(7)) --activity-from $(5) -timeout $(6) \
 	  --status $(4).status --status-ended > $(3) 2>&1 || true; \
 	printf 'stopped 0\ntimeout %s\n' $(6) | cmp -s - $(4).status
+
+# $(call sim_define,NAME) defines a text macro for the run's sources.
+sim_define = +define+$(1)
