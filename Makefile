@@ -369,7 +369,9 @@ corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT)/sg13g2_sr
 LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
 LIBS_typ := $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
 LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
-SLICE_VIEW_LEF := $(TOP)/abstract/vbf_slice.lef
+SLICE_VIEWS := $(TOP)/abstract
+SLICE_VIEW_LEF := $(SLICE_VIEWS)/vbf_slice.lef
+CHECK_SET_RC := $(PLATFORM_DIR)/setRC.tcl
 
 # newest layout of a level
 # The routed results are taken once they exist, else the last placement.
@@ -446,14 +448,18 @@ scan-bad-run:
 # known outputs after reset
 RESET := $(CHECKS)/reset
 RESET_SEEDS := 1 2 3 4
-RESET_SOURCES = -f $(1) -f tb/kit.f tests/reset_check_tb.sv
+RESET_DESIGN ?= -f tb/rtl.f
+RESET_MODELS ?= -f tb/kit.f
+RESET_OPTIONS ?=
+RESET_SOURCES = $(1) $(RESET_MODELS) tests/reset_check_tb.sv
 
-# $(call reset_runs,FILE_LIST,FOLDER)
+# $(call reset_runs,DESIGN,FOLDER)
 define reset_runs
 	@mkdir -p $(2)
-	$(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(1)),$(2)/four_state.log) || { tail -n 20 $(2)/four_state.log; exit 1; }
+	$(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(1)),$(2)/four_state.log,$(RESET_OPTIONS)) \
+	  || { tail -n 20 $(2)/four_state.log; exit 1; }
 	for seed in $(RESET_SEEDS); do \
-	  $(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(1)),$(2)/random_$$seed.log,$(call sim_random_start,$$seed,vbf_top)) \
+	  $(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(1)),$(2)/random_$$seed.log,$(RESET_OPTIONS) $(call sim_random_start,$$seed,vbf_top)) \
 	    || { tail -n 20 $(2)/random_$$seed.log; exit 1; }; \
 	done
 	cat $(2)/four_state.log $(2)/random_*.log | awk '/^FIGURE reset_unknown_samples/ { count += $$3; runs++ } \
@@ -461,7 +467,7 @@ define reset_runs
 endef
 
 check-reset:
-	$(call reset_runs,tb/rtl.f,$(RESET))
+	$(call reset_runs,$(RESET_DESIGN),$(RESET))
 
 # seq_done without its reset value stays unknown until the first edge after release
 check-reset-bad:
@@ -469,17 +475,21 @@ check-reset-bad:
 	sed '0,/seq_done <= 1.b0;/{//d}' rtl/top/vbf_sequencer.sv > $(CHECKS_BAD)/reset/vbf_sequencer.sv
 	sed 's|^rtl/top/vbf_sequencer.sv$$|$(CHECKS_BAD)/reset/vbf_sequencer.sv|' tb/rtl.f > $(CHECKS_BAD)/reset/rtl.f
 	@grep -q '$(CHECKS_BAD)/reset/vbf_sequencer.sv' $(CHECKS_BAD)/reset/rtl.f
-	@if $(call sim_run,reset_check_tb,$(call RESET_SOURCES,$(CHECKS_BAD)/reset/rtl.f),$(CHECKS_BAD)/reset/four_state.log); then \
+	@if $(call sim_run,reset_check_tb,$(call RESET_SOURCES,-f $(CHECKS_BAD)/reset/rtl.f),$(CHECKS_BAD)/reset/four_state.log); then \
 	  echo "the reset check passed a sequencer without the reset of seq_done"; exit 1; fi
 	@grep -m 1 -E '^ERROR' $(CHECKS_BAD)/reset/four_state.log | sed 's/^/fails as expected: /'
 
 # issue-to-sum latency
 LATENCY := $(CHECKS)/latency
-LATENCY_SOURCES = -f $(1) -f tb/kit.f tests/latency_tb.sv
+LATENCY_DESIGN ?= -f tb/rtl.f
+LATENCY_MODELS ?= -f tb/kit.f
+LATENCY_OPTIONS ?=
+LATENCY_SOURCES = $(1) $(LATENCY_MODELS) tests/latency_tb.sv
 
 check-latency:
 	@mkdir -p $(LATENCY)
-	$(call sim_run,latency_tb,$(call LATENCY_SOURCES,tb/rtl.f),$(LATENCY)/run.log) || { tail -n 20 $(LATENCY)/run.log; exit 1; }
+	$(call sim_run,latency_tb,$(call LATENCY_SOURCES,$(LATENCY_DESIGN)),$(LATENCY)/run.log,$(LATENCY_OPTIONS)) \
+	  || { tail -n 20 $(LATENCY)/run.log; exit 1; }
 	@grep -E '^latency|^FIGURE' $(LATENCY)/run.log
 	@grep -q '^BENCH PASS' $(LATENCY)/run.log
 
@@ -491,18 +501,21 @@ check-latency-bad:
 	  > $(CHECKS_BAD)/latency/vbf_accumulator.sv
 	@grep -q 'SUM_CYCLE+3' $(CHECKS_BAD)/latency/vbf_accumulator.sv
 	sed 's|^rtl/top/vbf_accumulator.sv$$|$(CHECKS_BAD)/latency/vbf_accumulator.sv|' tb/rtl.f > $(CHECKS_BAD)/latency/rtl.f
-	@if $(call sim_run,latency_tb,$(call LATENCY_SOURCES,$(CHECKS_BAD)/latency/rtl.f),$(CHECKS_BAD)/latency/run.log); then \
+	@if $(call sim_run,latency_tb,$(call LATENCY_SOURCES,-f $(CHECKS_BAD)/latency/rtl.f),$(CHECKS_BAD)/latency/run.log); then \
 	  echo "the latency check passed a schedule of 25 cycles"; exit 1; fi
 	@grep -E '^FIGURE' $(CHECKS_BAD)/latency/run.log | sed 's/^/fails as expected: /'
 
 # utilization of each placed level
+UTIL_SLICE_DEF ?= $(SLICE)/7_dpl.def
+UTIL_TOP_DB ?= $(TOP)/7_dpl.odb
+
 check-utilization:
-	@$(call need,$(SLICE)/7_dpl.def $(TOP)/7_dpl.odb,2)
+	@$(call need,$(UTIL_SLICE_DEF) $(UTIL_TOP_DB),2)
 	@mkdir -p $(CHECKS)/utilization
-	python3 $(SLICE_UTILIZATION_CHECK) --def $(SLICE)/7_dpl.def | tee $(CHECKS)/utilization/vbf_slice.rpt
-	@awk '/^utilization/ { print "FIGURE vbf_slice_utilization_pct", $$2 }' $(CHECKS)/utilization/vbf_slice.rpt
-	UTIL_DB=$(TOP)/7_dpl.odb UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt \
+	UTIL_DB=$(UTIL_TOP_DB) UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt \
 	  $(PNR_RUN) scripts/top_utilization.tcl > $(CHECKS)/utilization/vbf_top.log 2>&1
+	python3 $(SLICE_UTILIZATION_CHECK) --def $(UTIL_SLICE_DEF) | tee $(CHECKS)/utilization/vbf_slice.rpt
+	@awk '/^utilization/ { print "FIGURE vbf_slice_utilization_pct", $$2 }' $(CHECKS)/utilization/vbf_slice.rpt
 	@awk -v target=$(SLICE_UTILIZATION) -v tolerance=$(SLICE_UTILIZATION_TOLERANCE) '/^utilization_pct/ { \
 	  print "FIGURE vbf_top_utilization_pct", $$2; found = 1; \
 	  if ($$2 - target > tolerance || target - $$2 > tolerance) { print "FAIL top utilization", $$2, "%"; off = 1 } } \
@@ -598,15 +611,16 @@ include scripts/power.mk
 # corner and mode of both levels.
 SLEW := $(CHECKS)/clock_slew
 SLEW_MODES := func idle shift
-level_view_libs = $(if $(filter vbf_top,$(1)),$(TOP)/abstract/vbf_slice_$(2).lib)
+level_view_libs = $(if $(filter vbf_top,$(1)),$(SLICE_VIEWS)/vbf_slice_$(2).lib)
 
 # $(call clock_slew,LEVEL,CORNER,MODE,SDC,LOG)
 clock_slew = env CHECK_LIBS='$(LIBS_$(2)) $(call level_view_libs,$(1),$(2))' CHECK_DB=$(call level_db,$(1)) \
 	CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SPEF=$(if $(call ROUTED,$(2)),$(call level_spef,$(1),$(2))) \
-	CHECK_RC=$(PLATFORM_DIR)/setRC.tcl $(PNR_RUN) scripts/clock_slew.tcl > $(5) 2>&1 \
+	CHECK_RC=$(CHECK_SET_RC) $(PNR_RUN) scripts/clock_slew.tcl > $(5) 2>&1 \
 	&& grep -q '^RESULT \(pass\|skip\)' $(5)
 
 check-clock-slew:
+	@$(call need,$(call level_db,vbf_slice) $(call level_db,vbf_top),2)
 	@mkdir -p $(SLEW)
 	@if ! grep -q -- '-clock_path' $(SLICE_SDC) $(TOP_SDC); then \
 	  echo "SKIP clock-pin slew: neither level's constraints set set_max_transition -clock_path"; \
@@ -680,3 +694,6 @@ include scripts/flat_timing.mk
 
 # hand-off views
 include flow/handoff/handoff.mk
+
+# the project's checks on the ECO layouts
+include scripts/checks_eco.mk

@@ -10,19 +10,24 @@ IR_THREADS := 2
 IR_LIMIT := 3
 IR_SLICE_REPORT ?= $(BUILD)/signoff/vbf_slice/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/vbf_top/report.json
-SLICE_FEEDS = python3 scripts/slice_supply_feeds.py --slice-def $(SLICE)/final.def --config signoff/vbf_slice.toml
+IR_SLICE_NAME ?= vbf_slice
+IR_TOP_NAME ?= vbf_top
+IR_SLICE_DEF ?= $(SLICE)/final.def
+IR_TOP_DEF ?= $(TOP)/final.def
+IR_SLICE_CONFIG ?= signoff/vbf_slice.toml
+SLICE_FEEDS = python3 scripts/slice_supply_feeds.py --slice-def $(IR_SLICE_DEF) --config $(IR_SLICE_CONFIG)
 IR_SUM = python3 scripts/ir_sum.py --limit $(IR_LIMIT)
 
 .PHONY: ir-sources check-ir-sources check-ir-sources-bad ir-slice check-ir-sum check-ir-sum-bad
 
 # feed points of the slice
 ir-sources:
-	@$(call need,$(TOP)/final.def $(SLICE)/final.def,2)
-	$(SLICE_FEEDS) --top-def $(TOP)/final.def --write
+	@$(call need,$(IR_TOP_DEF) $(IR_SLICE_DEF),2)
+	$(SLICE_FEEDS) --top-def $(IR_TOP_DEF) --write
 
 check-ir-sources:
-	@$(call need,$(TOP)/final.def $(SLICE)/final.def,2)
-	$(SLICE_FEEDS) --top-def $(TOP)/final.def
+	@$(call need,$(IR_TOP_DEF) $(IR_SLICE_DEF),2)
+	$(SLICE_FEEDS) --top-def $(IR_TOP_DEF)
 
 # every slice placed 10.58 um further north under the same grid
 check-ir-sources-bad:
@@ -41,7 +46,7 @@ ir-slice:
 
 # sum of the levels' drops
 check-ir-sum:
-	$(IR_SUM) --report vbf_slice $(IR_SLICE_REPORT) --report vbf_top $(IR_TOP_REPORT)
+	$(IR_SUM) --report $(IR_SLICE_NAME) $(IR_SLICE_REPORT) --report $(IR_TOP_NAME) $(IR_TOP_REPORT)
 
 # the top's drop on both rails raised to 3.2 %
 check-ir-sum-bad:

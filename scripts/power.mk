@@ -15,6 +15,7 @@ IDLE_LIMIT := 15
 POWER_LEVELS := vbf_slice vbf_top
 POWER_DB_vbf_slice := $(SLICE)/final.odb
 POWER_DB_vbf_top := $(TOP)/final.odb
+POWER_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 POWER_SOURCES = $(SCAN_MODELS) $(POWER)/vbf_slice.v $(POWER)/vbf_top.v rtl/vbf_pkg.sv tb/vbf_tb_pkg.sv tb/vbf_tb.sv
 POWER_SCOPE := vbf_tb/dut
 POWER_NETLISTS = --top vbf_top --netlist $(POWER)/vbf_top.v --netlist $(POWER)/vbf_slice.v
@@ -47,10 +48,10 @@ power-run-workload:
 	$(call power_run,workload,$(POWER_WORKLOAD_BUSY))
 
 check-power: $(SCAN_CELLS)
-	@$(call need,$(POWER_DB_vbf_slice) $(POWER_DB_vbf_top) $(PLATFORM_DIR)/rcx_patterns.rules,3)
+	@$(call need,$(POWER_DB_vbf_slice) $(POWER_DB_vbf_top) $(POWER_RULES),3)
 	rm -rf $(POWER)
 	@mkdir -p $(POWER)
-	$(foreach level,$(POWER_LEVELS),env CHECK_DB=$(POWER_DB_$(level)) CHECK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(foreach level,$(POWER_LEVELS),env CHECK_DB=$(POWER_DB_$(level)) CHECK_RULES=$(POWER_RULES) \
 	  CHECK_NETLIST=$(POWER)/$(level).v CHECK_SPEF=$(POWER)/$(level).spef \
 	  $(PNR_RUN) scripts/level_views.tcl > $(POWER)/$(level)_views.log 2>&1 || { tail -n 5 $(POWER)/$(level)_views.log; exit 1; };)
 	$(MAKE) --no-print-directory --output-sync=target -j 2 power-run-idle power-run-workload THREADS=1
@@ -58,7 +59,7 @@ check-power: $(SCAN_CELLS)
 	python3 scripts/idle_power.py --idle $(POWER)/idle.json --full $(POWER)/workload.json --limit $(IDLE_LIMIT) \
 	  --idle-window $(POWER)/idle.window --full-window $(POWER)/workload.window \
 	  --basis "activity of the final netlists, vbf_top $$top with vbf_slice $$slice four times, written from \
-	final.odb with parasitics extracted at nominal RC"
+	$(POWER_DB_vbf_top) and $(POWER_DB_vbf_slice) with parasitics extracted at nominal RC ($(POWER_RULES)) and cell Liberty $(firstword $(LIBS_typ))"
 
 # The full-load report given as the idle one, and the idle run's activity
 # read against a top netlist with one buffer more than was simulated.

@@ -60,7 +60,22 @@ module latency_tb;
   // probes
   // The issue register holds a voxel in the cycle where issue_valid is high.
   // The adder register takes its sum at the edge that ends a cycle with add
-  // high, so it holds that sum one cycle later.
+  // high, so it holds that sum one cycle later. A netlist keeps every
+  // register under its RTL name as an escaped identifier, and the adder's
+  // load enable there is the valid register of cycle SUM_CYCLE + 1.
+`ifdef LATENCY_NETLIST
+  wire issue_probe = dut.\u_sequencer.issue_valid ;
+  wire add_probe = dut.\u_accumulator.stage_valid[22] ;
+  initial begin
+    if (SUM_CYCLE + 1 != 22) begin
+      $fatal(1, "the netlist probe of the adder's load enable is stage_valid[22], not [%0d]", SUM_CYCLE + 1);
+    end
+  end
+`else
+  wire issue_probe = dut.u_sequencer.issue_valid;
+  wire add_probe = dut.u_accumulator.u_adder.add;
+`endif
+
   int cycle = 0;
   int issue_cycles[$];
   int issued = 0;
@@ -73,11 +88,11 @@ module latency_tb;
   end
 
   always @(negedge core_clk) begin
-    if (dut.u_sequencer.issue_valid === 1'b1) begin
+    if (issue_probe === 1'b1) begin
       issue_cycles.push_back(cycle);
       issued++;
     end
-    if (dut.u_accumulator.u_adder.add === 1'b1) begin
+    if (add_probe === 1'b1) begin
       if (issue_cycles.size() == 0) begin
         $error("the slice adder register loads at cycle %0d with no voxel issued", cycle + 1);
       end else begin

@@ -1,0 +1,134 @@
+# The project's checks on the ECO layouts, included by the project Makefile
+
+# checks after the kit update
+# Each check is the frozen design's own rule, run in a make of its own that
+# is given the ECO layouts of both levels, the updated kit, the ECO slice's
+# views and the ECO sign-off reports in place of the frozen ones. Results go
+# to build/checks_eco. A missing ECO layout or report fails the check that
+# reads it. Reset and latency run on the ECO netlists at gate level, where
+# the frozen checks run the RTL.
+CHECKS_ECO := $(BUILD)/checks_eco
+ECO_LAYOUT_vbf_slice ?= $(SLICE_ECO)
+ECO_LAYOUT_vbf_top ?= $(call eco_dir,vbf_top)
+ECO_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/vbf_slice_eco
+ECO_SIGNOFF_vbf_top ?= $(BUILD)/signoff/vbf_top_eco
+ECO_CORNER_slow := slow_1p08V_125C
+ECO_CORNER_typ := typ_1p20V_25C
+ECO_CORNER_fast := fast_1p32V_m40C
+eco_layout = $(ECO_LAYOUT_$(1))/final.$(2)
+eco_spef = $(ECO_SIGNOFF_$(1))/parasitics/$(ECO_CORNER_$(2)).spef
+
+# netlist runs
+ECO_SCAN_CELLS := $(CHECKS_ECO)/scan/cells.v
+ECO_MODELS := $(ECO_SCAN_CELLS) $(CELL_MODELS)/sg13g2_udp.v $(BANK_MODELS)
+ECO_NETLISTS = $(call eco_layout,vbf_slice,v) $(call eco_layout,vbf_top,v)
+ECO_SIM_DESIGN = rtl/vbf_pkg.sv $(ECO_NETLISTS)
+
+# The layout functions are handed over unexpanded, so that the make below
+# calls them with its own level and corner.
+ECO_CHECK_SETTINGS = CHECKS=$(CHECKS_ECO) \
+	'level_netlist=$$(call eco_layout,$$(1),v)' 'level_def=$$(call eco_layout,$$(1),def)' \
+	'level_db=$$(call eco_layout,$$(1),odb)' 'level_spef=$$(call eco_spef,$$(1),$$(2))' ROUTED=signoff \
+	TECH_LEF=$(ECO_TECH_LEF) CELL_LEF=$(ECO_CELL_LEF) SLICE_VIEWS=$(SLICE_ECO_ABSTRACT) CHECK_SET_RC=$(ECO_SET_RC) \
+	'LIBS_slow=$(eco_view_libs_slow)' 'LIBS_typ=$(eco_view_libs_typ)' 'LIBS_fast=$(eco_view_libs_fast)' \
+	UTIL_SLICE_DEF=$(call eco_layout,vbf_slice,def) UTIL_TOP_DB=$(call eco_layout,vbf_top,odb) \
+	POWER_DB_vbf_slice=$(call eco_layout,vbf_slice,odb) POWER_DB_vbf_top=$(call eco_layout,vbf_top,odb) \
+	POWER_RULES=$(ECO_RULES) \
+	IR_SLICE_NAME=vbf_slice_eco IR_SLICE_REPORT=$(ECO_SIGNOFF_vbf_slice)/report.json \
+	IR_TOP_NAME=vbf_top_eco IR_TOP_REPORT=$(ECO_SIGNOFF_vbf_top)/report.json \
+	IR_SLICE_DEF=$(call eco_layout,vbf_slice,def) IR_TOP_DEF=$(call eco_layout,vbf_top,def) \
+	IR_SLICE_CONFIG=signoff/vbf_slice_eco.toml
+ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
+
+.PHONY: checks-eco checks-eco-bad check-scan-eco check-reset-eco check-latency-eco check-utilization-eco \
+	check-channels-eco check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco \
+	check-latency-eco-bad check-ir-sum-eco-bad ir-sources-eco ir-slice-eco
+
+checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-eco check-channels-eco \
+	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco check-banned-cells check-eco-layout \
+	check-hold-eco
+
+# The scan, reset, utilization, channel, power and clock-slew rules read the
+# ECO layouts with the same scripts as the frozen ones, whose bad inputs
+# their own *-bad targets show. The latency run reads other probes in a
+# netlist, and the IR sum other report names, so each has a bad input here.
+checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-banned-cells-bad check-eco-layout-bad
+
+check-scan-eco:
+	$(ECO_CHECKS_RUN) check-scan
+
+check-reset-eco:
+	@$(call need,$(ECO_NETLISTS),2)
+	$(ECO_CHECKS_RUN) $(ECO_SCAN_CELLS) check-reset RESET_DESIGN='$(ECO_SIM_DESIGN)' RESET_MODELS='$(ECO_MODELS)' \
+	  RESET_OPTIONS='$(SIM_NETLIST)'
+
+ECO_LATENCY_OPTIONS = $(SIM_NETLIST) $(call sim_define,LATENCY_NETLIST)
+
+check-latency-eco:
+	@$(call need,$(ECO_NETLISTS),2)
+	$(ECO_CHECKS_RUN) $(ECO_SCAN_CELLS) check-latency LATENCY_DESIGN='$(ECO_SIM_DESIGN)' LATENCY_MODELS='$(ECO_MODELS)' \
+	  LATENCY_OPTIONS='$(ECO_LATENCY_OPTIONS)'
+
+check-utilization-eco:
+	$(ECO_CHECKS_RUN) check-utilization
+
+check-channels-eco:
+	$(ECO_CHECKS_RUN) check-channels
+
+check-power-eco:
+	$(ECO_CHECKS_RUN) check-power
+
+# The ECO slice's sign-off is fed at the ECO top's vias, as the frozen one is
+# at the frozen top's.
+ir-sources-eco:
+	$(ECO_CHECKS_RUN) ir-sources
+
+check-ir-sources-eco:
+	$(ECO_CHECKS_RUN) check-ir-sources
+
+check-ir-sum-eco:
+	$(ECO_CHECKS_RUN) check-ir-sum
+
+# The ECO slice's power and drop alone, in a folder of its own.
+ir-slice-eco:
+	@$(call need,$(SLICE_ECO)/final.def $(SLICE_ECO)/final.v,2)
+	signoff run -j $(IR_THREADS) signoff/vbf_slice_eco.toml --only power,ir --out $(CHECKS_ECO)/ir/vbf_slice_eco
+
+check-clock-slew-eco:
+	$(ECO_CHECKS_RUN) check-clock-slew
+
+# The adder's load enable passed through two more flops in the top's ECO
+# netlist, which puts the load in cycle 25, as check-latency-bad does in
+# the RTL.
+ECO_LATENCY_BAD := $(CHECKS_ECO)/bad/latency
+ECO_LATENCY_FLOP := u_accumulator.stage_valid[22]$$_DFF
+
+check-latency-eco-bad:
+	@$(call need,$(ECO_NETLISTS),2)
+	@mkdir -p $(ECO_LATENCY_BAD)
+	awk -v flop='$(ECO_LATENCY_FLOP)' 'index($$0, flop) && index($$0, ".Q(") { $$0 = substr($$0, 1, index($$0, ".Q(") + 2) "late_stage_0),"; \
+	  inside = 1 } inside && /\.CLK\(/ { clock = $$0; sub(/.*\.CLK\(/, "", clock); sub(/\).*/, "", clock) } \
+	  inside && /\.RESET_B\(/ { reset = $$0; sub(/.*\.RESET_B\(/, "", reset); sub(/\).*/, "", reset) } \
+	  inside && /\);$$/ { inside = 0; moved = 1 } \
+	  /^endmodule/ && moved == 1 { for (stage = 1; stage <= 2; stage++) \
+	    printf " sg13g2_dfrbpq_1 late_stage_%d_reg (.Q(%s), .CLK(%s), .RESET_B(%s), .D(late_stage_%d));\n", stage, \
+	      stage == 2 ? "\\u_accumulator.stage_valid[22] " : "late_stage_1", clock, reset, stage - 1; moved = 2 } \
+	  { print } END { exit moved != 2 || clock == "" || reset == "" }' \
+	  $(call eco_layout,vbf_top,v) > $(ECO_LATENCY_BAD)/vbf_top.v
+	@test $$(grep -c 'late_stage_' $(ECO_LATENCY_BAD)/vbf_top.v) -eq 3
+	@if $(ECO_CHECKS_RUN) $(ECO_SCAN_CELLS) check-latency LATENCY=$(ECO_LATENCY_BAD) \
+	  LATENCY_DESIGN='rtl/vbf_pkg.sv $(call eco_layout,vbf_slice,v) $(ECO_LATENCY_BAD)/vbf_top.v' \
+	  LATENCY_MODELS='$(ECO_MODELS)' LATENCY_OPTIONS='$(ECO_LATENCY_OPTIONS)' > $(ECO_LATENCY_BAD)/make.log 2>&1; then \
+	  echo "the netlist latency check passed an adder loading in cycle 25"; exit 1; fi
+	@grep -m 1 '^FIGURE issue_to_sum_cycles 25$$' $(ECO_LATENCY_BAD)/make.log | sed 's/^/fails as expected: /' \
+	  || { echo "the netlist latency check failed on something else:"; tail -n 5 $(ECO_LATENCY_BAD)/make.log; exit 1; }
+
+# The frozen slice's report given as the ECO slice's.
+check-ir-sum-eco-bad:
+	@$(call need,$(IR_SLICE_REPORT),1)
+	@mkdir -p $(CHECKS_ECO)/bad/ir_sum
+	@if $(ECO_CHECKS_RUN) check-ir-sum IR_SLICE_REPORT=$(IR_SLICE_REPORT) > $(CHECKS_ECO)/bad/ir_sum/run.log 2>&1; then \
+	  echo "the ECO IR sum passed the frozen slice's report"; exit 1; fi
+	@grep -m 1 "^FAIL .* is the report of 'vbf_slice', not of vbf_slice_eco$$" $(CHECKS_ECO)/bad/ir_sum/run.log \
+	  | sed 's/^/fails as expected: /' \
+	  || { echo "the ECO IR sum failed on something else:"; cat $(CHECKS_ECO)/bad/ir_sum/run.log; exit 1; }
