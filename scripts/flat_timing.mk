@@ -35,16 +35,21 @@ FLAT_VIEW_LIBS := $(foreach corner,$(FLAT_CORNERS),$(TOP)/abstract/vbf_slice_$(c
 $(FLAT_SIGNOFF_FILES):
 	@echo "missing input: $@ (make signoff runs the whole sign-off of both levels first)"; exit 1
 
-flat_netlists_flat = $(call signoff_netlist,vbf_slice) $(call signoff_netlist,vbf_top)
-flat_netlists_slice = $(call signoff_netlist,vbf_slice)
-flat_netlists_top = $(call signoff_netlist,vbf_top)
-flat_level = $(if $(filter slice,$(1)),vbf_slice,vbf_top)
+# the sign-off runs read, and the slice views for the top alone
+FLAT_SLICE_LEVEL = vbf_slice
+FLAT_TOP_LEVEL = vbf_top
+FLAT_VIEW_DIR = $(TOP)/abstract
+
+flat_netlists_flat = $(call signoff_netlist,$(FLAT_SLICE_LEVEL)) $(call signoff_netlist,$(FLAT_TOP_LEVEL))
+flat_netlists_slice = $(call signoff_netlist,$(FLAT_SLICE_LEVEL))
+flat_netlists_top = $(call signoff_netlist,$(FLAT_TOP_LEVEL))
+flat_level = $(if $(filter slice,$(1)),$(FLAT_SLICE_LEVEL),$(FLAT_TOP_LEVEL))
 
 # $(call flat_run,VIEW,MODE,CORNER,FOLDER,TOP_SDC,SPEF_FUNCTION)
 flat_run = env CHECK_THREADS=$(FLAT_THREADS) CHECK_WORST=$(FLAT_WORST) CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
-	CHECK_LIBS='$(FLAT_LIBS_$(3)) $(if $(filter top,$(1)),$(TOP)/abstract/vbf_slice_$(3).lib)' \
+	CHECK_LIBS='$(FLAT_LIBS_$(3)) $(if $(filter top,$(1)),$(FLAT_VIEW_DIR)/vbf_slice_$(3).lib)' \
 	CHECK_NETLISTS='$(flat_netlists_$(1))' CHECK_SDC=$(if $(filter slice,$(1)),$(SLICE_SDC),$(5)) \
-	CHECK_SPEF=$(call $(6),$(call flat_level,$(1)),$(3)) CHECK_SLICE_SPEF=$(call $(6),vbf_slice,$(3)) \
+	CHECK_SPEF=$(call $(6),$(call flat_level,$(1)),$(3)) CHECK_SLICE_SPEF=$(call $(6),$(FLAT_SLICE_LEVEL),$(3)) \
 	CHECK_TABLE=$(4)/$(1)_$(2)_$(3).tsv $(PNR_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -n 20 $(4)/$(1)_$(2)_$(3).log; exit 1; }
 
@@ -81,6 +86,59 @@ check-flat-timing-bad: $(FLAT_SIGNOFF_FILES)
 	  $(FLAT_MARGINS) --margin fe=1.0 --basis 'margin of 1 ns' > $(CHECKS_BAD)/flat_timing/margin.log 2>&1; then \
 	  echo "flat timing passed an fe_ hold margin of 1 ns"; exit 1; fi
 	@grep -m 1 '^FAIL flat func fast fe' $(CHECKS_BAD)/flat_timing/margin.log | sed 's/^/fails as expected: /'
+
+# flat timing after the kit-update ECO
+# The same runs on the ECO levels' sign-off netlists and parasitics, with the
+# updated kit's Liberty and, for the top alone, the ECO slice's views.
+FLAT_ECO := $(CHECKS)/flat_timing_eco
+FLAT_ECO_LEVELS := vbf_slice_eco vbf_top_eco
+FLAT_ECO_LIBS_slow := $(call eco_liberty,slow_1p08V_125C) $(FLAT_LIB_DIR)/$(BANK_MASTER)_slow_1p08V_125C.lib
+FLAT_ECO_LIBS_fast := $(call eco_liberty,fast_1p32V_m40C) $(FLAT_LIB_DIR)/$(BANK_MASTER)_fast_1p32V_m55C.lib
+FLAT_ECO_SIGNOFF_FILES := $(foreach level,$(FLAT_ECO_LEVELS),$(FLAT_SIGNOFF)/$(level)/report.json $(call signoff_netlist,$(level)) \
+	$(foreach corner,$(FLAT_CORNERS),$(call signoff_spef,$(level),$(corner))))
+FLAT_ECO_VIEW_LIBS := $(foreach corner,$(FLAT_CORNERS),$(SLICE_ECO_ABSTRACT)/vbf_slice_$(corner).lib)
+FLAT_ECO_BASIS = sign-off netlists and parasitics (max RC slow, min RC fast) of $(FLAT_SIGNOFF)/vbf_slice_eco and \
+	$(FLAT_SIGNOFF)/vbf_top_eco, extracted with the updated rules, the Liberty of the updated kit, and the views of the \
+	ECO slice in $(SLICE_ECO_ABSTRACT) for the top alone
+
+$(FLAT_ECO_SIGNOFF_FILES):
+	@echo "missing input: $@ (make signoff-slice-eco signoff-top-eco runs the whole sign-off of both ECO levels)"; exit 1
+
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_SLICE_LEVEL := vbf_slice_eco
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_TOP_LEVEL := vbf_top_eco
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_VIEW_DIR := $(SLICE_ECO_ABSTRACT)
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_LIBS_slow := $(FLAT_ECO_LIBS_slow)
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_LIBS_fast := $(FLAT_ECO_LIBS_fast)
+
+.PHONY: check-flat-timing-eco check-flat-timing-eco-bad
+check-flat-timing-eco: $(FLAT_ECO_SIGNOFF_FILES)
+	@$(call need,$(FLAT_ECO_VIEW_LIBS) $(FLAT_ECO_LIBS_slow) $(FLAT_ECO_LIBS_fast),6)
+	@mkdir -p $(FLAT_ECO)
+	@rm -f $(FLAT_ECO)/*.tsv
+	@echo "flat timing: $(strip $(FLAT_ECO_BASIS))"
+	@$(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(view),$(mode),$(corner),$(FLAT_ECO),$(TOP_SDC),signoff_spef);)))
+	python3 scripts/flat_timing_summary.py $(FLAT_ECO)/*.tsv --views '$(FLAT_VIEWS)' --modes '$(FLAT_MODES)' \
+	  --corners '$(FLAT_CORNERS)' $(FLAT_MARGINS) --signoff $(FLAT_SIGNOFF) --levels '$(FLAT_ECO_LEVELS)' \
+	  --basis '$(strip $(FLAT_ECO_BASIS))' --json $(FLAT_ECO)/summary.json --rst $(FLAT_ECO)/summary.rst
+
+# On the ECO layouts: every fe_ input 3 ns early, and an fe_ margin of 1 ns
+# on the good runs.
+check-flat-timing-eco-bad: $(FLAT_ECO_SIGNOFF_FILES)
+	@mkdir -p $(CHECKS_BAD)/flat_timing_eco
+	@rm -f $(CHECKS_BAD)/flat_timing_eco/*.tsv
+	{ cat $(TOP_SDC); echo 'set_input_delay {*}$$core_outside -min -3.0 [get_ports {fe_data[*] fe_strobe[*]}]'; } \
+	  > $(CHECKS_BAD)/flat_timing_eco/vbf_top.sdc
+	@$(call flat_run,flat,func,fast,$(CHECKS_BAD)/flat_timing_eco,$(CHECKS_BAD)/flat_timing_eco/vbf_top.sdc,signoff_spef)
+	@if python3 scripts/flat_timing_summary.py $(CHECKS_BAD)/flat_timing_eco/flat_func_fast.tsv --views flat --modes func \
+	  --corners fast $(FLAT_MARGINS) --basis 'bad input' > $(CHECKS_BAD)/flat_timing_eco/summary.log 2>&1; then \
+	  echo "flat timing passed fe_ inputs 3 ns early"; exit 1; fi
+	@grep -m 1 '^FAIL flat func fast fe' $(CHECKS_BAD)/flat_timing_eco/summary.log | sed 's/^/fails as expected: /'
+	@test -s $(FLAT_ECO)/flat_func_fast.tsv || { echo "missing input: $(FLAT_ECO)/flat_func_fast.tsv (make check-flat-timing-eco)"; exit 1; }
+	@if python3 scripts/flat_timing_summary.py $(FLAT_ECO)/flat_func_fast.tsv --views flat --modes func --corners fast \
+	  $(FLAT_MARGINS) --margin fe=1.0 --basis 'margin of 1 ns' > $(CHECKS_BAD)/flat_timing_eco/margin.log 2>&1; then \
+	  echo "flat timing passed an fe_ hold margin of 1 ns"; exit 1; fi
+	@grep -m 1 '^FAIL flat func fast fe' $(CHECKS_BAD)/flat_timing_eco/margin.log | sed 's/^/fails as expected: /'
 
 # capacitance preview
 # The frozen layouts as sign-off read them, extracted again with the kit

@@ -74,6 +74,7 @@ def main():
     parser.add_argument('--corners', default='slow fast')
     parser.add_argument('--margin', action='append', default=[], help='CLASS=NS, least flat hold slack')
     parser.add_argument('--signoff', help='sign-off folder, for the runs that the parasitics came from')
+    parser.add_argument('--levels', default='vbf_slice vbf_top', help='sign-off runs of the slice and the top')
     parser.add_argument('--basis', required=True, help='what the figures rest on')
     parser.add_argument('--json')
     parser.add_argument('--rst')
@@ -157,7 +158,7 @@ def main():
 
         runs = {}
         if args.signoff:
-            for level in ('vbf_slice', 'vbf_top'):
+            for level in args.levels.split():
                 runs[level] = signoff_run(args.signoff, level)
     except (SummaryError, OSError) as error:
         print(f'flat_timing_summary: {error}', file=sys.stderr)
