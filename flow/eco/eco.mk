@@ -238,11 +238,12 @@ check-hold-eco:
 
 # whole sign-off of the ECO slice; one whole run at a time on the machine, so
 # these runs always take a lock, the machine's unless SIGNOFF_LOCK names one
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv, as for make signoff)
 ECO_SIGNOFF_LOCK = $(or $(SIGNOFF_LOCK),/var/cache/mothallah-vbf/signoff.lock)
 
 .PHONY: signoff-slice-eco
 signoff-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v $(KIT_ECO_FILES)
-	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/vbf_slice_eco.toml
+	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vbf_slice_eco.toml
 
 # top ECO
 # The frozen routed top on the updated kit, with the ECO slice's abstract,
@@ -332,4 +333,4 @@ equiv-top-eco-bad: $(TOP)/final.v $(TOP_ECO)/final.v
 .PHONY: signoff-top-eco
 signoff-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v $(KIT_ECO_FILES) \
 	$(SLICE_ECO_VIEWS) $(SLICE_ECO)/final.gds
-	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/vbf_top_eco.toml
+	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vbf_top_eco.toml
