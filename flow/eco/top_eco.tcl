@@ -187,7 +187,6 @@ proc chain_source {pin reach} {
   return $best
 }
 
-set shortcuts 0
 foreach name $::env(SHORTCUT_PINS) {
   lassign [split $name /] inst_name pin_name
   set pin [[$block findInst $inst_name] findITerm $pin_name]
@@ -210,7 +209,6 @@ foreach name $::env(SHORTCUT_PINS) {
   $pin disconnect
   $pin connect $new_net
   puts "eco: $name moved from [$old_net getName] to [$new_net getName]"
-  incr shortcuts
 }
 
 # setup, slew and capacitance under the new RC
