@@ -46,13 +46,14 @@ ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
 
 checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-eco check-channels-eco \
 	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco check-banned-cells check-eco-layout \
-	check-hold-eco
+	check-hold-eco check-flat-timing-eco
 
 # The scan, reset, utilization, channel, power and clock-slew rules read the
 # ECO layouts with the same scripts as the frozen ones, whose bad inputs
 # their own *-bad targets show. The latency run reads other probes in a
 # netlist, and the IR sum other report names, so each has a bad input here.
-checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-banned-cells-bad check-eco-layout-bad
+checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-banned-cells-bad check-eco-layout-bad \
+	check-flat-timing-eco-bad
 
 check-scan-eco:
 	$(ECO_CHECKS_RUN) check-scan
