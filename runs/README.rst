@@ -46,6 +46,10 @@ Records
   swapped or split on the frozen slice, repair under the new capacitance,
   the slice's views for the top, and two whole sign-off runs on the updated
   kit, OPEN on the frozen logic comparison alone.
+- Project checks on the ECO layouts (``eco-checks.rst``): scan, reset,
+  latency, utilization, channels, idle power, IR sum and the ECO's own
+  checks on both ECO levels against the frozen figures, with the routed
+  utilization and the IR sum's missing reports as misses.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

@@ -1,0 +1,146 @@
+Project checks on the ECO layouts
+=================================
+
+After the kit update, the design must meet every target again on the ECO
+layouts of both levels. ``make checks-eco`` runs the project's own checks on
+them. Each check keeps its frozen rule and script, and a make of its own is
+given the ECO layouts, the updated kit's LEF, Liberty and RC, the ECO slice's
+views (``build/vbf_slice_eco/abstract``) and the ECO sign-off reports in
+place of the frozen ones (``scripts/checks_eco.mk``). Results go to
+``build/checks_eco``. Reset and latency run the same testbenches as the
+frozen checks, but on the ECO netlists at gate level, where the frozen checks
+run the RTL. The latency testbench finds the issue and adder registers of a
+netlist by their RTL names (``LATENCY_NETLIST``).
+
+The run is ``make -k THREADS=3 checks-eco`` from 05:05 to 05:10 UTC, with
+the rules as committed in ``00e7fc5`` (they ran from the work tree with the
+same content). It read these layouts, whose content did not change during
+the run:
+
+=============================== ====================================== ==============
+Layout                          Made by                                final.v sha256
+=============================== ====================================== ==============
+``build/vbf_slice_eco/final.*`` ``make eco-slice`` (``ce16a3b``,       747b89b6fd66
+                                ``17ff118``), 04:39 UTC
+``build/vbf_top_eco/final.*``   ``make eco-top`` (``17ff118``), 04:46  7778ce36be43
+                                UTC, written again unchanged at 05:01
+=============================== ====================================== ==============
+
+The frozen figures beside them come from the frozen rules on the frozen
+layouts (``build/vbf_slice/final.*`` of commit ``c012629`` and the top with
+its ``fe_`` band, ``build/vbf_top/final.*`` of 03:15 UTC), run into
+``build/checks_eco/frozen_rules`` with the same rules. The routed frozen
+utilization comes from the same rule given the frozen final layouts, and
+the banned count from ``scripts/banned_cells.py`` on the frozen netlists.
+
+Results
+-------
+
+================================= ============== ============================ ============================ ==========
+Check                             Limit          Frozen                       ECO                          Verdict
+================================= ============== ============================ ============================ ==========
+scan shift, chains passed         all            slice 8 of 8, top 42 of 42   slice 8 of 8, top 42 of 42   pass
+reset, unknown control samples    0              0 (RTL)                      0 (ECO netlists)             pass
+issue to slice adder register     24 cycles      23 (RTL)                     23 (ECO netlists)            pass
+utilization, slice and top        52% +- 5       placed 55.34% and 55.7%,     routed 58.95% and 63.4%      fail
+                                                 routed 57.64% and 61.3%
+plain channels between slices     50 um          40.32 um                     40.32 um                     pass
+idle power, share of full load    15%            12.2% (10.440 of 85.687 mW)  12.0% (10.588 of 87.923 mW)  pass
+slice supply feeds, differences   0              0 (960 a rail)               0 (960 a rail)               pass
+IR drop, both levels summed       3%             0.501% VDD, 0.504% VSS       not judged (see below)       fail
+clock-pin slew                    none set       skipped                      skipped                      skip
+banned cells                      0              slice 3,480, top 8,236       0 and 0                      pass
+hold cells, share of cell area    10%            1.48% and 0.37%              1.93% and 0.65%              pass
+macros and supply shapes          unchanged      the reference                unchanged                    pass
+flat timing                       0.05 ns hold   ``flat-timing.rst``          not run                      fail
+================================= ============== ============================ ============================ ==========
+
+The frozen IR figures are those of ``ir-drop.rst``. The frozen idle share
+was 12.3% in ``idle-power.rst``, before the top's ``fe_`` band. The layout
+check compared 4 macros and 5,300, 26,504 and 11,325 supply shapes on Metal1,
+Metal5 and TopMetal1 in the slice, and 8 macros and 4,457, 24,182 and 16,121
+shapes in the top.
+
+Power after the ECO, typical corner, with the updated Liberty and the updated
+extraction rules at nominal RC::
+
+   idle: clock tree 4.489 mW, registers 6.057 mW, logic 0.042 mW; banks 0.016 mW, not counted
+   full load: clock tree 21.767 mW, registers 52.331 mW, logic 13.825 mW; banks 150.460 mW, not counted
+   FIGURE idle_power_pct 12.0
+
+The clock trees gain 0.15 mW idle and 0.72 mW at full load from the resized
+buffers and the new capacitance, and full load gains more than idle, so the
+share falls by 0.2 points.
+
+Utilization
+-----------
+
+The utilization rule holds a level to 52% with 5 points either way. The
+specification sets that figure for the start of placement, and the frozen
+rule reads the placed databases. An ECO does not place again, so the rule is
+given the ECO's final layouts, which hold the clock trees, the hold and
+repair buffers and the ECO's own cells. These miss the band, and so do the
+frozen final layouts measured the same way (57.64% and 61.3%). The ECO adds
+1.31 points in the slice and 2.1 in the top. The starting utilization of the
+ECO design is that of the frozen placement, 55.34% and 55.7%, which meets
+the band. The check stays in ``checks-eco`` as a listed miss until a limit
+for routed utilization is set in the specification or the check is taken
+out of the ECO set.
+
+IR drop
+-------
+
+``check-ir-sum-eco`` fails on both reports:
+
+- The ECO slice's whole run (04:01 to 04:26 UTC) fed each rail over its 90
+  TopMetal1 pin shapes, because ``signoff/vbf_slice_eco.toml`` had no
+  ``[power]`` sources. The IR sum refuses a level that was not fed at them.
+  Commit ``ea2ee46`` adds the 960 feed points a rail, which
+  ``make ir-sources-eco`` takes from the ECO top's vias. They are the frozen
+  slice's points, and ``check-ir-sources-eco`` finds no difference.
+- The ECO top has no whole sign-off report yet.
+
+With the new feeds, a partial run of the slice alone
+(``make ir-slice-eco``, ``--only power,ir``, SIGNOFF PARTIAL, 51.901 mW)
+gives:
+
+=============================== ======================= =======================
+Figure                          VDD                     VSS
+=============================== ======================= =======================
+frozen slice, at the top's vias 0.0297 % (0.356 mV)     0.0276 % (0.331 mV)
+ECO slice, at the top's vias    0.0304 % (0.365 mV)     0.0300 % (0.360 mV)
+=============================== ======================= =======================
+
+Added to the frozen top's drop from its whole run of 05:00 UTC (0.4704% and
+0.4742%), the levels come to 0.5008% and 0.5042%. That sum is an estimate
+only, since the top is the frozen one. The check passes on its own reports
+once the ECO slice runs whole again with the feeds and the ECO top has a
+whole run.
+
+Bad inputs
+----------
+
+``make -k checks-eco-bad`` ran at 05:11 UTC with the same rules. The rules that read the ECO
+layouts with the frozen scripts are shown failing by the frozen ``*-bad``
+targets. The netlist latency run and the ECO IR sum have bad inputs of their
+own::
+
+   fails as expected: FIGURE issue_to_sum_cycles 25
+   fails as expected: FAIL build/signoff/vbf_slice/report.json is the report of 'vbf_slice', not of vbf_slice_eco
+   fails as expected: FAIL vbf_slice: 3480 banned instances
+   fails as expected: FAIL macros: 1 of 4 changed or missing, 1 new
+
+The first is the ECO top's netlist with the adder's enable passed through two
+more flops, and the second the frozen slice's report given as the ECO one.
+``check-flat-timing-eco-bad`` stopped on the missing ECO top sign-off files,
+so it was not shown failing on its own inputs.
+
+Not run
+-------
+
+- ``check-flat-timing-eco`` and the IR sum need the whole sign-off of the ECO
+  top (``build/signoff/vbf_top_eco``), which had not run by 05:10 UTC. Both
+  fail on the missing files.
+- The ECO slice's whole sign-off has not been run again with the feeds.
+- No clock-path slew limit is set in either level's constraints, so the slew
+  check measures nothing, as on the frozen layouts.
