@@ -83,6 +83,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make route-top gds-top` | top through routing and GDS |
 | `make checks` | the project's own checks (scan, reset, latency, utilization, channels, hold cells, idle power, clock slew, flat timing, partition port buffers) |
 | `make signoff` | the whole sign-off of both levels, then the project's checks |
+| `make checks-eco` | the same checks, the IR sum and the ECO's own checks on the ECO layouts of both levels, with the updated kit (`runs/eco-checks.rst`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and after the ECO, under `build/handoff` (integration notes, Hand-off) |
 | `make cap-preview` | the frozen layouts timed flat and alone under the kit update's wire capacitance (after `make check-flat-timing`) |
 | `bash .ci/run` | the landing checks |
