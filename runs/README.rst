@@ -17,6 +17,7 @@ top, FRAC_BITS 3        6221480  detailed placement    +0.151     0.000      -0.
 slice, routed           c012629  sign-off, PASS        +1.532     0.000      +0.095     0          0          353,383
 top, routed             c012629  sign-off, OPEN        +0.253     0.000      +0.078     0          0          not recorded
 slice, kit-update ECO   ce16a3b  sign-off, OPEN        +0.667     0.000      +0.070     unknown    0          361,396
+top, kit-update ECO     bbcbcb2  sign-off, OPEN        +0.157     0.000      +0.065     unknown    0          508,377
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -46,6 +47,11 @@ Records
   swapped or split on the frozen slice, repair under the new capacitance,
   the slice's views for the top, and two whole sign-off runs on the updated
   kit, OPEN on the frozen logic comparison alone.
+- Top level, kit-update ECO (``eco-top.rst``): the banned cells swapped or
+  split on the frozen top with the ECO slice's views, the ``scan_en`` chains
+  into the slices shortened, hold repaired on extracted wires, flat timing
+  of both ECO levels, and a whole sign-off run OPEN on the frozen logic
+  comparison and on the slice's own OPEN run.
 - Project checks on the ECO layouts (``eco-checks.rst``): scan, reset,
   latency, utilization, channels, idle power, IR sum and the ECO's own
   checks on both ECO levels against the frozen figures, with the routed

@@ -47,3 +47,19 @@ vbf_top,setup_slack_ns,0.253277
 vbf_top,synth_cells,20350
 vbf_top,timed_endpoints,46087
 vbf_top,wire_length_um,2.56342e+06
+vbf_top_eco,bench_idle_end_ns,63327
+vbf_top_eco,bench_idle_start_ns,3335
+vbf_top_eco,bench_pass_cycles,32804
+vbf_top_eco,cell_area_um2,508377
+vbf_top_eco,core_area_um2,9.2412e+06
+vbf_top_eco,die_area_um2,9.34987e+06
+vbf_top_eco,excepted_endpoints,5684
+vbf_top_eco,exceptions,9
+vbf_top_eco,hold_slack_ns,0.065127
+vbf_top_eco,max_delays_ns,70
+vbf_top_eco,period_ns,10
+vbf_top_eco,power_mw,236.155
+vbf_top_eco,setup_slack_ns,0.15688
+vbf_top_eco,synth_cells,20507
+vbf_top_eco,timed_endpoints,46087
+vbf_top_eco,wire_length_um,2.61457e+06
