@@ -203,8 +203,9 @@ Not checked
 -----------
 
 - Sign-off's ``frozen:logic`` and ``levels`` items, as above.
-- The project's other checks (scan shift, four-state reset, power and the
-  summed IR drop) on the ECO layouts were not run here.
+- The project's other checks on the ECO layouts (scan, reset, latency,
+  idle power and the summed IR drop) are in ``eco-checks.rst`` and were not
+  repeated for this record.
 - The strict antenna deck was not run on the ECO GDS. Sign-off's
   ``antenna`` and ``drc`` checks passed.
 - The top's ECO repairs read the slices through their views only, and the

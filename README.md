@@ -21,7 +21,9 @@ inputs beside its own pin. That item stays open in `signoff/pending` with a
 'tool:' reason, and the project's own check `make check-partition-buffers`
 stands in for it. After the kit-update ECO the slice gives SIGNOFF OPEN on
 one item, the frozen logic comparison, which cannot read the cells that the
-update removed (`runs/slice-eco.rst`); the top's ECO has not been run yet.
+update removed (`runs/slice-eco.rst`). After its own ECO the top gives
+SIGNOFF OPEN on the same frozen logic item and on the slice's OPEN run
+(`runs/eco-top.rst`).
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ routed figures are from the layouts of commit `c012629` with the RTL frozen at
 | Hold buffers | under 10% of cell area (4% frozen) | slice 1.48%, top 0.23% | `make check-hold` |
 | Static IR drop | 3% per rail, 1.5% each level | slice 0.03%, top 0.48% | whole sign-off of each level |
 | Cells | slice about 15,000, top about 16,000 | 13,858 and 20,350 at synthesis | sign-off `size`, FRAC_BITS study |
-| Banned cells after the kit update | none | slice 0 (3,480 frozen); top ECO not yet run | `make check-banned-cells`, slice ECO sign-off |
+| Banned cells after the kit update | none | slice 0 (3,480 frozen), top 0 (8,236 frozen) | `make check-banned-cells`, ECO sign-off of each level |
 
 ## Status
 
@@ -64,9 +66,12 @@ routed figures are from the layouts of commit `c012629` with the RTL frozen at
   `make eco-slice` applies it to the frozen slice, which then holds no
   banned cell and meets timing at every corner under the new capacitance
   (setup +0.667 ns, hold +0.070 ns); its netlist is proved equal to the
-  frozen one.
+  frozen one. `make eco-top` does the same for the top with the ECO
+  slice's views (setup +0.157 ns, hold +0.065 ns, clock trees as frozen),
+  and `make check-flat-timing-eco` times both ECO levels flat.
 - Open: the `fe_` port-buffer item above, the slice ECO's frozen logic
-  item, the top's ECO and the hand-off views.
+  item, the top ECO's frozen logic and levels items, and the hand-off
+  views.
 
 ## Building
 
