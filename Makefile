@@ -658,8 +658,10 @@ include tests/acquisition_proof.mk
 # sign-off of both levels, one at a time, then the checks above
 SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Where other whole runs may
-# go on at the same time, SIGNOFF_LOCK names a lock file that each run holds.
+# Sign-off of both frozen levels and the project's checks, then the same for
+# both levels after the kit-update ECO. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv. Where other whole runs may go on at the same time,
+# SIGNOFF_LOCK names a lock file that each run holds.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK ?=
 SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -670,6 +672,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 	$(SIGNOFF_RUN) signoff/vbf_top.toml || status=1; \
 	$(MAKE) --no-print-directory check-routed-parasitics || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # small pictures of the placed and routed levels for the documents;

@@ -236,14 +236,10 @@ check-hold-eco:
 	$(ECO_HOLD_CHECK) --level vbf_slice_eco --def $(SLICE_ECO)/final.def
 	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level vbf_top_eco --def $(call eco_dir,vbf_top)/final.def
 
-# whole sign-off of the ECO slice; one whole run at a time on the machine, so
-# these runs always take a lock, the machine's unless SIGNOFF_LOCK names one
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv, as for make signoff)
-ECO_SIGNOFF_LOCK = $(or $(SIGNOFF_LOCK),/var/cache/mothallah-vbf/signoff.lock)
-
+# whole sign-off of the ECO slice, with the flags and lock of make signoff
 .PHONY: signoff-slice-eco
 signoff-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v $(KIT_ECO_FILES)
-	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vbf_slice_eco.toml
+	$(SIGNOFF_RUN) signoff/vbf_slice_eco.toml
 
 # top ECO
 # The frozen routed top on the updated kit, with the ECO slice's abstract,
@@ -333,4 +329,13 @@ equiv-top-eco-bad: $(TOP)/final.v $(TOP_ECO)/final.v
 .PHONY: signoff-top-eco
 signoff-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v $(KIT_ECO_FILES) \
 	$(SLICE_ECO_VIEWS) $(SLICE_ECO)/final.gds
-	flock $(ECO_SIGNOFF_LOCK) signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vbf_top_eco.toml
+	$(SIGNOFF_RUN) signoff/vbf_top_eco.toml
+
+# both ECO levels signed off in order, then the project's checks on them
+.PHONY: signoff-eco
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	exit $$status
