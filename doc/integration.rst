@@ -49,8 +49,8 @@ Hand-off
 sha256 and source. ``make handoff-frozen`` and ``make handoff-eco`` build one
 version each. The target packs what the layout, the slice views and the
 whole sign-off runs have left in the build folder and starts none of them,
-so it runs after ``make signoff`` and the ECO's own targets. A missing input
-stops it with the file's name. In the names below, ``LEVEL`` is
+so it runs after ``make signoff``, which signs off the ECO levels as well. A
+missing input stops it with the file's name. In the names below, ``LEVEL`` is
 ``vbf_slice`` or ``vbf_top``, and the corners and modes are those of the
 two tables after it.
 
@@ -179,36 +179,43 @@ fast_1p32V_m40C     0.762 ns         0.154 ns
 =================== ================ ================
 
 These are the views that the top's sign-off read (layout of commit
-``c012629``). The ECO keeps the top's tree as frozen while the slice's
-latency moves with the new wire capacitance, and the difference appears as
-skew at the slice's ports. ``eco/clock_latency.rpt`` gives the ECO views'
-latency, and flat timing of the ECO layouts judges the skew.
+``c012629``). ``eco/clock_latency.rpt`` gives the same figures for the ECO
+views, and What the ECO changed below says how far they moved.
 
 What the ECO changed
 ~~~~~~~~~~~~~~~~~~~~
 
 The ECO replaced every banned instance and repaired timing under the new
-capacitance (see Kit update below). The slice's figures are those of the run
-record "Receive slice, kit-update ECO", whose recorded whole sign-off run
-gave SIGNOFF OPEN with its ``frozen`` check open. The top's ECO has not run
-yet, and its figures will come from its own run record in ``runs/``.
+capacitance (see Kit update below), with the clock trees of both levels
+kept as frozen. The figures are those of the run records "Receive slice,
+kit-update ECO" and "Top level, kit-update ECO". Both recorded whole
+sign-off runs gave SIGNOFF OPEN, the slice with its ``frozen`` check open
+and the top with ``frozen`` and ``levels`` open.
 
-=============================== ================= =================
-``vbf_slice``                   Frozen            After the ECO
-=============================== ================= =================
-``sg13g2_inv_1``                1,784             0
-``sg13g2_buf_1``                1,514             0
-``sg13g2_a221oi_1``             182               0
-delay cells (``dlygate4sd*``)   0                 0
-standard cells, fill aside      18,096            18,372
-standard-cell area (sign-off)   353,383 um2       361,396 um2
-hold cells (``hold*``)          688, 1.48%        760, 1.93%
-=============================== ================= =================
+=============================== ============ ============ ============ ============
+Figure                          Slice,       Slice,       Top,         Top,
+                                frozen       after ECO    frozen       after ECO
+=============================== ============ ============ ============ ============
+``sg13g2_inv_1``                1,784        0            4,575        0
+``sg13g2_buf_1``                1,514        0            3,487        0
+``sg13g2_a221oi_1``             182          0            123          0
+``sg13g2_dlygate4sd1_1``,       0, 0, 0      0, 0, 0      36, 6, 9     0, 0, 0
+``sd2_1``, ``sd3_1``
+standard cells, fill aside      18,096       18,372       28,745       29,076
+standard-cell area (sign-off)   353,383 um2  361,396 um2  491,358 um2  508,377 um2
+hold cells (``hold*``)          688, 1.48%   760, 1.93%   192, 0.37%   363, 0.65%
+=============================== ============ ============ ============ ============
+
+The top's cell counts leave out the slices, and its frozen column is the
+layout with the ``fe_`` port-buffer band (commit ``2318f92``).
 
 The slice's views written from the ECO layout give a clock latency of
 1.778 ns at slow, 1.159 ns at typical and 0.788 ns at fast (latest register,
 0.1 ns of clock slew), between 26 and 61 ps more than the frozen views. The
-top's ECO will be the first to read them.
+top's ECO read these views and kept its tree, so the slice's registers now
+sit that much later than the top's. Flat timing of the two ECO layouts gives
+the ``fe_`` hold at the fast corner as +0.066 ns (+0.126 ns frozen), still
+above its 0.05 ns margin, so no pad went on the ``fe_`` nets.
 
 Outline and pins
 ----------------
