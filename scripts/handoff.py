@@ -166,6 +166,29 @@ def check(args):
     return 0
 
 
+# constraints of two corners in one file
+
+REFERENCE = re.compile(r'-reference_pin \[get_pins \{[^}]*\}\]')
+
+
+def merge_sdc(args):
+    late = need(args.max).read_text().splitlines()
+    early = need(args.min).read_text().splitlines()
+    if len(late) != len(early):
+        raise HandoffError(f'{args.max} and {args.min} differ in length')
+    lines = list(args.header)
+    for number, (line, other) in enumerate(zip(late, early), 1):
+        if line != other and REFERENCE.sub('', line) != REFERENCE.sub('', other):
+            raise HandoffError(f'{args.max}:{number} and {args.min} differ beyond the reference pin')
+        if re.search(r'\s-min\s', line):
+            line = other
+        elif line != other and not re.search(r'\s-max\s', line):
+            raise HandoffError(f'{args.max}:{number}: a reference pin on a line that is neither -max nor -min')
+        lines.append(line)
+    Path(args.out).write_text('\n'.join(lines) + '\n')
+    return 0
+
+
 # clock latency of a view
 
 def liberty_groups(text, keyword):
@@ -269,6 +292,13 @@ def main():
     command.add_argument('--mode', action='append', required=True)
     command.add_argument('--supply-layer', required=True)
     command.set_defaults(run=check)
+
+    command = commands.add_parser('merge-sdc', help='-max lines of one SDC with the -min lines of another')
+    command.add_argument('--max', required=True)
+    command.add_argument('--min', required=True)
+    command.add_argument('--header', action='append', default=[])
+    command.add_argument('--out', required=True)
+    command.set_defaults(run=merge_sdc)
 
     command = commands.add_parser('latency', help='clock tree paths of Liberty views')
     command.add_argument('--slew', type=float, required=True)

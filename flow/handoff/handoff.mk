@@ -92,10 +92,15 @@ $($(1)_$(2)_SPEF) &: $($(1)_$(2)_STAMPS)/spef
 endef
 
 # constraints
-# One SDC a mode, read on the routed layout with all three corners and
-# written out with every value and object resolved. This runs in OpenROAD,
-# where the sign-off helper that the constraints source finds the register
-# nearest the mean clock arrival the same way as in sign-off's timing.
+# One SDC a mode, read on the routed layout and written out with every value
+# and object resolved. This runs in OpenROAD, where the sign-off helper that
+# the constraints source finds the register nearest the mean clock arrival
+# as in sign-off's timing. That register differs between corners, so the
+# setup budgets (-max) take the one of the slow corner and the hold budgets
+# (-min) the one of the fast corner, where sign-off judges each.
+HANDOFF_SETUP_CORNER := slow_1p08V_125C
+HANDOFF_HOLD_CORNER := fast_1p32V_m40C
+
 # $(call handoff_sdc,VERSION,LEVEL)
 define handoff_sdc
 $(1)_$(2)_SDC_INPUTS := $($(1)_$(2)_LAYOUT)/final.def $(call handoff_lefs,$(1),$(2)) $(call handoff_all_libs,$(1),$(2)) \
@@ -103,22 +108,34 @@ $(1)_$(2)_SDC_INPUTS := $($(1)_$(2)_LAYOUT)/final.def $(call handoff_lefs,$(1),$
 
 $($(1)_$(2)_STAMPS)/sdc: $($(1)_$(2)_SPEF) FORCE
 	@$$(call handoff_need,$$($(1)_$(2)_SDC_INPUTS))
-	$$(call stamp,$$($(1)_$(2)_SDC_INPUTS) $($(1)_$(2)_SPEF) flow/handoff/sdc.tcl,$(HANDOFF_MODES))
+	$$(call stamp,$$($(1)_$(2)_SDC_INPUTS) $($(1)_$(2)_SPEF) flow/handoff/sdc.tcl scripts/handoff.py,\
+	  $(HANDOFF_MODES) $(HANDOFF_SETUP_CORNER) $(HANDOFF_HOLD_CORNER))
 $($(1)_$(2)_SDCS) &: $($(1)_$(2)_STAMPS)/sdc
 	@mkdir -p $($(1)_$(2)_LOGS)
 	$(foreach mode,$(HANDOFF_MODES),$$(call handoff_sdc_mode,$(1),$(2),$(mode)))
 endef
 
+# $(call handoff_sdc_corner,VERSION,LEVEL,MODE,CORNER)
+define handoff_sdc_corner
+	env SDC_MODE=$(3) SDC_CORNER=$(4) SDC_SOURCE=$(HANDOFF_SDC_$(2)) SDC_DEF=$($(1)_$(2)_LAYOUT)/final.def \
+	  SDC_LEFS='$(call handoff_lefs,$(1),$(2))' SDC_LIBS='$(call handoff_libs,$(1),$(2),$(4))' \
+	  SDC_SPEF=$($(1)_$(2)_OUT)/$(2)_$(4).spef SDC_OUT=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(4).sdc \
+	  openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl > $($(1)_$(2)_LOGS)/sdc_$(3)_$(4).log 2>&1 \
+	  || { tail -n 5 $($(1)_$(2)_LOGS)/sdc_$(3)_$(4).log; exit 1; }
+	@! grep -m 3 -E 'STA-16[0-9]{2}|STA-3192|STA-3366' $($(1)_$(2)_LOGS)/sdc_$(3)_$(4).log \
+	  || { echo "handoff: the parasitics do not fit $($(1)_$(2)_LAYOUT)/final.def"; exit 1; }
+endef
+
 # $(call handoff_sdc_mode,VERSION,LEVEL,MODE)
 define handoff_sdc_mode
-	env SDC_DESIGN=$(2) SDC_MODE=$(3) SDC_SOURCE=$(HANDOFF_SDC_$(2)) SDC_DEF=$($(1)_$(2)_LAYOUT)/final.def \
-	  SDC_LEFS='$(call handoff_lefs,$(1),$(2))' SDC_OUT=$($(1)_$(2)_OUT)/$(2)_$(3).sdc \
-	  $(foreach corner,$(HANDOFF_CORNERS),SDC_LIBS_$(call handoff_upper,$(corner))='$(call handoff_libs,$(1),$(2),$(corner))' \
-	    SDC_SPEF_$(call handoff_upper,$(corner))=$($(1)_$(2)_OUT)/$(2)_$(corner).spef) \
-	  openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl > $($(1)_$(2)_LOGS)/sdc_$(3).log 2>&1 \
-	  || { tail -n 5 $($(1)_$(2)_LOGS)/sdc_$(3).log; exit 1; }
-	@! grep -m 3 -E 'STA-16[0-9]{2}|STA-3192|STA-3366' $($(1)_$(2)_LOGS)/sdc_$(3).log \
-	  || { echo "handoff: the parasitics do not fit $($(1)_$(2)_LAYOUT)/final.def"; exit 1; }
+$(call handoff_sdc_corner,$(1),$(2),$(3),$(HANDOFF_SETUP_CORNER))
+$(call handoff_sdc_corner,$(1),$(2),$(3),$(HANDOFF_HOLD_CORNER))
+	$(HANDOFF_RUN) merge-sdc --max $(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(HANDOFF_SETUP_CORNER).sdc \
+	  --min $(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(HANDOFF_HOLD_CORNER).sdc \
+	  --header '# $(2), mode $(3): $(HANDOFF_SDC_$(2)) resolved on the routed layout with its sign-off SPEF.' \
+	  --header '# Setup budgets (-max) count from the register that sign-off takes at $(HANDOFF_SETUP_CORNER),' \
+	  --header '# hold budgets (-min) from the one at $(HANDOFF_HOLD_CORNER). The reason for each exception is in the source.' \
+	  --out $($(1)_$(2)_OUT)/$(2)_$(3).sdc
 
 endef
 
@@ -276,15 +293,17 @@ handoff-eco: $(HANDOFF_WORK)/eco/sources $(HANDOFF)/kit_update.py
 	$(call handoff_manifest,eco)
 
 # The hand-off on bad inputs: a slice layout that is not there, a DEF that
-# changed after its sign-off run, the report of a partial run, a constraint
-# file left unresolved, and constraints that name a register missing from the
-# netlist. Each must fail.
+# changed after its sign-off run, the report of a partial run, the corners of
+# two modes merged into one SDC, a constraint file left unresolved, and
+# constraints that name a register missing from the netlist. Each must fail.
 HANDOFF_BAD := $(HANDOFF)/bad
 HANDOFF_BAD_SLICE := $(HANDOFF_BAD)/vbf_slice
 
 .PHONY: handoff-bad
 handoff-bad:
-	@$(call handoff_need,$(frozen_vbf_slice_SDCS) $(frozen_vbf_slice_OUT)/vbf_slice.v $(frozen_vbf_slice_SIGNOFF)/report.json)
+	@$(call handoff_need,$(frozen_vbf_slice_SDCS) $(frozen_vbf_slice_OUT)/vbf_slice.v $(frozen_vbf_slice_SIGNOFF)/report.json \
+	  $(HANDOFF_WORK)/frozen/vbf_slice/vbf_slice_func_$(HANDOFF_SETUP_CORNER).sdc \
+	  $(HANDOFF_WORK)/frozen/vbf_slice/vbf_slice_shift_$(HANDOFF_HOLD_CORNER).sdc)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD_SLICE)
 	@if $(MAKE) --no-print-directory handoff-frozen HANDOFF=$(HANDOFF_BAD)/missing \
@@ -300,6 +319,10 @@ handoff-bad:
 	@if $(HANDOFF_RUN) signed --report $(HANDOFF_BAD)/partial.json --file $(frozen_vbf_slice_LAYOUT)/final.def \
 	  > $(HANDOFF_BAD)/partial.log 2>&1; then echo "the hand-off took the parasitics of a partial run"; exit 1; fi
 	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/partial.log | sed 's/^/fails as expected: /'
+	@if $(HANDOFF_RUN) merge-sdc --max $(HANDOFF_WORK)/frozen/vbf_slice/vbf_slice_func_$(HANDOFF_SETUP_CORNER).sdc \
+	  --min $(HANDOFF_WORK)/frozen/vbf_slice/vbf_slice_shift_$(HANDOFF_HOLD_CORNER).sdc --out $(HANDOFF_BAD)/merged.sdc \
+	  > $(HANDOFF_BAD)/merge.log 2>&1; then echo "the SDC merge took the corners of two modes"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_BAD)/merge.log | sed 's/^/fails as expected: /'
 	for file in $(frozen_vbf_slice_OUT)/*; do ln -s $$PWD/$$file $(HANDOFF_BAD_SLICE)/; done
 	rm $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
 	cp $(HANDOFF_SDC_vbf_slice) $(HANDOFF_BAD_SLICE)/vbf_slice_shift.sdc
