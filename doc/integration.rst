@@ -107,23 +107,26 @@ the signal pins on the die edge stay open to the chip's wires, and it carries
 ``VDD`` and ``VSS`` as the TopMetal2 straps that run across the block.
 
 The constraints are sourced with the mode set (``SIGNOFF_MODE``) on the
-routed layout, with all three corners and their SPEF loaded and the clocks
-propagated, and written out again by OpenROAD. The result holds only
-numbers and objects, and it needs neither the constraint file's Tcl nor the
-sign-off helper that it sources. The reason for each exception stays in
+routed layout with that layout's sign-off SPEF and the clocks propagated,
+and written out again by OpenROAD. The result holds only numbers and
+objects, and it needs neither the constraint file's Tcl nor the sign-off
+helper that it sources. The reason for each exception stays in
 ``constraints/``. Every SDC is then read back onto the delivered netlist and
 SPEF, where it must find every object. ``make handoff-bad`` shows the target
 failing on a missing layout, on a DEF that changed after its sign-off run, on
-the report of a partial sign-off run, on an unresolved SDC and on an SDC that
-names a register that the netlist lacks.
+the report of a partial sign-off run, on the two corners' SDC of different
+modes, on an unresolved SDC and on an SDC that names a register that the
+netlist lacks.
 
 The views and the resolved constraints use the kit's Liberty (revision
-0.1.4), as the flow does. Sign-off reads the Liberty of the kit's OpenROAD
-platform (revision 0.1.3), which gives more slack. Read back with 0.1.4 by
-``make handoff-frozen``, the frozen slice's worst slack in ``func`` is
-1.199 ns of setup and 0.065 ns of hold, where its sign-off run gave 1.532 and
-0.095 ns. The run record "Flat timing on sign-off's parasitics" compares the
-two releases.
+0.1.4), as the flow does, and the ECO levels use the updated kit made from
+it. The frozen levels' sign-off reads the Liberty of the kit's OpenROAD
+platform (revision 0.1.3), which gives more slack. Read back by
+``make handoff``, the ECO levels give their sign-off's worst slack in
+``func`` to within 1 ps (top +0.157 ns setup and +0.065 ns hold, slice
++0.667 and +0.071 ns against +0.070 ns). The frozen slice gives +1.199 and
++0.068 ns, where its sign-off run gave +1.532 and +0.095 ns. The run record
+"Flat timing on sign-off's parasitics" compares the two releases.
 
 Budgets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,14 +134,16 @@ Budgets at the boundary
 Every port budget counts from the mean clock arrival at the level's
 registers, not from the clock pin (see Port budgets below). In the resolved
 SDC each budget is written as a ``set_input_delay`` or ``set_output_delay``
-with ``-reference_pin`` on the clock pin of one register, the register
-nearest the mean arrival at all three corners. Sign-off picks that register
-at each corner on its own, and the two choices differ by a few ps. The SDC
-is therefore meant for the level's own netlist with its SPEF, and it sets
-the clocks propagated itself. A chip that times the block by its Liberty
-view sees the block's real setup and hold requirements at the pins instead,
-with the insertion delay included, and the budgets are what those
-requirements were closed against.
+with ``-reference_pin`` on the clock pin of the register nearest that mean.
+Sign-off picks this register at each corner on its own, and at the ECO top
+the slow corner's lies 32 ps later than the one nearest the mean of all
+three corners. The ``-max`` budgets therefore name the register of the slow
+corner and the ``-min`` budgets that of the fast corner, the corners at
+which sign-off judges setup and hold. The SDC is meant for the level's own
+netlist with its SPEF, and it sets the clocks propagated itself. A chip that
+times the block by its Liberty view sees the block's real setup and hold
+requirements at the pins instead, with the insertion delay included, and
+the budgets are what those requirements were closed against.
 
 The slice's budgets are internal to ``vbf_top``. They matter only to a
 design that places ``vbf_slice`` directly:
