@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show, each with its failing case. Rows 1 to 16 are
 that review's findings. Rows 17 to 21 come from a second list of cases that
-arrived later. The plan was fixed as stated in the Fix column, and the
-specification carries every fix (section names in parentheses).
+arrived later. Rows 22 to 25 come from a review of the design as it stood at
+RTL freeze, of the top's port buffers and of the kit-update ECO. The plan was
+fixed as stated in the Fix column, and the specification carries every fix
+(section names in parentheses).
 
 Testbench runs are those of the top-level testbench. The Status column gives
 the state of the covering test or script at the commit that last changed
@@ -40,7 +42,7 @@ commit, and other figures name their run in the run records.
        budget.
      - flat timing across the hierarchy (slow and fast, hold on every
        ``fe_`` bit), hold-buffer area
-     - passes on the routed levels: all 772 ``fe_`` bits meet hold, worst +0.003 ns fast at nominal RC
+     - passes on the routed levels with the top's ``fe_`` port buffers: flat ``fe_`` hold +0.126 ns fast (min RC) and +0.361 ns slow (max RC), against a margin of 0.05 ns; ECO layouts under row 24
    * - 2
      - Top utilization. With a 4,310 x 2,156 um die and 1,030 x 1,670 um
        slices, the top keeps 0.75 to 1.36 mm2 for about 0.34 mm2 of cells
@@ -52,7 +54,7 @@ commit, and other figures name their run in the run records.
        exists, the floorplan is revisited and the best figures recorded
        (Floorplan).
      - standard-cell utilization, both placed levels, in CI
-     - passes at placement (slice 55.3%, top 56.7%)
+     - passes at placement (slice 55.3%, top 55.7% with the ``fe_`` band row)
    * - 3
      - Last word of the sample window. With 1,024 samples stored, word 255
        waits for sample 1024, which never arrives, so indices 1020 to
@@ -130,14 +132,14 @@ commit, and other figures name their run in the run records.
        they are open, and they close when the last voxel word is in the
        output FIFO (Compound sequence, steps 2 and 7).
      - ``idle``, idle power
-     - idle run passes; idle power 7.5% of full load (estimate)
+     - idle run passes; idle power 12.2% of full load on gate-level activity of the routed netlists
    * - 11
      - ``sg13g2_a221oi_1`` is banned by the kit update, and no allowed cell
        has its function.
      - minor
      - The ECO splits it into ``sg13g2_a22oi_1`` and ``sg13g2_nor2b_1``.
      - equivalence of the ECO netlist with the frozen one
-     - not built yet
+     - passes: 182 splits in the slice and 123 at the top, each ECO netlist proved equal to the frozen one (``make equiv-slice-eco``, ``make equiv-top-eco``)
    * - 12
      - The plan misquoted the bank's timing. The 0.97 ns setup is on
        ``A_MEN`` and ``A_WEN``, hold reaches 1.38 ns at a 0.6 ns clock slew,
@@ -156,7 +158,7 @@ commit, and other figures name their run in the run records.
      - All hold cells together stay under 4% of cell area in the frozen
        design (Budgets).
      - hold-buffer area, frozen and ECO layouts
-     - passes on the routed levels: 1.48% (slice), 0.23% (top); ECO not run yet
+     - passes on the routed levels: 1.48% (slice), 0.37% (top); ECO 1.93% (slice) and 0.65% (top)
    * - 14
      - A 101 um band along the slice's south edge cannot hold the 960 input
        and staging flops with their load multiplexers at 52%.
@@ -164,7 +166,7 @@ commit, and other figures name their run in the run records.
      - The write staging sits in the south end of the logic column
        (Floorplan).
      - placement density map of the slice
-     - not built yet
+     - passes: the 769 staging cells of the routed slice lie 8 to 389 um above its south edge (median 151 um), measured on its final DEF
    * - 15
      - The outline was sized from a netlist before the scan swap, which adds
        14.5 um2 to each flop.
@@ -250,3 +252,61 @@ commit, and other figures name their run in the run records.
        held high (Compound sequence, Throughput).
      - ``workload`` (``FIGURE pass_cycles``)
      - passes (workload run, 32,804 cycles)
+   * - 22
+     - The ``fe_`` port-buffer band pushed the slices north. A band row with
+       a 10 um keep-out moves them by 3.78 + 10 = 13.78 um, which takes
+       4,304 x 13.78 = 59,311 um2 of rows from the top band and gives back
+       15,532 um2 under the slices, so the top goes from 56.6% to 59.9%
+       placed, beyond its floorplan window. A band abutting the slices puts
+       its rail on the slices' own.
+     - serious
+     - One full-width band row taken from the south core margin, a row below
+       the slices, so the slices stay where the outline put them. Its rails
+       are fed from the TopMetal1 straps in the channels and at the ends of
+       the core (Floorplan).
+     - top utilization and floorplan checks, sign-off's grid, routing and
+       electrical checks
+     - passes: slices at 11.34 um as at RTL freeze, top 55.7% placed (window 46 to 58%), sign-off grid, routing and electrical pass on the routed top
+   * - 23
+     - The frozen-layout table of the ECO sign-off could not hold logic,
+       macros or the grid as planned. Each ``a221oi`` split adds a cell and a
+       net, so logic and netlist fail on it, placement fails on every
+       removed cell, no kept item covers the macros, and the kept layers
+       compare signal wires too, so Metal5 in the slice and TopMetal1 at the
+       top cannot be listed.
+     - serious
+     - The ECO configurations keep ports, pins, pin order, outline, clock
+       tree and logic, with the split instances excepted by name, and
+       compare only the layers without signals (TopMetal1 in the slice,
+       TopMetal2 at the top), starting from the frozen database. A project
+       check compares the macro origins and the supply shapes on Metal1,
+       Metal5 and TopMetal1 with the frozen database.
+     - the ECO configurations' frozen check and the macro and supply check,
+       each seen to fail on a bad input
+     - slice ECO: macro and supply check passes; ``frozen:logic`` open as a sign-off tool limit (pending list), with the ECO equivalence standing in; top ECO the same (``frozen:logic`` open, ``levels`` open behind the slice's open run)
+   * - 24
+     - The top ECO could sign off with banned cells in every slice. The top
+       sees a slice only through its views and GDS, so with the frozen
+       slice's views about 565 ``buf_1`` hold cells a slice pass unseen. The
+       slice's clock latency also moves under the new capacitance, against
+       a flat ``fe_`` hold of 3 ps.
+     - serious
+     - The slice ECO signs off first, its views are written from the ECO
+       slice one corner a session, and the top ECO names those views, that
+       GDS and the slice ECO's sign-off report. Flat timing after the ECO
+       uses the updated rules at max and min RC, ``fe_`` hold is padded at
+       the top's port buffers, and a project check finds no banned cell in
+       either final netlist (Budgets, Kit update in the integration notes).
+     - banned-cell check, flat timing on the ECO layouts, the top ECO's
+       levels check
+     - slice ECO: no banned cell left, sign-off OPEN on ``frozen:logic`` alone; top ECO: no banned cell among 65,817 instances, flat ``fe_`` hold +0.066 ns fast after the ECO against 0.05 ns, levels check open behind the slice ECO's open run
+   * - 25
+     - The hold-cell budget assumed delay cells that the frozen design does
+       not use. The flow keeps delay cells out from synthesis on, and hold
+       repair inserts ``buf_1``, which grows 1.25 times to ``buf_2``, not 2.3
+       times.
+     - minor
+     - The budget is stated for ``buf_1`` hold cells, counted by the names
+       that hold repair gives them (Budgets).
+     - hold-buffer area on the frozen and ECO layouts
+     - passes: frozen 1.48% (slice) and 0.37% (top) of cell area, ECO 1.93% and 0.65%; the frozen top still holds 51 delay cells from its routed-stage repair, which sets no don't-use list (listed in the top ECO record)

@@ -618,7 +618,10 @@ hold grows to 1.22 ns on data and 1.38 ns on address. At the top of the window t
 
 Hold cells. Hold is met by skew first (the clock arrival and the bank lead
 above). The flow keeps the delay cells out from synthesis on, so hold repair
-inserts buffers, most of them ``sg13g2_buf_1``. The kit update bans that
+inserts buffers, most of them ``sg13g2_buf_1``. One stage misses this: the
+top's repair on the routed design sets no don't-use list, and it placed 51
+delay cells in the frozen top. They are counted with the hold cells, and the
+ECO replaces them. The kit update bans that
 buffer, and each one becomes an ``sg13g2_buf_2``, 1.25 times its area, or is
 rebalanced. Hold cells are counted by the names that hold repair gives them
 (``hold*``). If all of the frozen design's 4% were ``buf_1``, they would
