@@ -42,18 +42,23 @@ ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
 
 .PHONY: checks-eco checks-eco-bad check-scan-eco check-reset-eco check-latency-eco check-utilization-eco \
 	check-channels-eco check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco \
-	check-latency-eco-bad check-ir-sum-eco-bad ir-sources-eco ir-slice-eco
+	check-latency-eco-bad check-ir-sum-eco-bad ir-sources-eco ir-slice-eco eco-own-checks eco-own-checks-bad
 
 checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-eco check-channels-eco \
-	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco check-banned-cells check-eco-layout \
-	check-hold-eco check-flat-timing-eco
+	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco eco-own-checks
 
 # The scan, reset, utilization, channel, power and clock-slew rules read the
 # ECO layouts with the same scripts as the frozen ones, whose bad inputs
 # their own *-bad targets show. The latency run reads other probes in a
 # netlist, and the IR sum other report names, so each has a bad input here.
-checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-banned-cells-bad check-eco-layout-bad \
-	check-flat-timing-eco-bad
+checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad eco-own-checks-bad
+
+# the ECO's own checks, with their results here too
+eco-own-checks:
+	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells check-eco-layout check-hold-eco check-flat-timing-eco
+
+eco-own-checks-bad:
+	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells-bad check-eco-layout-bad check-flat-timing-eco-bad
 
 check-scan-eco:
 	$(ECO_CHECKS_RUN) check-scan
