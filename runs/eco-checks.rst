@@ -12,10 +12,11 @@ frozen checks, but on the ECO netlists at gate level, where the frozen checks
 run the RTL. The latency testbench finds the issue and adder registers of a
 netlist by their RTL names (``LATENCY_NETLIST``).
 
-The run is ``make -k THREADS=3 checks-eco`` from 05:05 to 05:10 UTC, with
-the rules as committed in ``00e7fc5`` (they ran from the work tree with the
-same content). It read these layouts, whose content did not change during
-the run:
+The run is ``make -k THREADS=3 checks-eco`` from 05:53 to 05:58 UTC, with
+the rules as committed in ``42dd01f`` (they ran from the work tree with the
+same content), after the ECO top's whole sign-off of 05:14 to 05:52 UTC
+(SIGNOFF OPEN). It read these layouts, whose content did not change during
+the run and which both ECO sign-off runs had read:
 
 =============================== ====================================== ==============
 Layout                          Made by                                final.v sha256
@@ -47,19 +48,23 @@ utilization, slice and top        52% +- 5       placed 55.34% and 55.7%,     ro
 plain channels between slices     50 um          40.32 um                     40.32 um                     pass
 idle power, share of full load    15%            12.2% (10.440 of 85.687 mW)  12.0% (10.588 of 87.923 mW)  pass
 slice supply feeds, differences   0              0 (960 a rail)               0 (960 a rail)               pass
-IR drop, both levels summed       3%             0.501% VDD, 0.504% VSS       not judged (see below)       fail
+IR drop, both levels summed       3%             0.501% VDD, 0.504% VSS       0.507% and 0.510% (below)    fail
 clock-pin slew                    none set       skipped                      skipped                      skip
 banned cells                      0              slice 3,480, top 8,236       0 and 0                      pass
 hold cells, share of cell area    10%            1.48% and 0.37%              1.93% and 0.65%              pass
 macros and supply shapes          unchanged      the reference                unchanged                    pass
-flat timing                       0.05 ns hold   ``flat-timing.rst``          not run                      fail
+flat timing, ``fe_`` hold fast    0.05 ns        +0.072 ns                    +0.066 ns                    pass
+flat timing, setup slow           0              +0.558 ns                    +0.355 ns                    pass
+flat timing, hold fast            0              +0.072 ns                    +0.038 ns                    pass
 ================================= ============== ============================ ============================ ==========
 
-The frozen IR figures are those of ``ir-drop.rst``. The frozen idle share
-was 12.3% in ``idle-power.rst``, before the top's ``fe_`` band. The layout
+The frozen IR and flat timing figures are those of ``ir-drop.rst`` and
+``flat-timing.rst``, and the frozen idle share was 12.3% in
+``idle-power.rst``, all three on the top before its ``fe_`` band. The layout
 check compared 4 macros and 5,300, 26,504 and 11,325 supply shapes on Metal1,
 Metal5 and TopMetal1 in the slice, and 8 macros and 4,457, 24,182 and 16,121
-shapes in the top.
+shapes in the top. Flat timing read both ECO sign-off runs and reported
+``RESULT pass`` against the 0.05 ns margin of every boundary class.
 
 Power after the ECO, typical corner, with the updated Liberty and the updated
 extraction rules at nominal RC::
@@ -90,57 +95,63 @@ out of the ECO set.
 IR drop
 -------
 
-``check-ir-sum-eco`` fails on both reports:
+``check-ir-sum-eco`` fails on the ECO slice's report. Its whole run (04:01
+to 04:26 UTC) fed each rail over its 90 TopMetal1 pin shapes, because
+``signoff/vbf_slice_eco.toml`` had no ``[power]`` sources, and the IR sum
+refuses a level that was not fed at them. Commit ``ea2ee46`` adds the 960
+feed points a rail, which ``make ir-sources-eco`` takes from the ECO top's
+vias. They are the frozen slice's points, and ``check-ir-sources-eco``
+finds no difference. The ECO top's whole run is fed at its 80 and 82 points
+as the frozen top is.
 
-- The ECO slice's whole run (04:01 to 04:26 UTC) fed each rail over its 90
-  TopMetal1 pin shapes, because ``signoff/vbf_slice_eco.toml`` had no
-  ``[power]`` sources. The IR sum refuses a level that was not fed at them.
-  Commit ``ea2ee46`` adds the 960 feed points a rail, which
-  ``make ir-sources-eco`` takes from the ECO top's vias. They are the frozen
-  slice's points, and ``check-ir-sources-eco`` finds no difference.
-- The ECO top has no whole sign-off report yet.
+A partial run of the slice alone with the new feeds (``make ir-slice-eco``,
+``--only power,ir``, SIGNOFF PARTIAL, 51.901 mW) stands in for the slice's
+whole run. Given that report
+(``ECO_SIGNOFF_vbf_slice=build/checks_eco/ir/vbf_slice_eco``), the check
+passes::
 
-With the new feeds, a partial run of the slice alone
-(``make ir-slice-eco``, ``--only power,ir``, SIGNOFF PARTIAL, 51.901 mW)
-gives:
+   VDD: vbf_slice_eco 0.0304 % (0.365 mV, 960 feeds), vbf_top_eco 0.4767 % (5.72 mV, 80 feeds); sum 0.5071 % = 6.08 mV (limit 3 % = 36.0 mV)
+   VSS: vbf_slice_eco 0.0300 % (0.36 mV, 960 feeds), vbf_top_eco 0.4804 % (5.77 mV, 82 feeds); sum 0.5104 % = 6.13 mV (limit 3 % = 36.0 mV)
 
 =============================== ======================= =======================
 Figure                          VDD                     VSS
 =============================== ======================= =======================
 frozen slice, at the top's vias 0.0297 % (0.356 mV)     0.0276 % (0.331 mV)
 ECO slice, at the top's vias    0.0304 % (0.365 mV)     0.0300 % (0.360 mV)
+frozen top                      0.4714 % (5.66 mV)      0.4759 % (5.71 mV)
+ECO top                         0.4767 % (5.72 mV)      0.4804 % (5.77 mV)
+sum, frozen                     0.5011 %                0.5035 %
+sum, ECO                        0.5071 %                0.5104 %
 =============================== ======================= =======================
 
-Added to the frozen top's drop from its whole run of 05:00 UTC (0.4704% and
-0.4742%), the levels come to 0.5008% and 0.5042%. That sum is an estimate
-only, since the top is the frozen one. The check passes on its own reports
-once the ECO slice runs whole again with the feeds and the ECO top has a
-whole run.
+The check passes on its own reports once the ECO slice runs whole again
+with the feeds.
 
 Bad inputs
 ----------
 
-``make -k checks-eco-bad`` ran at 05:11 UTC with the same rules. The rules that read the ECO
-layouts with the frozen scripts are shown failing by the frozen ``*-bad``
-targets. The netlist latency run and the ECO IR sum have bad inputs of their
-own::
+``make -k checks-eco-bad`` ran at 06:01 UTC with the same rules. The rules
+that read the ECO layouts with the frozen scripts are shown failing by the
+frozen ``*-bad`` targets. The netlist latency run and the ECO IR sum have
+bad inputs of their own, and the ECO's own checks run theirs::
 
    fails as expected: FIGURE issue_to_sum_cycles 25
    fails as expected: FAIL build/signoff/vbf_slice/report.json is the report of 'vbf_slice', not of vbf_slice_eco
    fails as expected: FAIL vbf_slice: 3480 banned instances
    fails as expected: FAIL macros: 1 of 4 changed or missing, 1 new
+   fails as expected: FAIL flat func fast fe: hold slack -2.934 ns, under the margin of 0.050 ns
+   fails as expected: FAIL flat func fast fe: hold slack 0.066 ns, under the margin of 1.000 ns
 
 The first is the ECO top's netlist with the adder's enable passed through two
 more flops, and the second the frozen slice's report given as the ECO one.
-``check-flat-timing-eco-bad`` stopped on the missing ECO top sign-off files,
-so it was not shown failing on its own inputs.
 
 Not run
 -------
 
-- ``check-flat-timing-eco`` and the IR sum need the whole sign-off of the ECO
-  top (``build/signoff/vbf_top_eco``), which had not run by 05:10 UTC. Both
-  fail on the missing files.
-- The ECO slice's whole sign-off has not been run again with the feeds.
+- The ECO slice's whole sign-off has not run again with the feeds, so the IR
+  sum on the default reports fails.
 - No clock-path slew limit is set in either level's constraints, so the slew
   check measures nothing, as on the frozen layouts.
+- The frozen columns for power, hold cells and utilization were measured on
+  the top with its ``fe_`` band, and those for IR drop and flat timing on the
+  top before it.
