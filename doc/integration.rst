@@ -125,8 +125,12 @@ platform (revision 0.1.3), which gives more slack. Read back by
 ``make handoff``, the ECO levels give their sign-off's worst slack in
 ``func`` to within 1 ps (top +0.157 ns setup and +0.065 ns hold, slice
 +0.667 and +0.071 ns against +0.070 ns). The frozen slice gives +1.199 and
-+0.068 ns, where its sign-off run gave +1.532 and +0.095 ns. The run record
-"Flat timing on sign-off's parasitics" compares the two releases.
++0.068 ns, where its sign-off run gave +1.532 and +0.095 ns. The frozen top
+gives -0.017 ns of setup and +0.071 ns of hold, where its sign-off run gave
++0.070 and +0.098 ns. Note that with the kit's Liberty the frozen top misses
+setup on one path, ``scan_en`` into ``u_slice0``, which the ECO brought to
++0.157 ns (run record "Top level, kit-update ECO"). The run record "Flat
+timing on sign-off's parasitics" compares the two releases.
 
 Budgets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
