@@ -296,7 +296,7 @@ handoff-eco: $(HANDOFF_WORK)/eco/sources $(HANDOFF)/kit_update.py
 # changed after its sign-off run, the report of a partial run, the corners of
 # two modes merged into one SDC, a constraint file left unresolved, and
 # constraints that name a register missing from the netlist. Each must fail.
-HANDOFF_BAD := $(HANDOFF)/bad
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_SLICE := $(HANDOFF_BAD)/vbf_slice
 
 .PHONY: handoff-bad
