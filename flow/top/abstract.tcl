@@ -57,5 +57,5 @@ write_timing_model -library_name vbf_slice_$corner $out/vbf_slice_$corner.lib
 # the rest. A fully closed outline reaches 0.63 um past the south edge,
 # under the fe_ pins, and every wire into them then shorts to it.
 if {$corner eq "slow"} {
-  write_abstract_lef -edge_detail 3 $out/vbf_slice.lef
+  write_abstract_lef {*}$::env(LEF_OPTIONS) $out/vbf_slice.lef
 }

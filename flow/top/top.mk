@@ -31,12 +31,13 @@ endef
 # Each corner's view is written in a session of its own, so that it keeps
 # that corner's delays, and the LEF comes with the slow one.
 $(TOP)/stamps/abstract: $(TOP_SLICE_DB) $(SLICE_SDC) $(TOP_FLOW)/abstract.tcl $(PLATFORM_FILES) FORCE
-	$(call stamp,$(TOP_SLICE_DB) $(SLICE_SDC) $(TOP_FLOW)/abstract.tcl $(PLATFORM_FILES) $(KIT_FILES),$(TOP_CORNERS))
+	$(call stamp,$(TOP_SLICE_DB) $(SLICE_SDC) $(TOP_FLOW)/abstract.tcl $(PLATFORM_FILES) $(KIT_FILES),$(TOP_CORNERS) $(ABSTRACT_LEF_OPTIONS))
 
 $(TOP_ABSTRACT)/vbf_slice.lef $(TOP_VIEWS) &: $(TOP)/stamps/abstract
 	@mkdir -p $(TOP_ABSTRACT) $(TOP)/logs
 	for corner in $(TOP_CORNERS); do \
 	  env $(TOP_ENV) CORNER=$$corner ABSTRACT_DIR=$(TOP_ABSTRACT) SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=$(SLICE_SDC) \
+	    LEF_OPTIONS='$(ABSTRACT_LEF_OPTIONS)' \
 	    $(PNR_RUN) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP)/logs/abstract_$$corner.log; \
 	done
 
