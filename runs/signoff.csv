@@ -34,19 +34,19 @@ vbf_slice_eco,wire_length_um,1.0414e+06
 vbf_top,bench_idle_end_ns,63327
 vbf_top,bench_idle_start_ns,3335
 vbf_top,bench_pass_cycles,32804
-vbf_top,cell_area_um2,483826
-vbf_top,core_area_um2,1.90356e+06
+vbf_top,cell_area_um2,491358
+vbf_top,core_area_um2,9.2412e+06
 vbf_top,die_area_um2,9.34987e+06
 vbf_top,excepted_endpoints,5684
 vbf_top,exceptions,9
-vbf_top,hold_slack_ns,0.077842
+vbf_top,hold_slack_ns,0.098124
 vbf_top,max_delays_ns,70
 vbf_top,period_ns,10
-vbf_top,power_mw,232.459
-vbf_top,setup_slack_ns,0.253277
+vbf_top,power_mw,232.913
+vbf_top,setup_slack_ns,0.069965
 vbf_top,synth_cells,20350
 vbf_top,timed_endpoints,46087
-vbf_top,wire_length_um,2.56342e+06
+vbf_top,wire_length_um,2.59124e+06
 vbf_top_eco,bench_idle_end_ns,63327
 vbf_top_eco,bench_idle_start_ns,3335
 vbf_top_eco,bench_pass_cycles,32804
