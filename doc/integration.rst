@@ -386,16 +386,18 @@ Figure                          Value                          Source
 block outline                   4,324.32 x 2,162.16 um         outline at RTL freeze
 slice outline                   1,027.20 x 1,685.88 um         outline at RTL freeze
 placed cells                    72,438 (four slices and top)   sign-off of the routed top
-power at full load              232.5 mW, of which 207.6 mW    sign-off, workload run,
+power at full load              232.9 mW, of which 207.6 mW    sign-off, workload run,
                                 in the top's banks and slices  typical corner
-idle standard-cell power        12.3% of full load             gate-level activity of the
+idle standard-cell power        12.2% of full load             gate-level activity of the
                                                                routed netlists, typical
                                                                corner
-static IR drop                  0.48% (top) and 0.03% (slice)  sign-off of each level
+static IR drop                  0.47% (top), 0.03% (slice)     sign-off of each level
 scan chain lengths              99 to 502 flops, 42 chains     scan shift check
 timing at the ports             budgets above, met             sign-off of each level
 =============================== ============================== ==============================
 
-The figures are those of the layouts of commit ``c012629``. The block is not
-signed off: the top's sign-off leaves the ``fe_`` port-buffer item open (see
-the run record "Top level, first routed pass").
+The figures are those of the frozen layouts of commit ``2318f92``, as the
+clean-checkout sign-off of commit ``87512e9`` rebuilt them (run record
+"Closure of the frozen design"), where both levels give SIGNOFF PASS. The
+design after the ECO is not signed off: each ECO level's sign-off is open on
+its ``frozen:logic`` item (see What the ECO changed).

@@ -16,7 +16,7 @@ slice, FRAC_BITS 3      6221480  detailed placement    +1.189     0.000      -0.
 top, FRAC_BITS 3        6221480  detailed placement    +0.151     0.000      -0.119     not run    not run    441,712
 slice, routed           c012629  sign-off, PASS        +1.532     0.000      +0.095     0          0          353,383
 top, routed             c012629  sign-off, OPEN        +0.253     0.000      +0.078     0          0          not recorded
-top, fe_ band           2318f92  timing and layout     +0.070     0.000      +0.098     0          0          491,358
+top, buffer band        2318f92  timing and layout     +0.070     0.000      +0.098     0          0          491,358
 both, clean checkout    87512e9  sign-off, PASS both   +0.070     0.000      +0.095     0          0          353,383 and 491,358
 slice, kit-update ECO   ce16a3b  sign-off, OPEN        +0.667     0.000      +0.070     unknown    0          361,396
 top, kit-update ECO     bbcbcb2  sign-off, OPEN        +0.157     0.000      +0.065     unknown    0          508,377

@@ -77,16 +77,16 @@ stretches the period to 40 ns, so its hold figures are those of func.
 The same classes in each level alone, hold in ns, func (idle and shift give
 the same hold figures):
 
-===== ========= ========= =========== ========= ============ ==========
-Corner Class    flat hold slice alone top alone flat - slice flat - top
-===== ========= ========= =========== ========= ============ ==========
-slow  fe        +0.262    +0.344      +0.471    -0.082       -0.209
-slow  broadcast +1.121    +0.328      +1.175    +0.793       -0.053
-slow  sum       +0.835    +0.685      +0.676    +0.150       +0.159
-fast  fe        +0.072    +0.132      +0.077    -0.060       -0.005
-fast  broadcast +0.365    +0.094      +0.357    +0.270       +0.007
-fast  sum       +0.260    +0.212      +0.249    +0.048       +0.011
-===== ========= ========= =========== ========= ============ ==========
+====== ========= ========= =========== ========= ============ ==========
+Corner Class     flat hold slice alone top alone flat - slice flat - top
+====== ========= ========= =========== ========= ============ ==========
+slow   fe        +0.262    +0.344      +0.471    -0.082       -0.209
+slow   broadcast +1.121    +0.328      +1.175    +0.793       -0.053
+slow   sum       +0.835    +0.685      +0.676    +0.150       +0.159
+fast   fe        +0.072    +0.132      +0.077    -0.060       -0.005
+fast   broadcast +0.365    +0.094      +0.357    +0.270       +0.007
+fast   sum       +0.260    +0.212      +0.249    +0.048       +0.011
+====== ========= ========= =========== ========= ============ ==========
 
 The slice alone has no real launch for its inputs, only the budget's
 minimum of 0 against its own mean, so its ``broadcast`` figure is far below

@@ -1,5 +1,5 @@
-Top port buffers in the fe_ band
-================================
+Top port buffers in the ``fe_`` band
+====================================
 
 The top's whole sign-off at commit ``c012629`` was OPEN on one item:
 ``electrical:port_buffers`` found 772 ports, all of ``fe_data`` and
