@@ -660,3 +660,35 @@ Latency. The Pipeline schedule gives 22 cycles from the issue register to the
 slice adder register (23 with F = 3) against a budget of 24. The top counts
 these cycles on its delayed issue counter, so the slices and the top must
 agree on them.
+
+Kit update
+----------
+
+After the first sign-off the kit changes, and the frozen databases of both
+levels are taken through it by ECO. The update bans the delay cells,
+``sg13g2_inv_1``, ``sg13g2_buf_1`` and ``sg13g2_a221oi_1``, and raises wire
+capacitance by 12% on Metal2 to Metal5 and by 8% on TopMetal1 and TopMetal2.
+A script writes the updated kit into the build folder from the installed one
+(``make kit-eco``): Liberty of every corner and the cell LEF without the
+banned cells, and the extraction rules and layer RC with the higher
+capacitance. It stops if a cell that it must remove or a layer that it must
+scale is missing.
+
+The ECO keeps the outline, the pins, the macros, the power grid and the
+clock trees of each level as frozen. Every ``inv_1`` and ``buf_1`` takes its
+``_2`` twin in place, the delay cells become ``buf_2``, and each
+``a221oi_1`` is split into an ``sg13g2_a22oi_1`` driving the inverted input
+of an ``sg13g2_nor2b_1``, since no allowed cell has its function. Setup,
+hold, slew and capacitance are then repaired with allowed cells under the
+new capacitance. Only the new and resized cells move, and only their nets
+are routed again. The equivalence tool proves each ECO netlist equal to its
+frozen one.
+
+The slice goes first, to its own sign-off, and its views are written again
+from the ECO layout, one corner a session. The top's ECO then reads those
+views and the ECO slice's GDS, so that the top cannot pass with frozen
+slices inside. The slice's clock latency moves with the new capacitance
+while the top's tree stays as frozen, so flat timing is run again on the ECO
+layouts against the same boundary hold margin (0.05 ns). A pad that the
+``fe_`` hold might need goes on the top's ``fe_`` nets at their port
+buffers, which leaves the clock trees alone.
