@@ -60,9 +60,9 @@ Records
   of both ECO levels, and a whole sign-off run OPEN on the frozen logic
   comparison and on the slice's own OPEN run.
 - Project checks on the ECO layouts (``eco-checks.rst``): scan, reset,
-  latency, utilization, channels, idle power, IR sum and the ECO's own
-  checks on both ECO levels against the frozen figures, with the routed
-  utilization and the IR sum's missing reports as misses.
+  latency, utilization, channels, idle power, IR sum, flat timing and the
+  ECO's own checks on both ECO levels against the frozen figures, with the
+  routed utilization and the IR sum on the slice's unfed whole run as misses.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the
