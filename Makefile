@@ -376,9 +376,9 @@ CHECK_SET_RC := $(PLATFORM_DIR)/setRC.tcl
 # newest layout of a level
 # The routed results are taken once they exist, else the last placement.
 newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
-level_netlist = $(call newest,$(filter-out %/1_synth.v,$(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/[0-9]_*.v)))
-level_def = $(call newest,$(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/[0-9]_*.def))
-level_db = $(call newest,$(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/[0-9]_*.odb))
+level_netlist = $(or $(wildcard $(BUILD)/$(1)/final.v),$(call newest,$(filter-out %/1_synth.v,$(wildcard $(BUILD)/$(1)/[0-9]_*.v))))
+level_def = $(or $(wildcard $(BUILD)/$(1)/final.def),$(call newest,$(wildcard $(BUILD)/$(1)/[0-9]_*.def)))
+level_db = $(or $(wildcard $(BUILD)/$(1)/final.odb),$(call newest,$(wildcard $(BUILD)/$(1)/[0-9]_*.odb)))
 level_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef $(CHECKS)/parasitics/$(1)_routed.spef))
 ROUTED = $(and $(wildcard $(SLICE)/final.v),$(wildcard $(TOP)/final.v),$(call level_spef,vbf_slice,$(1)),$(call level_spef,vbf_top,$(1)))
 
