@@ -125,7 +125,39 @@ sum, ECO                        0.5071 %                0.5104 %
 =============================== ======================= =======================
 
 The check passes on its own reports once the ECO slice runs whole again
-with the feeds.
+with the feeds, which the clean-checkout run below did.
+
+Clean-checkout run
+------------------
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit ``1497c58`` with an empty build folder. It rebuilt the frozen
+layouts, the updated kit and both ECO layouts, which came out byte for byte
+as above (the DEFs compared), signed both ECO levels off whole and ran
+``checks-eco``:
+
+=============================== =============================================
+Item                            Result
+=============================== =============================================
+``vbf_slice_eco`` sign-off      OPEN: 28 passed, ``frozen`` open (pending,
+                                'tool:')
+``vbf_top_eco`` sign-off        OPEN: 28 passed, ``frozen`` open (pending,
+                                'tool:'), ``levels`` open behind the slice
+scan, reset, latency            8 and 42 chains, 0 unknown samples, 23 cycles
+channels, idle power            40.32 um, 12.0%
+supply feeds, IR sum            0 differences; 0.5071% (VDD), 0.5104% (VSS),
+                                on both whole runs
+banned cells, hold cells        0 and 0; 1.93% and 0.65%
+macros and supply shapes        unchanged
+flat timing                     pass: ``fe_`` hold +0.066 ns fast, setup
+                                +0.355 ns slow
+utilization                     fail: 58.95% routed in the slice (the rule
+                                stops at the first level), the listed miss
+                                above
+=============================== =============================================
+
+The recorded sign-off figures of both ECO levels came out equal to those
+already in ``signoff.csv``.
 
 Bad inputs
 ----------
