@@ -238,7 +238,7 @@ define slice_route_stage
 endef
 
 $(SLICE)/stamps/8_cts: $(SLICE)/7_dpl.odb $(SLICE_ROUTE_COMMON) FORCE
-	$(call stamp,$(SLICE)/7_dpl.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/cts.tcl,$(SLICE_ROUTE_ENV))
+	$(call stamp,$(SLICE)/7_dpl.odb $(SLICE_ROUTE_COMMON) $(SLICE_FLOW)/cts.tcl tools/pnr_hooks.tcl,$(SLICE_ROUTE_ENV))
 $(SLICE)/8_cts.odb: $(SLICE)/stamps/8_cts
 	$(call slice_route_stage,cts)
 	cat $(SLICE)/reports/8_cts_clock.rpt $(SLICE)/reports/8_hold_buffers.rpt $(SLICE)/reports/8_cts_timing.rpt

@@ -87,7 +87,8 @@ foreach bank $banks net [list $upper $lower $upper $lower] {
 
 # The branch runs on the two upper layers, whose resistance is a quarter of
 # Metal2's, and the repairs leave it as it is.
-set_net_routing -layers Metal4-Metal5 [get_nets bank_clock_*]
+source tools/pnr_hooks.tcl
+route_nets_on_layers Metal4-Metal5 [get_nets bank_clock_*]
 set_dont_touch [get_cells bank_clock_*]
 detailed_placement
 estimate_parasitics -placement

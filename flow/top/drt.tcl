@@ -26,10 +26,9 @@ if {$antennas > 0} {
 # timing on extracted wires
 # Setup and hold are repaired on the routed design, which is routed and
 # extracted again after each round.
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -all_gains \
-  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+source tools/pnr_hooks.tcl
+repair_on_routes $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules \
+  $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]
 
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/10_drc_check.rpt

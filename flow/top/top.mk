@@ -131,7 +131,7 @@ $(TOP)/9_grt.odb: $(TOP)/stamps/9_grt
 	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/grt.tcl)
 
 $(TOP)/stamps/10_drt: $(TOP)/9_grt.odb $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(TOP)/9_grt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/drt.tcl,$(TOP_ROUTED_ENV))
+	$(call stamp,$(TOP)/9_grt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/drt.tcl tools/pnr_hooks.tcl,$(TOP_ROUTED_ENV))
 $(TOP)/10_drt.odb: $(TOP)/stamps/10_drt
 	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/drt.tcl)
 
