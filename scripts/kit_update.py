@@ -75,6 +75,38 @@ def update_liberty(source, target, cells):
     return len(cells)
 
 
+def write_removed_liberty(source, target, cells):
+    """The removed cells alone, in a library of their own name.
+
+    The layout and timing never read it. Sign-off reads it beside the updated
+    Liberty only to take in the frozen start, which still holds those cells;
+    the updated cell LEF has none of them, so a final layout that kept one
+    cannot be read.
+    """
+    text = source.read_text()
+    kept = []
+    for match in list(re.finditer(r'^[ \t]*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text, re.M)):
+        if match.group(1) in cells:
+            kept.append(match.group(1))
+    missing = [cell for cell in cells if cell not in kept]
+    if missing:
+        raise KitError(f'{source}: cell {" ".join(missing)} not found')
+    spans = []
+    for match in re.finditer(r'^[ \t]*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text, re.M):
+        if match.group(1) not in cells:
+            spans.append(liberty_cell_span(text, match.group(1)))
+    for start, end in sorted(spans, reverse=True):
+        text = text[:start] + text[end:]
+    header = re.search(r'^(\s*library\s*\(\s*"?)([A-Za-z0-9_]+)("?\s*\))', text, re.M)
+    if not header:
+        raise KitError(f'{source}: no library group')
+    text = text[:header.start(2)] + header.group(2) + '_removed' + text[header.end(2):]
+    if text.count('{') != text.count('}'):
+        raise KitError(f'{source}: braces do not balance in the removed cells')
+    target.write_text(text)
+    return kept
+
+
 # LEF
 
 def update_cell_lef(source, target, cells):
@@ -255,6 +287,8 @@ def update_set_rc(source, target, scales, wire_scale, tech_text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--liberty', nargs=2, action='append', default=[], metavar=('IN', 'OUT'))
+    parser.add_argument('--removed-liberty', nargs=2, action='append', default=[], metavar=('IN', 'OUT'),
+                        help='write the removed cells alone, for reading the frozen start')
     parser.add_argument('--cell-lef', nargs=2, required=True, metavar=('IN', 'OUT'))
     parser.add_argument('--tech-lef', nargs=2, required=True, metavar=('IN', 'OUT'))
     parser.add_argument('--rules', nargs=2, action='append', default=[], metavar=('IN', 'OUT'))
@@ -268,13 +302,16 @@ def main():
 
     try:
         scales = parse_scales(args.scale)
-        for pair in [*args.liberty, args.cell_lef, args.tech_lef, *args.rules, args.set_rc]:
+        for pair in [*args.liberty, *args.removed_liberty, args.cell_lef, args.tech_lef, *args.rules, args.set_rc]:
             Path(pair[1]).parent.mkdir(parents=True, exist_ok=True)
         report = []
 
         for source, target in args.liberty:
             update_liberty(Path(source), Path(target), args.ban)
             report.append(f'liberty {target}: removed {" ".join(args.ban)}')
+        for source, target in args.removed_liberty:
+            kept = write_removed_liberty(Path(source), Path(target), args.ban)
+            report.append(f'removed cells {target}: {" ".join(kept)}')
         update_cell_lef(Path(args.cell_lef[0]), Path(args.cell_lef[1]), args.ban)
         report.append(f'cell LEF {args.cell_lef[1]}: removed {" ".join(args.ban)}')
 

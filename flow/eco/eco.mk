@@ -25,12 +25,17 @@ ECO_RULES := $(KIT_ECO)/rcx_patterns.rules
 ECO_SIGNOFF_RULES := $(KIT_ECO)/IHP_rcx_patterns.rules
 ECO_SET_RC := $(KIT_ECO)/setRC.tcl
 eco_liberty = $(KIT_ECO)/lib/sg13g2_stdcell_$(1).lib
+# The removed cells alone, a Liberty a corner: sign-off reads them beside the
+# updated Liberty only to take in the frozen start of an ECO configuration.
+eco_removed_liberty = $(KIT_ECO)/lib/sg13g2_stdcell_$(1)_removed.lib
+KIT_ECO_REMOVED_FILES := $(foreach corner,$(KIT_ECO_CORNERS),$(call eco_removed_liberty,$(corner)))
 KIT_ECO_FILES := $(foreach corner,$(KIT_ECO_CORNERS),$(call eco_liberty,$(corner))) \
 	$(ECO_CELL_LEF) $(ECO_TECH_LEF) $(ECO_RULES) $(ECO_SIGNOFF_RULES) $(ECO_SET_RC)
 
 # $(call kit_update,LIBERTY_IN,OUT_DIR,REPORT)
 kit_update = python3 scripts/kit_update.py \
 	$(foreach corner,$(KIT_ECO_CORNERS),--liberty $(1)/sg13g2_stdcell_$(corner).lib $(2)/lib/sg13g2_stdcell_$(corner).lib) \
+	$(foreach corner,$(KIT_ECO_CORNERS),--removed-liberty $(1)/sg13g2_stdcell_$(corner).lib $(2)/lib/sg13g2_stdcell_$(corner)_removed.lib) \
 	--cell-lef $(PLATFORM_SOURCE)/lef/sg13g2_stdcell.lef $(2)/lef/sg13g2_stdcell.lef \
 	--tech-lef $(PLATFORM_SOURCE)/lef/sg13g2_tech.lef $(2)/lef/sg13g2_tech.lef \
 	--rules $(KIT_RULES) $(2)/IHP_rcx_patterns.rules \
@@ -41,11 +46,11 @@ kit_update = python3 scripts/kit_update.py \
 
 $(KIT_ECO)/stamps/kit: $(KIT_ECO_INPUTS) scripts/kit_update.py FORCE
 	$(call stamp,$(KIT_ECO_INPUTS) scripts/kit_update.py,$(KIT_ECO_BANNED) $(KIT_ECO_SCALES) $(KIT_ECO_WIRE_SCALE))
-$(KIT_ECO_FILES) &: $(KIT_ECO)/stamps/kit
+$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES) &: $(KIT_ECO)/stamps/kit
 	$(call kit_update,$(KIT)/sg13g2_stdcell/lib,$(KIT_ECO),$(KIT_ECO)/kit_update.rpt)
 
 .PHONY: kit-eco kit-eco-bad
-kit-eco: $(KIT_ECO_FILES)
+kit-eco: $(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES)
 
 # The updated kit given as the installed one: no banned cell is left to remove.
 kit-eco-bad: $(KIT_ECO_FILES)
@@ -174,6 +179,42 @@ check-banned-cells-bad:
 	  echo "the banned-cell check passed the frozen slice"; exit 1; fi
 	@grep -m 1 '^FAIL' $(SLICE_ECO)/logs/banned_bad.log | sed 's/^/fails as expected: /'
 
+# Points behind the split cells
+# The frozen comparison of sign-off takes a register's logic gate by gate, so
+# every register, macro input and output behind a split sg13g2_a221oi_1 reads
+# as changed, though equivalence proves it equal. The ECO configurations list
+# those points under except: the trace of scripts/split_registers.py, less
+# the points that sign-off's comparison finds unchanged although the trace
+# reaches them (at the top, three bits of the sequencer's wait counter, which
+# the split reaches through a mux2 select).
+ECO_UNREPORTED_vbf_slice :=
+ECO_UNREPORTED_vbf_top := u_sequencer.wait_count[6] u_sequencer.wait_count[8] u_sequencer.wait_count[11]
+# $(call eco_except,LEVEL,POINTS,ACTION)
+eco_except = python3 scripts/eco_except.py --points $(2) --config signoff/$(1)_eco.toml \
+	$(foreach name,$(ECO_UNREPORTED_$(1)),'--unreported=$(name)') $(3)
+
+$(BUILD)/%_eco/split_points.txt: $(BUILD)/%_eco/final.v $(BUILD)/%_eco/split_instances.txt scripts/split_registers.py scripts/netlist.py
+	python3 scripts/split_registers.py --netlist $(BUILD)/$*_eco/final.v --splits $(BUILD)/$*_eco/split_instances.txt \
+	  --top $* --out $@.new
+	mv $@.new $@
+
+.PHONY: eco-except check-eco-except check-eco-except-bad
+# rewrites the except lists of both ECO configurations
+eco-except: $(foreach level,$(ECO_LEVELS),$(call eco_dir,$(level))/split_points.txt)
+	$(foreach level,$(ECO_LEVELS),$(call eco_except,$(level),$(call eco_dir,$(level))/split_points.txt,--write) &&) true
+
+check-eco-except: $(foreach level,$(ECO_LEVELS),$(call eco_dir,$(level))/split_points.txt)
+	@status=0; $(foreach level,$(ECO_LEVELS),$(call eco_except,$(level),$(call eco_dir,$(level))/split_points.txt,--check) || status=1;) \
+	exit $$status
+
+# the slice's traced points less the first one
+check-eco-except-bad: $(SLICE_ECO)/split_points.txt
+	@mkdir -p $(ECO_CHECKS)/bad
+	tail -n +2 $(SLICE_ECO)/split_points.txt > $(ECO_CHECKS)/bad/split_points.txt
+	@if $(call eco_except,vbf_slice,$(ECO_CHECKS)/bad/split_points.txt,--check) > $(ECO_CHECKS)/bad/except.log 2>&1; then \
+	  echo "the except check passed a list with a point too many"; exit 1; fi
+	@grep -m 1 '^FAIL' $(ECO_CHECKS)/bad/except.log | sed 's/^/fails as expected: /'
+
 check-eco-layout:
 	@status=0; for level in $(ECO_LEVELS); do \
 	  $(MAKE) --no-print-directory -s eco-layout-run LEVEL=$$level || status=1; \
@@ -238,7 +279,8 @@ check-hold-eco:
 
 # whole sign-off of the ECO slice, with the flags and lock of make signoff
 .PHONY: signoff-slice-eco
-signoff-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v $(KIT_ECO_FILES)
+signoff-slice-eco: $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v $(KIT_ECO_FILES) \
+	$(KIT_ECO_REMOVED_FILES)
 	$(SIGNOFF_RUN) signoff/vbf_slice_eco.toml
 
 # top ECO
@@ -328,6 +370,7 @@ equiv-top-eco-bad: $(TOP)/final.v $(TOP_ECO)/final.v
 # whole sign-off of the ECO top, after the ECO slice's own
 .PHONY: signoff-top-eco
 signoff-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v $(KIT_ECO_FILES) \
+	$(KIT_ECO_REMOVED_FILES) \
 	$(SLICE_ECO_VIEWS) $(SLICE_ECO)/final.gds
 	$(SIGNOFF_RUN) signoff/vbf_top_eco.toml
 
