@@ -506,15 +506,19 @@ check-latency-bad:
 	@grep -E '^FIGURE' $(CHECKS_BAD)/latency/run.log | sed 's/^/fails as expected: /'
 
 # utilization of each placed level
+# UTIL_SWAPS (OLD=NEW[+NEW...] words) counts each placed OLD cell as the cells
+# that replace it, for a design changed by an ECO that does not place again.
 UTIL_SLICE_DEF ?= $(SLICE)/7_dpl.def
 UTIL_TOP_DB ?= $(TOP)/7_dpl.odb
+UTIL_SWAPS ?=
 
 check-utilization:
 	@$(call need,$(UTIL_SLICE_DEF) $(UTIL_TOP_DB),2)
 	@mkdir -p $(CHECKS)/utilization
-	UTIL_DB=$(UTIL_TOP_DB) UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt \
+	UTIL_DB=$(UTIL_TOP_DB) UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt $(if $(UTIL_SWAPS),UTIL_SWAPS='$(subst =, ,$(UTIL_SWAPS))') \
 	  $(PNR_RUN) scripts/top_utilization.tcl > $(CHECKS)/utilization/vbf_top.log 2>&1
-	python3 $(SLICE_UTILIZATION_CHECK) --def $(UTIL_SLICE_DEF) | tee $(CHECKS)/utilization/vbf_slice.rpt
+	python3 $(SLICE_UTILIZATION_CHECK) --def $(UTIL_SLICE_DEF) $(foreach swap,$(UTIL_SWAPS),--swap $(swap)) \
+	  | tee $(CHECKS)/utilization/vbf_slice.rpt
 	@awk '/^utilization/ { print "FIGURE vbf_slice_utilization_pct", $$2 }' $(CHECKS)/utilization/vbf_slice.rpt
 	@awk -v target=$(SLICE_UTILIZATION) -v tolerance=$(SLICE_UTILIZATION_TOLERANCE) '/^utilization_pct/ { \
 	  print "FIGURE vbf_top_utilization_pct", $$2; found = 1; \
@@ -659,21 +663,14 @@ include tests/acquisition_proof.mk
 SIGNOFF_LAYOUTS ?= $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds
 
 # Sign-off of both frozen levels and the project's checks, then the same for
-# both levels after the kit-update ECO. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv. Where other whole runs may go on at the same time,
-# SIGNOFF_LOCK names a lock file that each run holds.
+# both levels after the kit-update ECO (the rule is at the end of this file,
+# once the ECO's files are named). SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and --release applies the release bars. Where other whole
+# runs may go on at the same time, SIGNOFF_LOCK names a lock file that each
+# run holds.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK ?=
 SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff: $(SIGNOFF_LAYOUTS)
-	status=0; \
-	$(SIGNOFF_RUN) signoff/vbf_slice.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/vbf_top.toml || status=1; \
-	$(MAKE) --no-print-directory check-routed-parasitics || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
 
 # small pictures of the placed and routed levels for the documents;
 # generated, and committed under doc/images
@@ -700,3 +697,25 @@ include flow/handoff/handoff.mk
 
 # the project's checks on the ECO layouts
 include scripts/checks_eco.mk
+
+# Every layout is built first, the ECO's included. The four whole sign-off
+# runs go one at a time; the frozen levels' checks run beside the ECO runs,
+# into build/checks.log, which is printed when they end, and the ECO's checks
+# follow its runs.
+SIGNOFF_ECO_LAYOUTS := $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v \
+	$(SLICE_ECO_VIEWS) $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v \
+	$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES)
+
+.PHONY: signoff
+signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS)
+	status=0; \
+	$(SIGNOFF_RUN) signoff/vbf_slice.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/vbf_top.toml || status=1; \
+	{ $(MAKE) --no-print-directory check-routed-parasitics && $(MAKE) --no-print-directory -k checks; } \
+	  > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-slice-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	wait $$checks || { status=1; echo "frozen checks FAILED"; }; \
+	echo "frozen checks, from $(BUILD)/checks.log:"; grep -E '^(FIGURE|FAIL|RESULT|PASS|fails)|Error' $(BUILD)/checks.log || true; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	exit $$status

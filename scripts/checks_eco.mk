@@ -31,7 +31,6 @@ ECO_CHECK_SETTINGS = CHECKS=$(CHECKS_ECO) \
 	'level_db=$$(call eco_layout,$$(1),odb)' 'level_spef=$$(call eco_spef,$$(1),$$(2))' ROUTED=signoff \
 	TECH_LEF=$(ECO_TECH_LEF) CELL_LEF=$(ECO_CELL_LEF) SLICE_VIEWS=$(SLICE_ECO_ABSTRACT) CHECK_SET_RC=$(ECO_SET_RC) \
 	'LIBS_slow=$(eco_view_libs_slow)' 'LIBS_typ=$(eco_view_libs_typ)' 'LIBS_fast=$(eco_view_libs_fast)' \
-	UTIL_SLICE_DEF=$(call eco_layout,vbf_slice,def) UTIL_TOP_DB=$(call eco_layout,vbf_top,odb) \
 	POWER_DB_vbf_slice=$(call eco_layout,vbf_slice,odb) POWER_DB_vbf_top=$(call eco_layout,vbf_top,odb) \
 	POWER_RULES=$(ECO_RULES) \
 	IR_SLICE_NAME=vbf_slice_eco IR_SLICE_REPORT=$(ECO_SIGNOFF_vbf_slice)/report.json \
@@ -42,7 +41,7 @@ ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
 
 .PHONY: checks-eco checks-eco-bad check-scan-eco check-reset-eco check-latency-eco check-utilization-eco \
 	check-channels-eco check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco \
-	check-latency-eco-bad check-ir-sum-eco-bad ir-sources-eco ir-slice-eco eco-own-checks eco-own-checks-bad
+	check-latency-eco-bad check-ir-sum-eco-bad check-utilization-eco-bad ir-sources-eco ir-slice-eco eco-own-checks eco-own-checks-bad
 
 checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-eco check-channels-eco \
 	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco eco-own-checks
@@ -51,7 +50,7 @@ checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-e
 # ECO layouts with the same scripts as the frozen ones, whose bad inputs
 # their own *-bad targets show. The latency run reads other probes in a
 # netlist, and the IR sum other report names, so each has a bad input here.
-checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad eco-own-checks-bad
+checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-utilization-eco-bad eco-own-checks-bad
 
 # the ECO's own checks, with their results here too
 eco-own-checks:
@@ -75,8 +74,37 @@ check-latency-eco:
 	$(ECO_CHECKS_RUN) $(ECO_SCAN_CELLS) check-latency LATENCY_DESIGN='$(ECO_SIM_DESIGN)' LATENCY_MODELS='$(ECO_MODELS)' \
 	  LATENCY_OPTIONS='$(ECO_LATENCY_OPTIONS)'
 
+# The specification sets the utilization of placement, and the ECO does not
+# place again: the ECO design is judged on the frozen placement with each
+# banned cell counted as the cells that the ECO puts in its place (the swaps
+# of flow/eco/slice_eco.tcl and flow/eco/top_eco.tcl, and the a221oi split).
+# The routed layouts' utilization follows as figures without a limit, as for
+# the frozen design.
+ECO_UTIL_SWAPS := sg13g2_inv_1=sg13g2_inv_2 sg13g2_buf_1=sg13g2_buf_2 sg13g2_dlygate4sd1_1=sg13g2_buf_2 \
+	sg13g2_dlygate4sd2_1=sg13g2_buf_2 sg13g2_dlygate4sd3_1=sg13g2_buf_2 sg13g2_a221oi_1=sg13g2_a22oi_1+sg13g2_nor2b_1
+
 check-utilization-eco:
-	$(ECO_CHECKS_RUN) check-utilization
+	@$(call need,$(call eco_layout,vbf_slice,def) $(call eco_layout,vbf_top,odb),2)
+	@mkdir -p $(CHECKS_ECO)/utilization
+	python3 scripts/utilization.py --lef $(ECO_CELL_LEF) --lef $(BANK_LEF) --def $(call eco_layout,vbf_slice,def) \
+	  --report $(CHECKS_ECO)/utilization/vbf_slice_routed.rpt > /dev/null
+	UTIL_DB=$(call eco_layout,vbf_top,odb) UTIL_REPORT=$(CHECKS_ECO)/utilization/vbf_top_routed.rpt \
+	  $(PNR_RUN) scripts/top_utilization.tcl > $(CHECKS_ECO)/utilization/vbf_top_routed.log 2>&1
+	@awk '/^utilization/ { print "FIGURE vbf_slice_routed_utilization_pct", $$2, "(no limit)" }' \
+	  $(CHECKS_ECO)/utilization/vbf_slice_routed.rpt
+	@awk '/^utilization_pct/ { print "FIGURE vbf_top_routed_utilization_pct", $$2, "(no limit)" }' \
+	  $(CHECKS_ECO)/utilization/vbf_top_routed.rpt
+	$(ECO_CHECKS_RUN) check-utilization UTIL_SLICE_DEF=$(SLICE)/7_dpl.def UTIL_TOP_DB=$(TOP)/7_dpl.odb \
+	  UTIL_SWAPS='$(ECO_UTIL_SWAPS)'
+
+# the frozen placed slice on the updated kit's LEF without the swaps: its
+# banned cells have no LEF there
+check-utilization-eco-bad:
+	@mkdir -p $(CHECKS_ECO)/bad
+	@if python3 scripts/utilization.py --lef $(ECO_CELL_LEF) --lef $(BANK_LEF) --def $(SLICE)/7_dpl.def \
+	  > $(CHECKS_ECO)/bad/utilization.log 2>&1; then \
+	  echo "the utilization check counted banned cells on the updated kit"; exit 1; fi
+	@sed 's/^/fails as expected: /' $(CHECKS_ECO)/bad/utilization.log
 
 check-channels-eco:
 	$(ECO_CHECKS_RUN) check-channels
