@@ -692,3 +692,28 @@ while the top's tree stays as frozen, so flat timing is run again on the ECO
 layouts against the same boundary hold margin (0.05 ns). A pad that the
 ``fe_`` hold might need goes on the top's ``fe_`` nets at their port
 buffers, which leaves the clock trees alone.
+
+Each ECO level is signed off on the updated kit: its platform LEF and its
+corner Liberty are the updated ones, so a layout that kept a banned cell
+cannot be read. Sign-off compares the final layout with the frozen one, which
+still holds the banned cells; to read that start, each corner also takes the
+six removed cells alone, written by the same script as a Liberty of their
+own, and nothing else reads them. The comparison keeps the ports, pins, pin
+order, outline, clock trees and logic, and the one layer without signals
+(TopMetal1 in the slice, TopMetal2 at the top). Placement and the signal
+layers change by design: new and resized cells move and their nets are
+routed again. The logic comparison allows sizes, buffers and inverter pairs,
+but an ``a221oi_1`` split into two cells is none of these, so every
+register, macro input and output behind a split reads as changed. Those
+points are traced from the split cells in the ECO netlist and listed as
+exceptions, with the equivalence proofs as the reason: 321 in the slice, and
+at the top 554 of the 557 traced, since the comparison finds three bits of
+the sequencer's wait counter unchanged. The list is generated, and a check
+fails when it no longer equals the trace.
+
+The utilization target is one of placement, and the ECO does not place
+again. The ECO design is judged on the frozen placement with each banned
+cell counted as the cells that take its place: ``inv_1`` and ``buf_1`` as
+their ``_2`` twins, 1.33 and 1.25 times their area, and ``a221oi_1`` as its
+two parts. The routed layouts' utilization is reported without a limit, as
+for the frozen design.
