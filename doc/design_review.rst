@@ -276,14 +276,15 @@ commit, and other figures name their run in the run records.
        top cannot be listed.
      - serious
      - The ECO configurations keep ports, pins, pin order, outline, clock
-       tree and logic, with the split instances excepted by name, and
+       tree and logic, with the points behind the split instances
+       excepted by name, and
        compare only the layers without signals (TopMetal1 in the slice,
        TopMetal2 at the top), starting from the frozen database. A project
        check compares the macro origins and the supply shapes on Metal1,
        Metal5 and TopMetal1 with the frozen database.
      - the ECO configurations' frozen check and the macro and supply check,
        each seen to fail on a bad input
-     - slice ECO: macro and supply check passes; ``frozen:logic`` open as a sign-off tool limit (pending list), with the ECO equivalence standing in; top ECO the same (``frozen:logic`` open, ``levels`` open behind the slice's open run)
+     - slice ECO and top ECO: macro and supply check passes; sign-off's frozen check passes at both levels, the removed cells read only for the start and the points behind the splits (321 and 554, traced from the split cells) excepted; ``make check-eco-except`` fails on a list one point off
    * - 24
      - The top ECO could sign off with banned cells in every slice. The top
        sees a slice only through its views and GDS, so with the frozen
@@ -299,7 +300,7 @@ commit, and other figures name their run in the run records.
        either final netlist (Budgets, Kit update in the integration notes).
      - banned-cell check, flat timing on the ECO layouts, the top ECO's
        levels check
-     - slice ECO: no banned cell left, sign-off OPEN on ``frozen:logic`` alone; top ECO: no banned cell among 65,817 instances, flat ``fe_`` hold +0.066 ns fast after the ECO against 0.05 ns, levels check open behind the slice ECO's open run
+     - slice ECO: no banned cell left, SIGNOFF PASS; top ECO: no banned cell among 65,817 instances, flat ``fe_`` hold +0.066 ns fast after the ECO against 0.05 ns, SIGNOFF PASS with the levels check reading the slice ECO's PASS
    * - 25
      - The hold-cell budget assumed delay cells that the frozen design does
        not use. The flow keeps delay cells out from synthesis on, and hold

@@ -197,9 +197,10 @@ What the ECO changed
 The ECO replaced every banned instance and repaired timing under the new
 capacitance (see Kit update below), with the clock trees of both levels
 kept as frozen. The figures are those of the run records "Receive slice,
-kit-update ECO" and "Top level, kit-update ECO". Both recorded whole
-sign-off runs gave SIGNOFF OPEN, the slice with its ``frozen`` check open
-and the top with ``frozen`` and ``levels`` open.
+kit-update ECO" and "Top level, kit-update ECO". The whole sign-off runs of
+those records were OPEN on the comparison with the frozen layout; once that
+comparison could read the frozen start, both ECO levels gave SIGNOFF PASS
+(run record "ECO sign-off against the frozen start").
 
 =============================== ============ ============ ============ ============
 Figure                          Slice,       Slice,       Top,         Top,
@@ -399,5 +400,7 @@ timing at the ports             budgets above, met             sign-off of each 
 The figures are those of the frozen layouts of commit ``2318f92``, as the
 clean-checkout sign-off of commit ``87512e9`` rebuilt them (run record
 "Closure of the frozen design"), where both levels give SIGNOFF PASS. The
-design after the ECO is not signed off: each ECO level's sign-off is open on
-its ``frozen:logic`` item (see What the ECO changed).
+design after the ECO gives SIGNOFF PASS at both levels too (run record "ECO
+sign-off against the frozen start"). One of the project's own targets is
+missed after the ECO: the top's utilization, taken on its frozen placement
+with the updated kit's cells, is 57.4% against 52% +- 5 points.

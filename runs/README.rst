@@ -20,6 +20,8 @@ top, buffer band        2318f92  timing and layout     +0.070     0.000      +0.
 both, clean checkout    87512e9  sign-off, PASS both   +0.070     0.000      +0.095     0          0          353,383 and 491,358
 slice, kit-update ECO   ce16a3b  sign-off, OPEN        +0.667     0.000      +0.070     unknown    0          361,396
 top, kit-update ECO     bbcbcb2  sign-off, OPEN        +0.157     0.000      +0.065     unknown    0          508,377
+slice ECO, frozen read  c97d880  sign-off, PASS        +0.667     0.000      +0.070     unknown    0          361,396
+top ECO, frozen read    c97d880  sign-off, PASS        +0.157     0.000      +0.065     unknown    0          508,377
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -63,6 +65,10 @@ Records
   latency, utilization, channels, idle power, IR sum, flat timing and the
   ECO's own checks on both ECO levels against the frozen figures, with the
   routed utilization and the IR sum on the slice's unfed whole run as misses.
+- ECO sign-off against the frozen start (``eco-signoff.rst``): the removed
+  cells read only for the start, the points behind the ``a221oi`` splits
+  traced and excepted, SIGNOFF PASS of both ECO levels, the utilization of
+  the ECO design on its placement, and the release run.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

@@ -44,7 +44,9 @@ scan shift, chains passed         all            slice 8 of 8, top 42 of 42   sl
 reset, unknown control samples    0              0 (RTL)                      0 (ECO netlists)             pass
 issue to slice adder register     24 cycles      23 (RTL)                     23 (ECO netlists)            pass
 utilization, slice and top        52% +- 5       placed 55.34% and 55.7%,     routed 58.95% and 63.4%      fail
-                                                 routed 57.64% and 61.3%
+                                                 routed 57.64% and 61.3%      (first rule); placed on ECO
+                                                                              cells 56.37% and 57.4%
+                                                                              (since ``9384ec9``)
 plain channels between slices     50 um          40.32 um                     40.32 um                     pass
 idle power, share of full load    15%            12.2% (10.440 of 85.687 mW)  12.0% (10.588 of 87.923 mW)  pass
 slice supply feeds, differences   0              0 (960 a rail)               0 (960 a rail)               pass
@@ -82,15 +84,19 @@ Utilization
 
 The utilization rule holds a level to 52% with 5 points either way. The
 specification sets that figure for the start of placement, and the frozen
-rule reads the placed databases. An ECO does not place again, so the rule is
-given the ECO's final layouts, which hold the clock trees, the hold and
-repair buffers and the ECO's own cells. These miss the band, and so do the
-frozen final layouts measured the same way (57.64% and 61.3%). The ECO adds
-1.31 points in the slice and 2.1 in the top. The starting utilization of the
-ECO design is that of the frozen placement, 55.34% and 55.7%, which meets
-the band. The check stays in ``checks-eco`` as a listed miss until a limit
-for routed utilization is set in the specification or the check is taken
-out of the ECO set.
+rule reads the placed databases. At first the ECO rule was given the ECO's
+final layouts, which hold the clock trees, the hold and repair buffers and
+the ECO's own cells. These missed the band (58.95% and 63.4%), and so do the
+frozen final layouts measured the same way (57.64% and 61.3%).
+
+Since commit ``9384ec9`` the ECO rule reads what the frozen rule reads, the
+placement, with each banned cell counted as the cells that take its place
+(record "ECO sign-off against the frozen start"): 56.37% in the slice, which
+passes, and 57.4% at the top, 0.4 points over the band. The top's miss comes
+from its 3,451 ``buf_1`` and 3,608 ``inv_1`` at placement, each 0.48 um wider
+as a ``_2`` cell; no ECO step can change it, since the outline is fixed and
+the ECO places nothing but its own new and resized cells. It stays a listed
+miss. The routed figures are still printed, without a limit.
 
 IR drop
 -------
