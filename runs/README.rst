@@ -22,6 +22,7 @@ slice, kit-update ECO   ce16a3b  sign-off, OPEN        +0.667     0.000      +0.
 top, kit-update ECO     bbcbcb2  sign-off, OPEN        +0.157     0.000      +0.065     unknown    0          508,377
 slice ECO, frozen read  c97d880  sign-off, PASS        +0.667     0.000      +0.070     unknown    0          361,396
 top ECO, frozen read    c97d880  sign-off, PASS        +0.157     0.000      +0.065     unknown    0          508,377
+release, all four       a401ef8  sign-off, PASS four   +0.070     0.000      +0.065     unknown    0          as above
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records

@@ -120,6 +120,42 @@ in three minutes, and then every sign-off run stopped at once with
 in a run of your own``: a release run cannot record. The checks that read
 the sign-off folders failed behind it. Nothing from that attempt is used.
 
-The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of ``a401ef8`` (started 09:35 UTC, build folder empty); its results
-follow below.
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` (with
+``SIGNOFF_LOCK``) from a clean checkout of ``a401ef8`` with an empty build
+folder, 09:35 to 12:39 UTC. It built every layout in about three minutes,
+ran the four whole sign-offs one at a time, the frozen checks beside the two
+ECO runs, and the ECO checks after them. The four final DEFs equal those of
+the working build byte for byte.
+
+::
+
+   SIGNOFF PASS vbf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS vbf_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS vbf_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Each report says ``release: true``; ``lock`` and ``record`` passed in all
+four. Setup and hold slack: slice +1.532 / +0.095 ns, top +0.070 / +0.098
+ns, slice ECO +0.667 / +0.070 ns, top ECO +0.157 / +0.065 ns.
+
+The frozen checks all passed with the figures of ``closure.rst`` (scan 8
+and 42 chains, 0 unknown reset samples, 23 cycles, utilization 55.34% and
+55.7%, channels 40.32 um, hold cells 1.48% and 0.37%, idle power 12.2%,
+flat ``fe_`` hold +0.126 ns fast, IR sum 0.5001% and 0.5018%, no antenna
+gate flagged). The ECO checks all passed but one:
+
+::
+
+   FIGURE vbf_slice_routed_utilization_pct 58.95 (no limit)
+   FIGURE vbf_top_routed_utilization_pct 63.4 (no limit)
+   FIGURE vbf_slice_utilization_pct 56.37
+   FIGURE vbf_top_utilization_pct 57.4
+   FAIL top utilization 57.4 %
+
+and otherwise scan 8 and 42 chains, 0 unknown reset samples, 23 cycles,
+channels 40.32 um, idle power 12.0%, supply feeds 0 differences, IR sum
+0.5071% and 0.5104%, no banned instance, the except lists equal to the 321
+and 554 traced points, macros and supply shapes unchanged, hold cells 1.93%
+and 0.65%, flat ``fe_`` hold +0.066 ns fast and setup +0.355 ns slow. So
+``make signoff`` ended with an error, on the ECO top's utilization alone.
+Release 1.0 is this commit; the utilization miss is listed in the README.

@@ -13,41 +13,40 @@ compound accumulator with four more banks.
 ![Routed top level: the four slices in a row along the south edge, the top's
 banks on the north edge and its logic in the band between](doc/images/vbf_top_routed.png)
 
-The frozen design **signs off** at both levels: one `make signoff` from a
-clean checkout of commit `87512e9` rebuilt both levels from the RTL and gave
-SIGNOFF PASS for `vbf_slice` and `vbf_top`, and every project check passed
-(`runs/closure.rst`). After the kit-update ECO the design is **not signed
-off**. Both ECO levels hold no banned cell and meet every timing target under
-the new capacitance, but each ECO sign-off is OPEN on one item,
-`frozen:logic`, which reads the frozen start with the updated kit's Liberty
-and so cannot see the cells that the update removed. That item is in
-`signoff/pending` with a 'tool:' reason for each level, and the equivalence of
-each ECO netlist with its frozen one (`make equiv-slice-eco`,
-`make equiv-top-eco`) stands in for it. The top's `levels` item is open
-behind the slice's open run. Every project check passes on the ECO layouts
-but utilization, which measures the routed ECO layouts against the window
-meant for placement and stays as a listed miss. The frozen and ECO parts of
-`make signoff` ran from clean checkouts of two commits (`87512e9` and
-`1497c58`), not as one command. Release 1.0 is not cut, because its bars
-need an empty pending list.
+**Release 1.0 is commit `a401ef8`.** One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it, with an empty build folder, rebuilt every level
+from the RTL to GDS, the kit update and both ECO levels included, and gave
+SIGNOFF PASS under the release bars for all four configurations
+(`vbf_slice`, `vbf_top`, `vbf_slice_eco`, `vbf_top_eco`), with
+`signoff/pending` empty and no `tb/pending` (`runs/eco-signoff.rst`).
+Neither ECO level holds a banned cell. Every project check passed on the
+frozen design, and every one on the ECO design but one: the top's
+utilization after the ECO, taken on its frozen placement with the updated
+kit's cells, is 57.4% against the specification's 52% +- 5 points. No ECO
+step can change that figure, since the outline is fixed and the ECO places
+only its own new and resized cells, so it stays a listed miss and
+`make signoff` ends with an error on that check alone. By the project's own
+bar the design after the ECO is therefore signed off by the sign-off
+command but not on every project target. `make handoff` builds every view
+of both levels, frozen and after the ECO, at the release commit.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has each record
 and `runs/signoff.csv` the recorded sign-off figures of all four
-configurations. Frozen figures are from the layouts of commit `2318f92` (RTL
-frozen at `6221480`) as the clean-checkout run of `87512e9` rebuilt and
-signed them off. ECO figures are from the ECO of those layouts with the flow
-of `bbcbcb2` (`runs/slice-eco.rst`, `runs/eco-top.rst`), signed off again
-with the project's checks on them by `make signoff-eco` from a clean checkout
-of `1497c58` (`runs/eco-checks.rst`).
+configurations. Every figure below was given again by the release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`a401ef8` with an empty build folder (`runs/eco-signoff.rst`), which rebuilt
+the frozen layouts of commit `2318f92` (RTL frozen at `6221480`) and their
+ECO byte for byte as the earlier clean runs of `87512e9` (frozen,
+`runs/closure.rst`) and `1497c58` (ECO, `runs/eco-checks.rst`) had.
 
 | Target | Limit | Frozen | After the ECO | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | slice PASS, top PASS | slice OPEN, top OPEN (`frozen:logic`, a tool limit) | whole sign-off of each configuration |
+| Sign-off | SIGNOFF PASS, release bars | slice PASS, top PASS | slice PASS, top PASS | `make signoff SIGNOFF_FLAGS=--release` at `a401ef8`, `runs/eco-signoff.rst` |
 | Core clock, slow corner, 5% OCV | 10 ns | setup slack slice +1.532 ns, top +0.070 ns; hold +0.095 and +0.098 ns | setup +0.667 and +0.157 ns; hold +0.070 and +0.065 ns | whole sign-off |
 | Flat timing across the hierarchy | slack not negative, 0.05 ns of hold at every slice boundary class | setup +0.395 ns slow; `fe_` hold +0.126 ns, broadcast +0.353 ns, `sum_` +0.241 ns fast | setup +0.355 ns slow; `fe_` hold +0.066 ns fast | `make check-flat-timing`, `make check-flat-timing-eco`, `runs/flat-timing.rst` |
-| Starting standard-cell utilization | 52% | slice 55.3%, top 55.7% after placement (outline sized to 52.0% and 51.9%) | the frozen placement (the ECO does not place again); routed 58.95% and 63.4%, over the placement window, listed as a miss | `make check-utilization`, `runs/eco-checks.rst` |
+| Starting standard-cell utilization | 52% +- 5 points, at placement | slice 55.3%, top 55.7% after placement (outline sized to 52.0% and 51.9%) | the frozen placement with the ECO's cells: slice 56.37%, top 57.4%, a listed miss (routed 58.95% and 63.4%, no limit) | `make check-utilization`, `make check-utilization-eco`, `runs/eco-signoff.rst` |
 | Plain channels between slices | at most 50 um | 40.32 um | 40.32 um | `make check-channels` |
 | Issue to slice adder register | at most 24 cycles | 23 cycles | 23 cycles (ECO netlists) | `make check-latency` |
 | Slab pass | at most 32,832 cycles | 32,804 cycles | 32,804 cycles | testbench workload run in sign-off |
@@ -78,16 +77,19 @@ of `1497c58` (`runs/eco-checks.rst`).
 - Kit update (`flow/eco/`): `make kit-eco` writes the updated kit,
   `make eco-slice` and `make eco-top` apply it to the frozen layouts, and
   `make signoff-eco` signs both off and runs the project's checks on them
-  (`make checks-eco`). Neither level holds a banned cell, and each ECO
-  netlist is proved equal to its frozen one.
+  (`make checks-eco`). Neither level holds a banned cell, each ECO netlist
+  is proved equal to its frozen one, and sign-off's comparison with the
+  frozen layout passes at both levels, with the removed cells read only for
+  the start and the points behind the `a221oi` splits traced and excepted
+  (`make eco-except`, `make check-eco-except`).
 - Hand-off (`make handoff`): GDS, LEF, Liberty of each corner, netlist, SPEF
   of each corner and SDC of each mode for both levels, frozen and after the
   ECO, with the kit-update script (integration notes, Hand-off).
-- Open: the two `frozen:logic` items of the ECO sign-off (a tool limit, in
-  `signoff/pending`), the top ECO's `levels` item behind the slice's,
-  the routed utilization of the ECO layouts against the placement window,
-  the kit's extra DRC rules at the top (turned off for their run time), and
-  release 1.0.
+- Open: the top's utilization after the ECO (57.4% on the placement with
+  the updated kit's cells, 0.4 points over the window; a listed miss, see
+  `runs/eco-signoff.rst`), the kit's extra DRC rules at the top (turned off
+  for their run time, as a release of over 10,000 cells does), and the 51
+  delay cells of the frozen top's routed-stage repair (replaced by the ECO).
 
 ## Building
 
@@ -103,7 +105,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make route-slice gds-slice` | slice through routing and GDS |
 | `make route-top gds-top` | top through routing and GDS |
 | `make checks` | the project's own checks (scan, reset, latency, utilization, channels, hold cells, idle power, clock slew, flat timing, supply feeds, IR sum, strict antenna deck) |
-| `make signoff` | the whole sign-off of both levels and the project's checks, then the same for both ECO levels (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every layout, the ECO's included, then the whole sign-off of both levels and of both ECO levels, one at a time, with the project's checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, and cannot record) |
 | `make checks-eco` | the same checks, the IR sum and the ECO's own checks on the ECO layouts of both levels, with the updated kit (`runs/eco-checks.rst`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and after the ECO, under `build/handoff` (integration notes, Hand-off) |
 | `make cap-preview` | the frozen layouts timed flat and alone under the kit update's wire capacitance (after `make check-flat-timing`) |
