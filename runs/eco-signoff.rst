@@ -159,3 +159,7 @@ and 554 traced points, macros and supply shapes unchanged, hold cells 1.93%
 and 0.65%, flat ``fe_`` hold +0.066 ns fast and setup +0.355 ns slow. So
 ``make signoff`` ended with an error, on the ECO top's utilization alone.
 Release 1.0 is this commit; the utilization miss is listed in the README.
+
+``make handoff`` then ran in the same checkout (12:40 to 12:50 UTC) and
+wrote all 51 files of the hand-off, frozen and after the ECO, with
+``build/handoff/MANIFEST`` naming commit ``a401ef8``.
