@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(ROUTE_THREADS)
+set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_route -output_drc $::env(REPORTS_DIR)/10_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -25,6 +25,12 @@ global_route -guide_file $::env(RESULTS_DIR)/9_grt.guide \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+
+# scan_en into the slices
+# The slices capture scan_en on their early clock, so its pins take the
+# earliest stage of the chain within reach.
+source $::env(FLOW_DIR)/shortcut.tcl
+shorten_pin_chains $::env(SHORTCUT_PINS) $::env(SHORTCUT_REACH) $::env(DIODE_CELL)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -125,10 +125,16 @@ $(TOP)/stamps/8_cts: $(TOP)/7_dpl.odb $(TOP_LATE_COMMON) FORCE
 $(TOP)/8_cts.odb: $(TOP)/stamps/8_cts
 	$(call top_late_stage,$(TOP_LATE_ENV),$(TOP_FLOW)/cts.tcl)
 
+# Each slice's scan_en pin is driven from the earliest stage of its chain
+# within reach, which takes the last stages off the top's worst setup path.
+TOP_SHORTCUT_PINS := u_slice0/scan_en u_slice1/scan_en u_slice2/scan_en u_slice3/scan_en
+TOP_SHORTCUT_REACH := 300
+TOP_GRT_ENV = $(TOP_ROUTED_ENV) SHORTCUT_PINS='$(TOP_SHORTCUT_PINS)' SHORTCUT_REACH=$(TOP_SHORTCUT_REACH)
+
 $(TOP)/stamps/9_grt: $(TOP)/8_cts.odb $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(TOP)/8_cts.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/grt.tcl,$(TOP_ROUTED_ENV))
+	$(call stamp,$(TOP)/8_cts.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/shortcut.tcl,$(TOP_GRT_ENV))
 $(TOP)/9_grt.odb: $(TOP)/stamps/9_grt
-	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/grt.tcl)
+	$(call top_late_stage,$(TOP_GRT_ENV),$(TOP_FLOW)/grt.tcl)
 
 $(TOP)/stamps/10_drt: $(TOP)/9_grt.odb $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(TOP)/9_grt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/drt.tcl tools/pnr_hooks.tcl,$(TOP_ROUTED_ENV))
