@@ -672,6 +672,23 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK ?=
 SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The kit's extra DRC rules at the top
+# The top's configurations leave the kit's extra rules out for run time. Here
+# they run alone, from a copy of each configuration with the rules on, into
+# a folder of their own.
+DRC_EXTRA := $(BUILD)/drc_extra
+# $(call drc_extra,CONFIG)
+define drc_extra
+	@mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA)/$(1).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(1).toml
+	signoff run $(DRC_EXTRA)/$(1).toml --only drc -j $(THREADS) --out $(DRC_EXTRA)/$(1)
+endef
+
+.PHONY: drc-extra-top drc-extra-top-eco
+drc-extra-top: $(TOP)/final.def $(TOP)/final.gds
+	$(call drc_extra,vbf_top)
+
 # small pictures of the placed and routed levels for the documents;
 # generated, and committed under doc/images
 .PHONY: doc-pictures
@@ -697,6 +714,10 @@ include flow/handoff/handoff.mk
 
 # the project's checks on the ECO layouts
 include scripts/checks_eco.mk
+
+# the kit's extra DRC rules on the ECO top (see drc-extra-top)
+drc-extra-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(SLICE_ECO)/final.gds
+	$(call drc_extra,vbf_top_eco)
 
 # Every layout is built first, the ECO's included. The four whole sign-off
 # runs go one at a time; the frozen levels' checks run beside the ECO runs,
