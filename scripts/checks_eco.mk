@@ -46,10 +46,11 @@ ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
 checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-eco check-channels-eco \
 	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco eco-own-checks
 
-# The scan, reset, utilization, channel, power and clock-slew rules read the
-# ECO layouts with the same scripts as the frozen ones, whose bad inputs
-# their own *-bad targets show. The latency run reads other probes in a
-# netlist, and the IR sum other report names, so each has a bad input here.
+# The scan, reset, channel, power and clock-slew rules read the ECO layouts
+# with the same scripts as the frozen ones, whose bad inputs their own *-bad
+# targets show. The latency run reads other probes in a netlist, the IR sum
+# other report names and the utilization a rule of its own, so each has a bad
+# input here.
 checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-utilization-eco-bad eco-own-checks-bad
 
 # the ECO's own checks, with their results here too
@@ -75,36 +76,66 @@ check-latency-eco:
 	  LATENCY_OPTIONS='$(ECO_LATENCY_OPTIONS)'
 
 # The specification sets the utilization of placement, and the ECO does not
-# place again: the ECO design is judged on the frozen placement with each
-# banned cell counted as the cells that the ECO puts in its place (the swaps
-# of flow/eco/slice_eco.tcl and flow/eco/top_eco.tcl, and the a221oi split).
-# The routed layouts' utilization follows as figures without a limit, as for
-# the frozen design.
-ECO_UTIL_SWAPS := sg13g2_inv_1=sg13g2_inv_2 sg13g2_buf_1=sg13g2_buf_2 sg13g2_dlygate4sd1_1=sg13g2_buf_2 \
-	sg13g2_dlygate4sd2_1=sg13g2_buf_2 sg13g2_dlygate4sd3_1=sg13g2_buf_2 sg13g2_a221oi_1=sg13g2_a22oi_1+sg13g2_nor2b_1
+# place again. The ECO design is judged on the frozen placement, its cell area
+# and rows taken as the frozen check takes them, plus the standard-cell area
+# that the ECO adds: its final layout's less the frozen final layout's, each
+# read on the LEFs it was built on, fill, decap and tap cells left out. The
+# routed layouts' utilization follows as figures without a limit, as for the
+# frozen design.
+ECO_UTILIZATION := $(CHECKS_ECO)/utilization
+# $(call eco_utilization,LEVEL,ECO_DEF,ECO_LEFS,REPORT)
+eco_utilization = python3 scripts/eco_utilization.py --level $(1) --placed $(ECO_UTILIZATION)/$(1)_placed.rpt \
+	--frozen-def $(BUILD)/$(1)/final.def $(foreach lef,$(call eco_frozen_lefs,$(1)),--frozen-lef $(lef)) \
+	--eco-def $(2) $(foreach lef,$(3),--eco-lef $(lef)) --report $(4) \
+	--target $(SLICE_UTILIZATION) --tolerance $(SLICE_UTILIZATION_TOLERANCE)
+ECO_UTILIZATION_INPUTS = $(SLICE)/7_dpl.def $(TOP)/7_dpl.odb $(SLICE)/final.def $(TOP)/final.def \
+	$(call eco_layout,vbf_slice,def) $(call eco_layout,vbf_top,def) $(call eco_layout,vbf_top,odb)
 
 check-utilization-eco:
-	@$(call need,$(call eco_layout,vbf_slice,def) $(call eco_layout,vbf_top,odb),2)
-	@mkdir -p $(CHECKS_ECO)/utilization
+	@$(call need,$(ECO_UTILIZATION_INPUTS),7)
+	@mkdir -p $(ECO_UTILIZATION)
 	python3 scripts/utilization.py --lef $(ECO_CELL_LEF) --lef $(BANK_LEF) --def $(call eco_layout,vbf_slice,def) \
-	  --report $(CHECKS_ECO)/utilization/vbf_slice_routed.rpt > /dev/null
-	UTIL_DB=$(call eco_layout,vbf_top,odb) UTIL_REPORT=$(CHECKS_ECO)/utilization/vbf_top_routed.rpt \
-	  $(PNR_RUN) scripts/top_utilization.tcl > $(CHECKS_ECO)/utilization/vbf_top_routed.log 2>&1
+	  --report $(ECO_UTILIZATION)/vbf_slice_routed.rpt > /dev/null
+	UTIL_DB=$(call eco_layout,vbf_top,odb) UTIL_REPORT=$(ECO_UTILIZATION)/vbf_top_routed.rpt \
+	  $(PNR_RUN) scripts/top_utilization.tcl > $(ECO_UTILIZATION)/vbf_top_routed.log 2>&1
 	@awk '/^utilization/ { print "FIGURE vbf_slice_routed_utilization_pct", $$2, "(no limit)" }' \
-	  $(CHECKS_ECO)/utilization/vbf_slice_routed.rpt
+	  $(ECO_UTILIZATION)/vbf_slice_routed.rpt
 	@awk '/^utilization_pct/ { print "FIGURE vbf_top_routed_utilization_pct", $$2, "(no limit)" }' \
-	  $(CHECKS_ECO)/utilization/vbf_top_routed.rpt
-	$(ECO_CHECKS_RUN) check-utilization UTIL_SLICE_DEF=$(SLICE)/7_dpl.def UTIL_TOP_DB=$(TOP)/7_dpl.odb \
-	  UTIL_SWAPS='$(ECO_UTIL_SWAPS)'
+	  $(ECO_UTILIZATION)/vbf_top_routed.rpt
+	python3 scripts/utilization.py $(SLICE_LEFS) --def $(SLICE)/7_dpl.def --report $(ECO_UTILIZATION)/vbf_slice_placed.rpt > /dev/null
+	UTIL_DB=$(TOP)/7_dpl.odb UTIL_REPORT=$(ECO_UTILIZATION)/vbf_top_placed.rpt \
+	  $(PNR_RUN) scripts/top_utilization.tcl > $(ECO_UTILIZATION)/vbf_top_placed.log 2>&1
+	status=0; \
+	$(call eco_utilization,vbf_slice,$(call eco_layout,vbf_slice,def),$(call eco_final_lefs,vbf_slice),$(ECO_UTILIZATION)/vbf_slice.rpt) \
+	  || status=1; \
+	$(call eco_utilization,vbf_top,$(call eco_layout,vbf_top,def),$(call eco_final_lefs,vbf_top),$(ECO_UTILIZATION)/vbf_top.rpt) \
+	  || status=1; \
+	exit $$status
 
-# the frozen placed slice on the updated kit's LEF without the swaps: its
-# banned cells have no LEF there
+# Two mistakes on the slice, each of which must fail: the frozen layout given
+# as the ECO one, whose banned cells the updated kit has no LEF for, and
+# 1,500 more buffers in the ECO layout, as a second repair pass could leave,
+# which add 2.2 points.
+ECO_UTILIZATION_BAD := $(CHECKS_ECO)/bad/utilization
+ECO_UTILIZATION_EXTRA := 1500
+
 check-utilization-eco-bad:
-	@mkdir -p $(CHECKS_ECO)/bad
-	@if python3 scripts/utilization.py --lef $(ECO_CELL_LEF) --lef $(BANK_LEF) --def $(SLICE)/7_dpl.def \
-	  > $(CHECKS_ECO)/bad/utilization.log 2>&1; then \
-	  echo "the utilization check counted banned cells on the updated kit"; exit 1; fi
-	@sed 's/^/fails as expected: /' $(CHECKS_ECO)/bad/utilization.log
+	@$(call need,$(SLICE)/7_dpl.def $(SLICE)/final.def $(call eco_layout,vbf_slice,def),3)
+	@mkdir -p $(ECO_UTILIZATION_BAD) $(ECO_UTILIZATION)
+	python3 scripts/utilization.py $(SLICE_LEFS) --def $(SLICE)/7_dpl.def --report $(ECO_UTILIZATION)/vbf_slice_placed.rpt > /dev/null
+	@if $(call eco_utilization,vbf_slice,$(SLICE)/final.def,$(call eco_final_lefs,vbf_slice),$(ECO_UTILIZATION_BAD)/frozen.rpt) \
+	  > $(ECO_UTILIZATION_BAD)/frozen.log 2>&1; then \
+	  echo "the ECO utilization check read the frozen layout on the updated kit"; exit 1; fi
+	@grep -m 1 '^eco_utilization: no LEF master sg13g2_' $(ECO_UTILIZATION_BAD)/frozen.log | sed 's/^/fails as expected: /' \
+	  || { echo "the ECO utilization check failed on something else:"; cat $(ECO_UTILIZATION_BAD)/frozen.log; exit 1; }
+	awk -v extra=$(ECO_UTILIZATION_EXTRA) '$$1 == "COMPONENTS" && $$3 == ";" { print "COMPONENTS", $$2 + extra, ";"; \
+	  for (cell = 0; cell < extra; cell++) printf "- extra_buffer_%d sg13g2_buf_2 + PLACED ( 20000 20000 ) N ;\n", cell; \
+	  added = 1; next } { print } END { exit !added }' $(call eco_layout,vbf_slice,def) > $(ECO_UTILIZATION_BAD)/vbf_slice.def
+	@if $(call eco_utilization,vbf_slice,$(ECO_UTILIZATION_BAD)/vbf_slice.def,$(call eco_final_lefs,vbf_slice),$(ECO_UTILIZATION_BAD)/buffers.rpt) \
+	  > $(ECO_UTILIZATION_BAD)/buffers.log 2>&1; then \
+	  echo "the ECO utilization check passed $(ECO_UTILIZATION_EXTRA) more buffers"; exit 1; fi
+	@grep -m 1 '^FAIL vbf_slice ECO utilization' $(ECO_UTILIZATION_BAD)/buffers.log | sed 's/^/fails as expected: /' \
+	  || { echo "the ECO utilization check failed on something else:"; cat $(ECO_UTILIZATION_BAD)/buffers.log; exit 1; }
 
 check-channels-eco:
 	$(ECO_CHECKS_RUN) check-channels
