@@ -506,19 +506,15 @@ check-latency-bad:
 	@grep -E '^FIGURE' $(CHECKS_BAD)/latency/run.log | sed 's/^/fails as expected: /'
 
 # utilization of each placed level
-# UTIL_SWAPS (OLD=NEW[+NEW...] words) counts each placed OLD cell as the cells
-# that replace it, for a design changed by an ECO that does not place again.
 UTIL_SLICE_DEF ?= $(SLICE)/7_dpl.def
 UTIL_TOP_DB ?= $(TOP)/7_dpl.odb
-UTIL_SWAPS ?=
 
 check-utilization:
 	@$(call need,$(UTIL_SLICE_DEF) $(UTIL_TOP_DB),2)
 	@mkdir -p $(CHECKS)/utilization
-	UTIL_DB=$(UTIL_TOP_DB) UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt $(if $(UTIL_SWAPS),UTIL_SWAPS='$(subst =, ,$(UTIL_SWAPS))') \
+	UTIL_DB=$(UTIL_TOP_DB) UTIL_REPORT=$(CHECKS)/utilization/vbf_top.rpt \
 	  $(PNR_RUN) scripts/top_utilization.tcl > $(CHECKS)/utilization/vbf_top.log 2>&1
-	python3 $(SLICE_UTILIZATION_CHECK) --def $(UTIL_SLICE_DEF) $(foreach swap,$(UTIL_SWAPS),--swap $(swap)) \
-	  | tee $(CHECKS)/utilization/vbf_slice.rpt
+	python3 $(SLICE_UTILIZATION_CHECK) --def $(UTIL_SLICE_DEF) | tee $(CHECKS)/utilization/vbf_slice.rpt
 	@awk '/^utilization/ { print "FIGURE vbf_slice_utilization_pct", $$2 }' $(CHECKS)/utilization/vbf_slice.rpt
 	@awk -v target=$(SLICE_UTILIZATION) -v tolerance=$(SLICE_UTILIZATION_TOLERANCE) '/^utilization_pct/ { \
 	  print "FIGURE vbf_top_utilization_pct", $$2; found = 1; \

@@ -1,7 +1,4 @@
 # Standard-cell utilization of a placed top: cell area over the area of the rows left to cells
-# With UTIL_SWAPS ("OLD NEW[+NEW...] ..."), each placed OLD cell counts as
-# the cells that replace it: the placement as the updated kit gives it, for a
-# design that an ECO changed without placing it again.
 
 read_db $::env(UTIL_DB)
 set block [ord::get_db_block]
@@ -13,14 +10,6 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $um2}]
 }
-
-set swaps [dict create]
-if {[info exists ::env(UTIL_SWAPS)]} {
-  foreach {old new} $::env(UTIL_SWAPS) {
-    dict set swaps $old [split $new +]
-  }
-}
-set db [ord::get_db]
 
 set cell_area 0.0
 set cells 0
@@ -34,17 +23,6 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isFiller] || [string match sg13g2_decap* [$master getName]] || [string match sg13g2_fill* [$master getName]]} {
-    continue
-  }
-  if {[dict exists $swaps [$master getName]]} {
-    foreach name [dict get $swaps [$master getName]] {
-      set new [$db findMaster $name]
-      if {$new eq "NULL" || $new eq ""} {
-        error "utilization: no master $name"
-      }
-      set cell_area [expr {$cell_area + double([$new getWidth]) * [$new getHeight] / $um2}]
-      incr cells
-    }
     continue
   }
   set cell_area [expr {$cell_area + $area}]

@@ -4,10 +4,6 @@
 Utilization is the area of the placed standard cells (fill, decap and tap
 cells left out) over the area of the placement rows, which the floorplan has
 already cut back around macros, partitions and their keep-outs.
-
-With --swap OLD=NEW[+NEW...], each placed OLD cell counts as the cells that
-replace it: the placement as the updated kit gives it, for a design that an
-ECO changed without placing it again.
 """
 
 import argparse
@@ -18,36 +14,24 @@ from layout_files import read_def, read_lef
 SKIPPED = ('sg13g2_fill_', 'sg13g2_decap_')
 
 
-def parse_swaps(items):
-    swaps = {}
-    for item in items:
-        old, _, new = item.partition('=')
-        if not new:
-            raise SystemExit(f'utilization: bad --swap {item!r}, expected OLD=NEW[+NEW...]')
-        swaps[old] = new.split('+')
-    return swaps
-
-
-def utilization(design, macros, swaps=None):
+def utilization(design, macros):
     row_area = 0.0
     for _, _, sites, step in design.rows:
         row_area += sites * step
     site_height = None
     cell_area = 0.0
     cells = 0
-    swaps = swaps or {}
     for component in design.components.values():
-        for master in swaps.get(component.master, [component.master]):
-            macro = macros.get(master)
-            if macro is None:
-                raise SystemExit(f'utilization: no LEF for {master}')
-            if not macro.cls.startswith('CORE') or master.startswith(SKIPPED):
-                continue
-            if macro.cls.startswith('CORE WELLTAP'):
-                continue
-            site_height = macro.height
-            cell_area += macro.width * macro.height
-            cells += 1
+        macro = macros.get(component.master)
+        if macro is None:
+            raise SystemExit(f'utilization: no LEF for {component.master}')
+        if not macro.cls.startswith('CORE') or component.master.startswith(SKIPPED):
+            continue
+        if macro.cls.startswith('CORE WELLTAP'):
+            continue
+        site_height = macro.height
+        cell_area += macro.width * macro.height
+        cells += 1
     if site_height is None or not design.rows:
         raise SystemExit('utilization: no placed standard cells or no rows')
     row_area *= site_height
@@ -60,13 +44,12 @@ def main():
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--target', type=float, help='expected utilization in percent')
     parser.add_argument('--tolerance', type=float, default=4.0, help='allowed distance from the target, in points')
-    parser.add_argument('--swap', action='append', default=[], help='OLD=NEW[+NEW...]')
     parser.add_argument('--report')
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     macros = read_lef(args.lef)
-    cells, cell_area, row_area = utilization(design, macros, parse_swaps(args.swap))
+    cells, cell_area, row_area = utilization(design, macros)
     percent = 100.0 * cell_area / row_area
     lines = [
         f'standard cells      {cells}',
