@@ -19,6 +19,8 @@ if {$mode eq "shift"} {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+# The specification's bank clock slew budget (Budgets), clock-wide since a slew limit takes no pin.
+set_max_transition 0.2 -clock_path [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -24,6 +24,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 create_clock -name host_clk -period $host_period [get_ports host_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
+# The specification's bank clock slew budget (Budgets), clock-wide since a slew limit takes no pin.
+set_max_transition 0.2 -clock_path [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
