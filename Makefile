@@ -611,43 +611,50 @@ FLAT_NETLISTS = CHECK_SLICE_NETLIST=$(call level_netlist,vbf_slice) CHECK_TOP_NE
 include scripts/power.mk
 
 # clock-pin slew
-# Measured only where the constraints set a clock-path slew limit, at every
-# corner and mode of both levels.
+# Every corner and mode of both levels is measured against the constraints'
+# clock-path slew limit, and a run without that limit fails.
 SLEW := $(CHECKS)/clock_slew
 SLEW_MODES := func idle shift
 level_view_libs = $(if $(filter vbf_top,$(1)),$(SLICE_VIEWS)/vbf_slice_$(2).lib)
 
+# Routed levels are read with sign-off's parasitics of the corner, as the ECO
+# check reads its own. The nominal extraction of the routed checks understates
+# the slow corner's slew.
+SLEW_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/vbf_slice
+SLEW_SIGNOFF_vbf_top ?= $(BUILD)/signoff/vbf_top
+slew_spef = $(SLEW_SIGNOFF_$(1))/parasitics/$(ECO_CORNER_$(2)).spef
+
 # $(call clock_slew,LEVEL,CORNER,MODE,SDC,LOG)
 clock_slew = env CHECK_LIBS='$(LIBS_$(2)) $(call level_view_libs,$(1),$(2))' CHECK_DB=$(call level_db,$(1)) \
-	CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SPEF=$(if $(call ROUTED,$(2)),$(call level_spef,$(1),$(2))) \
+	CHECK_MODE=$(3) CHECK_SDC=$(4) CHECK_SPEF=$(if $(call ROUTED,$(2)),$(call slew_spef,$(1),$(2))) \
 	CHECK_RC=$(CHECK_SET_RC) $(PNR_RUN) scripts/clock_slew.tcl > $(5) 2>&1 \
-	&& grep -q '^RESULT \(pass\|skip\)' $(5)
+	&& grep -q '^RESULT pass' $(5)
 
 check-clock-slew:
 	@$(call need,$(call level_db,vbf_slice) $(call level_db,vbf_top),2)
 	@mkdir -p $(SLEW)
-	@if ! grep -q -- '-clock_path' $(SLICE_SDC) $(TOP_SDC); then \
-	  echo "SKIP clock-pin slew: neither level's constraints set set_max_transition -clock_path"; \
-	  echo "FIGURE clock_pin_slew_ps none"; exit 0; fi; \
-	worst=0; \
+	@worst=0; failed=0; \
 	for level in vbf_slice vbf_top; do \
 	  for corner in $(CHECK_CORNERS); do \
 	    for mode in $(SLEW_MODES); do \
 	      log=$(SLEW)/$${level}_$${corner}_$${mode}.log; \
-	      $(MAKE) -s --no-print-directory clock-slew-run LEVEL=$$level CORNER=$$corner MODE=$$mode LOG=$$log \
-	        || { grep -E '^(over|RESULT)' $$log; exit 1; }; \
+	      if ! $(MAKE) -s --no-print-directory clock-slew-run LEVEL=$$level CORNER=$$corner MODE=$$mode LOG=$$log; then \
+	        failed=$$((failed + 1)); echo "FAIL $$level $$corner $$mode"; grep -E '^(over|RESULT)' $$log; fi; \
+	      grep -h '^[0-9]* clock pins' $$log | sed "s/^/$$level $$corner $$mode: /"; \
 	      worst=$$(awk -v worst=$$worst '/^SLEW/ { worst = $$2 > worst ? $$2 : worst } END { print worst }' $$log); \
 	    done; \
 	  done; \
 	done; \
-	echo "FIGURE clock_pin_slew_ps $$worst"
+	echo "FIGURE clock_pin_slew_ps $$worst"; \
+	if [ $$failed -gt 0 ]; then echo "FAIL clock-pin slew: $$failed runs failed"; exit 1; fi
 
 .PHONY: clock-slew-run
 clock-slew-run:
 	@$(call need,$(call level_db,$(LEVEL)),1)
 	$(call clock_slew,$(LEVEL),$(CORNER),$(MODE),$(if $(filter vbf_top,$(LEVEL)),$(TOP_SDC),$(SLICE_SDC)),$(LOG))
 
-# a clock-path limit of 1 ps that no tree meets
+# a clock-path limit of 1 ps that no tree meets, constraints without the limit,
+# and the slice read with the top's parasitics
 check-clock-slew-bad:
 	@$(call need,$(call level_db,vbf_slice),1)
 	@mkdir -p $(CHECKS_BAD)/clock_slew
@@ -655,6 +662,14 @@ check-clock-slew-bad:
 	@if $(call clock_slew,vbf_slice,slow,func,$(CHECKS_BAD)/clock_slew/vbf_slice.sdc,$(CHECKS_BAD)/clock_slew/run.log); then \
 	  echo "the clock slew check passed a limit of 1 ps"; exit 1; fi
 	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/run.log | sed 's/^/fails as expected: /'
+	grep -v -- '-clock_path' $(SLICE_SDC) > $(CHECKS_BAD)/clock_slew/vbf_slice_unlimited.sdc
+	@if $(call clock_slew,vbf_slice,slow,func,$(CHECKS_BAD)/clock_slew/vbf_slice_unlimited.sdc,$(CHECKS_BAD)/clock_slew/unlimited.log); then \
+	  echo "the clock slew check passed constraints without a clock-path limit"; exit 1; fi
+	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/unlimited.log | sed 's/^/fails as expected: /'
+	@if $(MAKE) -s --no-print-directory clock-slew-run LEVEL=vbf_slice CORNER=slow MODE=func \
+	  LOG=$(CHECKS_BAD)/clock_slew/foreign.log 'slew_spef=$(call slew_spef,vbf_top,slow)'; then \
+	  echo "the clock slew check passed the slice with the top's parasitics"; exit 1; fi
+	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/foreign.log | sed 's/^/fails as expected: /'
 
 include scripts/antenna.mk
 include tests/acquisition_proof.mk

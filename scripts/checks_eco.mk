@@ -28,7 +28,8 @@ ECO_SIM_DESIGN = rtl/vbf_pkg.sv $(ECO_NETLISTS)
 # calls them with its own level and corner.
 ECO_CHECK_SETTINGS = CHECKS=$(CHECKS_ECO) \
 	'level_netlist=$$(call eco_layout,$$(1),v)' 'level_def=$$(call eco_layout,$$(1),def)' \
-	'level_db=$$(call eco_layout,$$(1),odb)' 'level_spef=$$(call eco_spef,$$(1),$$(2))' ROUTED=signoff \
+	'level_db=$$(call eco_layout,$$(1),odb)' 'level_spef=$$(call eco_spef,$$(1),$$(2))' \
+	'slew_spef=$$(call eco_spef,$$(1),$$(2))' ROUTED=signoff \
 	TECH_LEF=$(ECO_TECH_LEF) CELL_LEF=$(ECO_CELL_LEF) SLICE_VIEWS=$(SLICE_ECO_ABSTRACT) CHECK_SET_RC=$(ECO_SET_RC) \
 	'LIBS_slow=$(eco_view_libs_slow)' 'LIBS_typ=$(eco_view_libs_typ)' 'LIBS_fast=$(eco_view_libs_fast)' \
 	POWER_DB_vbf_slice=$(call eco_layout,vbf_slice,odb) POWER_DB_vbf_top=$(call eco_layout,vbf_top,odb) \

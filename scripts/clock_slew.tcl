@@ -34,8 +34,8 @@ if {$::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 if {$::clock_path_limit eq ""} {
-  puts "RESULT skip: the constraints set no set_max_transition -clock_path"
-  exit 0
+  puts "RESULT fail: the constraints set no set_max_transition -clock_path"
+  exit 1
 }
 
 # clock tree pins
@@ -43,11 +43,13 @@ if {$::clock_path_limit eq ""} {
 # and clock gates, down to the clock pins of flops and banks.
 set block [ord::get_db_block]
 set pins {}
+set clock_ports {}
 foreach clock_port {core_clk host_clk} {
   set bterm [$block findBTerm $clock_port]
   if {$bterm eq "NULL"} {
     continue
   }
+  lappend clock_ports $clock_port
   set nets [list [$bterm getNet]]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
@@ -71,6 +73,32 @@ foreach clock_port {core_clk host_clk} {
   }
 }
 set pins [lsort -unique $pins]
+
+# parasitics of this layout
+# A SPEF of another layout leaves nets of the tree without parasitics, and
+# their slews would come out too small.
+if {$::env(CHECK_SPEF) ne ""} {
+  sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    if {[string match " *" $line]} {
+      lappend unannotated [string trim $line]
+    }
+  }
+  set missing {}
+  foreach name [concat $clock_ports $pins] {
+    if {$name in $unannotated} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    puts "without parasitics: [lrange $missing 0 9]"
+    puts "RESULT fail: [llength $missing] clock drivers have no parasitics in $::env(CHECK_SPEF)"
+    exit 1
+  }
+}
 
 set worst 0.0
 set worst_pin ""
