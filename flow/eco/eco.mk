@@ -382,3 +382,64 @@ signoff-eco:
 	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	exit $$status
+
+# area-recovery candidates
+# Each ECO level's final database on sign-off's parasitics of its
+# configuration, one corner a session: setup, slew and load at slow, hold at
+# fast. Sign-off's own worst endpoints of each corner are timed on its
+# parasitics and on the flow's extraction, which gives the flow's offset. The
+# sign-off folders can be given, for runs with --only.
+RECOVERY_REPORTS := $(BUILD)/recovery
+RECOVERY_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/vbf_slice_eco
+RECOVERY_SIGNOFF_vbf_top ?= $(BUILD)/signoff/vbf_top_eco
+RECOVERY_SETUP_GUARD := 0.5
+RECOVERY_HOLD_GUARD := 0.05
+RECOVERY_MAX_SLEW := 0.6
+RECOVERY_MAX_LOAD := 0.3
+RECOVERY_MAX_FANOUT := 8
+# The top's cell area must fall by about 6,700 um2 to meet the placement
+# utilization window; the slice is inside it.
+RECOVERY_TARGET_vbf_slice := 0
+RECOVERY_TARGET_vbf_top := 6700
+recovery_clocks_vbf_slice := core_clk
+recovery_clocks_vbf_top := core_clk host_clk
+recovery_sdc_vbf_slice := $(SLICE_SDC)
+recovery_sdc_vbf_top := $(TOP_SDC)
+recovery_libs_vbf_slice_slow := $(eco_view_libs_slow)
+recovery_libs_vbf_slice_fast := $(eco_view_libs_fast)
+recovery_libs_vbf_top_slow := $(eco_view_libs_slow) $(SLICE_ECO_ABSTRACT)/vbf_slice_slow.lib
+recovery_libs_vbf_top_fast := $(eco_view_libs_fast) $(SLICE_ECO_ABSTRACT)/vbf_slice_fast.lib
+recovery_corner_slow := slow_1p08V_125C setup max
+recovery_corner_fast := fast_1p32V_m40C hold min
+
+# $(call recovery_session,LEVEL,CORNER)
+recovery_session = env NUM_CORES=$(THREADS) CORNER_LIBS='$(recovery_libs_$(1)_$(2))' \
+	RECOVERY_DB=$(call eco_dir,$(1))/final.odb SDC_FILE=$(recovery_sdc_$(1)) \
+	RECOVERY_SPEF=$(RECOVERY_SIGNOFF_$(1))/parasitics/$(word 1,$(recovery_corner_$(2))).spef \
+	CLOCK_PORTS='$(recovery_clocks_$(1))' BANK_MASTER=$(BANK_MASTER) BANNED_CELLS='$(KIT_ECO_BANNED)' \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' RECOVERY_TABLE=$(RECOVERY_REPORTS)/$(1)_$(2).tsv \
+	SIGNOFF_PATHS=$(RECOVERY_SIGNOFF_$(1))/timing/func/$(word 1,$(recovery_corner_$(2)))/$(word 2,$(recovery_corner_$(2))).rpt \
+	SIGNOFF_SIDE=$(word 3,$(recovery_corner_$(2))) FLOW_RULES=$(ECO_RULES) \
+	OFFSET_TABLE=$(RECOVERY_REPORTS)/$(1)_$(2)_offset.tsv \
+	$(PNR_RUN) scripts/recovery_candidates.tcl > $(RECOVERY_REPORTS)/$(1)_$(2).log 2>&1 \
+	|| { tail -n 5 $(RECOVERY_REPORTS)/$(1)_$(2).log; exit 1; }
+
+# $(call recovery_level,LEVEL)
+define recovery_level
+	@$(call need,$(call eco_dir,$(1))/final.odb $(RECOVERY_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef \
+	  $(RECOVERY_SIGNOFF_$(1))/parasitics/fast_1p32V_m40C.spef,3)
+	$(call recovery_session,$(1),slow)
+	$(call recovery_session,$(1),fast)
+	python3 scripts/recovery_summary.py --level $(1)_eco --slow $(RECOVERY_REPORTS)/$(1)_slow.tsv \
+	  --fast $(RECOVERY_REPORTS)/$(1)_fast.tsv --setup-offset $(RECOVERY_REPORTS)/$(1)_slow_offset.tsv \
+	  --hold-offset $(RECOVERY_REPORTS)/$(1)_fast_offset.tsv --setup-guard $(RECOVERY_SETUP_GUARD) \
+	  --hold-guard $(RECOVERY_HOLD_GUARD) --max-slew $(RECOVERY_MAX_SLEW) --max-load $(RECOVERY_MAX_LOAD) \
+	  --max-fanout $(RECOVERY_MAX_FANOUT) --target $(RECOVERY_TARGET_$(1)) \
+	  --report $(RECOVERY_REPORTS)/$(1)_candidates.rpt --list $(RECOVERY_REPORTS)/$(1)_candidates.tsv
+endef
+
+.PHONY: recovery-candidates
+recovery-candidates:
+	@mkdir -p $(RECOVERY_REPORTS)
+	$(call recovery_level,vbf_slice)
+	$(call recovery_level,vbf_top)
