@@ -14,3 +14,16 @@ proc repair_on_routes {setup_margin hold_margin rules min_layer max_layer} {
     -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -all_gains \
     -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
 }
+
+# a change that can be taken back with its wiring and parasitics
+proc change_begin {} {
+  begin_trial
+}
+
+proc change_keep {} {
+  end_trial -keep
+}
+
+proc change_undo {} {
+  end_trial -undo
+}
