@@ -59,6 +59,30 @@ kit-eco-bad: $(KIT_ECO_FILES)
 	  echo "the kit update passed a kit without the banned cells"; exit 1; fi
 	@grep -m 1 'not found' $(KIT_ECO)/bad/run.log | sed 's/^/fails as expected: /'
 
+# area recovery in the ECO
+# After the swaps and splits, each level takes out repair buffers and
+# inverter pairs and downsizes cells where every pin of the change keeps the
+# setup guard plus the flow's offset to sign-off's max RC, measured by make
+# recovery-candidates on sign-off's worst endpoints (slice +0.014 to
+# +0.094 ns, top +0.050 to +0.335 ns). Hold keeps the level's hold margin
+# plus the offset at fast (up to 0.021 and 0.076 ns). A change that misses a
+# guard on the final route is excluded in the next run by the list of its
+# level.
+RECOVERY_SETUP_GUARD := 0.5
+RECOVERY_MAX_SLEW := 0.6
+RECOVERY_MAX_LOAD := 0.3
+RECOVERY_MAX_FANOUT := 8
+RECOVERY_SETUP_OFFSET_vbf_slice := 0.1
+RECOVERY_SETUP_OFFSET_vbf_top := 0.34
+RECOVERY_FLOW_HOLD_GUARD_vbf_slice := 0.13
+RECOVERY_FLOW_HOLD_GUARD_vbf_top := 0.13
+RECOVERY_EXCLUDED_vbf_slice := flow/eco/recovery_excluded_vbf_slice.txt
+RECOVERY_EXCLUDED_vbf_top := flow/eco/recovery_excluded_vbf_top.txt
+recovery_env = RECOVERY_SETUP_GUARD=$(RECOVERY_SETUP_GUARD) RECOVERY_SETUP_OFFSET=$(RECOVERY_SETUP_OFFSET_$(1)) \
+	RECOVERY_HOLD_GUARD=$(RECOVERY_FLOW_HOLD_GUARD_$(1)) RECOVERY_MAX_SLEW=$(RECOVERY_MAX_SLEW) \
+	RECOVERY_MAX_LOAD=$(RECOVERY_MAX_LOAD) RECOVERY_MAX_FANOUT=$(RECOVERY_MAX_FANOUT) \
+	RECOVERY_EXCLUDED=$(RECOVERY_EXCLUDED_$(1))
+
 # slice ECO
 # The frozen routed slice with the updated kit's cells, RC and rules. Only
 # the cells that the ECO adds or resizes move, and only their nets are routed
@@ -71,10 +95,12 @@ SLICE_ECO_ENV = $(SLICE_ROUTE_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_L
 	LIB_FILES='$(call eco_liberty,slow_1p08V_125C) $(BANK_LIB_SLOW)' \
 	FAST_LIB_FILES='$(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST)' \
 	ECO_INPUT=$(SLICE_ECO_INPUT) RESULTS_DIR=$(SLICE_ECO) REPORTS_DIR=$(SLICE_ECO)/reports \
-	BANNED_CELLS='$(KIT_ECO_BANNED)'
+	BANNED_CELLS='$(KIT_ECO_BANNED)' $(call recovery_env,vbf_slice)
+SLICE_ECO_SCRIPTS := flow/eco/slice_eco.tcl flow/eco/common.tcl flow/eco/recover.tcl tools/pnr_hooks.tcl \
+	$(RECOVERY_EXCLUDED_vbf_slice)
 
-$(SLICE_ECO)/stamps/eco: $(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl flow/eco/common.tcl FORCE
-	$(call stamp,$(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) flow/eco/slice_eco.tcl flow/eco/common.tcl,$(SLICE_ECO_ENV))
+$(SLICE_ECO)/stamps/eco: $(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) $(SLICE_ECO_SCRIPTS) FORCE
+	$(call stamp,$(SLICE_ECO_INPUT) $(SLICE_ECO_COMMON) $(SLICE_ECO_SCRIPTS),$(SLICE_ECO_ENV))
 $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.def $(SLICE_ECO)/final.v $(SLICE_ECO)/split_instances.txt &: $(SLICE_ECO)/stamps/eco
 	@mkdir -p $(SLICE_ECO)/logs $(SLICE_ECO)/reports
 	env $(SLICE_ECO_ENV) $(PNR_RUN) flow/eco/slice_eco.tcl 2>&1 | tee $(SLICE_ECO)/logs/eco.log
@@ -305,10 +331,13 @@ TOP_ECO_ENV = $(TOP_ROUTED_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_LEF)
 	SLICE_LEF=$(SLICE_ECO_ABSTRACT)/vbf_slice.lef ECO_INPUT=$(TOP_ECO_INPUT) \
 	RESULTS_DIR=$(TOP_ECO) REPORTS_DIR=$(TOP_ECO)/reports BANNED_CELLS='$(KIT_ECO_BANNED)' \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ANTENNA_DIODE=$(TOP_DIODE) \
-	SHORTCUT_PINS='$(TOP_ECO_SHORTCUT_PINS)' SHORTCUT_REACH=$(TOP_ECO_SHORTCUT_REACH)
+	SHORTCUT_PINS='$(TOP_ECO_SHORTCUT_PINS)' SHORTCUT_REACH=$(TOP_ECO_SHORTCUT_REACH) \
+	$(call recovery_env,vbf_top)
+TOP_ECO_SCRIPTS := flow/eco/top_eco.tcl flow/eco/common.tcl flow/eco/recover.tcl tools/pnr_hooks.tcl \
+	$(RECOVERY_EXCLUDED_vbf_top)
 
-$(TOP_ECO)/stamps/eco: $(TOP_ECO_INPUT) $(TOP_ECO_COMMON) flow/eco/top_eco.tcl flow/eco/common.tcl FORCE
-	$(call stamp,$(TOP_ECO_INPUT) $(TOP_ECO_COMMON) flow/eco/top_eco.tcl flow/eco/common.tcl,$(TOP_ECO_ENV))
+$(TOP_ECO)/stamps/eco: $(TOP_ECO_INPUT) $(TOP_ECO_COMMON) $(TOP_ECO_SCRIPTS) FORCE
+	$(call stamp,$(TOP_ECO_INPUT) $(TOP_ECO_COMMON) $(TOP_ECO_SCRIPTS),$(TOP_ECO_ENV))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/split_instances.txt &: $(TOP_ECO)/stamps/eco
 	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
 	env $(TOP_ECO_ENV) $(PNR_RUN) flow/eco/top_eco.tcl 2>&1 | tee $(TOP_ECO)/logs/eco.log
@@ -392,11 +421,7 @@ signoff-eco:
 RECOVERY_REPORTS := $(BUILD)/recovery
 RECOVERY_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/vbf_slice_eco
 RECOVERY_SIGNOFF_vbf_top ?= $(BUILD)/signoff/vbf_top_eco
-RECOVERY_SETUP_GUARD := 0.5
 RECOVERY_HOLD_GUARD := 0.05
-RECOVERY_MAX_SLEW := 0.6
-RECOVERY_MAX_LOAD := 0.3
-RECOVERY_MAX_FANOUT := 8
 # The top's cell area must fall by about 6,700 um2 to meet the placement
 # utilization window; the slice is inside it.
 RECOVERY_TARGET_vbf_slice := 0
@@ -443,3 +468,14 @@ recovery-candidates:
 	@mkdir -p $(RECOVERY_REPORTS)
 	$(call recovery_level,vbf_slice)
 	$(call recovery_level,vbf_top)
+
+# exclusion lists of the recovery
+# Each level's list takes in the changes that missed a guard on the final
+# route of its last ECO run; the ECO then runs again without them.
+.PHONY: recovery-exclusions
+recovery-exclusions:
+	@$(call need,$(foreach level,$(ECO_LEVELS),$(call eco_dir,$(level))/reports/recovery_failed.txt),2)
+	$(foreach level,$(ECO_LEVELS),{ head -n 2 $(RECOVERY_EXCLUDED_$(level)); \
+	  { grep -v '^#' $(RECOVERY_EXCLUDED_$(level)); cat $(call eco_dir,$(level))/reports/recovery_failed.txt; } \
+	  | sort -u; } > $(RECOVERY_EXCLUDED_$(level)).new && mv $(RECOVERY_EXCLUDED_$(level)).new $(RECOVERY_EXCLUDED_$(level)) &&) true
+	@wc -l $(foreach level,$(ECO_LEVELS),$(RECOVERY_EXCLUDED_$(level)))

@@ -5,6 +5,8 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/recover.tcl
+source tools/pnr_hooks.tcl
 
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
@@ -47,14 +49,22 @@ set splits [split_a221oi $results/split_instances.txt]
 puts "eco: $splits a221oi cells split"
 global_connect
 
+# area recovery on the frozen wires
+# Every net but the split ones still has its routed wires, so the recovery
+# is judged on their extraction with the updated rules.
+recover_area core_clk $::env(RECOVERY_EXCLUDED) $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # repair under the new RC
-# The split nets get their global routes before the estimate.
+# The split and merged nets get their global routes before the estimate.
 global_route -end_incremental
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage_timing $reports eco_swapped
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+# Setup repair changes cells on failing paths alone. Its sizing of every
+# cell for slack and area would give back recovered area and speed up paths
+# that hold repair then pads.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -few_cells
 repair_hold
 
 # legalize and route again
@@ -98,4 +108,11 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_bank_clock $reports/final_clock.rpt
 report_stage_timing $reports final
 report_design_area > $reports/final_area.rpt
+set data_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] eq "core_clk"} continue
+  set port
+}]
+recovery_report $reports/recovery.rpt $reports/recovery_failed.txt [dict create \
+  "input ports to registers" [list -from $data_inputs] \
+  "registers to output ports" [list -to [all_outputs]]]
 puts "eco: banned cells $banned_before before, $banned_after after"

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(SLICE_FLOW_DIR)/clock_report.tcl
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/recover.tcl
+source tools/pnr_hooks.tcl
 
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
@@ -29,50 +31,6 @@ foreach name $slices {
 }
 puts "eco: [llength $slices] slices on the ECO slice abstract"
 
-# clock trees
-# Every cell from the clock ports to the register, bank and slice clock pins,
-# traced forward; a clock gate is followed from its clock pin alone.
-proc clock_tree {} {
-  set block [ord::get_db_block]
-  set cells [dict create]
-  set nets [dict create]
-  set queue {}
-  foreach port {core_clk host_clk} {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[dict exists $nets [$net getName]]} {
-      continue
-    }
-    dict set nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[string match *lgcp* [$master getName]]} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} {
-          continue
-        }
-      } elseif {[$master isSequential]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          dict set cells [$inst getName] [[$inst getMaster] getName]
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return [list $cells [dict keys $nets]]
-}
-
 # frozen state
 remove_fillers
 set frozen_masters [master_counts]
@@ -84,7 +42,7 @@ set frozen_nets [net_state]
 
 # The trees hold no banned cell and stay as they are: their cells and nets
 # are kept from every repair.
-lassign [clock_tree] tree_cells tree_nets
+lassign [clock_tree {core_clk host_clk}] tree_cells tree_nets
 set tree_banned [dict filter $tree_cells script {name master} { expr {$master in $::env(BANNED_CELLS)} }]
 set out [open $reports/eco_clock_tree.rpt w]
 puts $out "clock tree cells [dict size $tree_cells], nets [llength $tree_nets], banned cells [dict size $tree_banned]"
@@ -211,6 +169,11 @@ foreach name $::env(SHORTCUT_PINS) {
   puts "eco: $name moved from [$old_net getName] to [$new_net getName]"
 }
 
+# area recovery on the frozen wires
+# Every net but the split and moved ones still has its routed wires, so the
+# recovery is judged on their extraction with the updated rules.
+recover_area {core_clk host_clk} $::env(RECOVERY_EXCLUDED) $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # setup, slew and capacitance under the new RC
 # Hold waits for the extracted wires: on global routes the accumulator's
 # branch of the tree reads later than it comes out, and hold repair there
@@ -305,4 +268,13 @@ report_checks -to [get_pins u_slice*/fe_*] -path_delay min -scene fast -group_pa
   -digits 3 > $reports/final_fe_hold.rpt
 report_design_area > $reports/final_area.rpt
 write_spef $results/final.spef
+set slice_inputs [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]
+set slice_inputs [lmap pin $slice_inputs {
+  if {[string match */core_clk [get_full_name $pin]]} continue
+  set pin
+}]
+set slice_outputs [get_pins -of_objects [get_cells u_slice*] -filter "direction == output"]
+recovery_report $reports/recovery.rpt $reports/recovery_failed.txt [dict create \
+  "top's share into the slices" [list -to $slice_inputs] \
+  "top's share from the slices" [list -from $slice_outputs]]
 puts "eco: banned cells $banned_before before, $banned_after after"

@@ -1,0 +1,2 @@
+# Area-recovery changes excluded from the ECO of vbf_slice, one first cell a line.
+# Written by make recovery-exclusions from the failed list of the last ECO run.
