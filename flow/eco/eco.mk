@@ -474,7 +474,8 @@ recovery-candidates:
 # route of its last ECO run; the ECO then runs again without them.
 .PHONY: recovery-exclusions
 recovery-exclusions:
-	@$(call need,$(foreach level,$(ECO_LEVELS),$(call eco_dir,$(level))/reports/recovery_failed.txt),2)
+	@for file in $(foreach level,$(ECO_LEVELS),$(call eco_dir,$(level))/reports/recovery_failed.txt); do \
+	  [ -f $$file ] || { echo "missing input: $$file"; exit 1; }; done
 	$(foreach level,$(ECO_LEVELS),{ head -n 2 $(RECOVERY_EXCLUDED_$(level)); \
 	  { grep -v '^#' $(RECOVERY_EXCLUDED_$(level)); cat $(call eco_dir,$(level))/reports/recovery_failed.txt; } \
 	  | sort -u; } > $(RECOVERY_EXCLUDED_$(level)).new && mv $(RECOVERY_EXCLUDED_$(level)).new $(RECOVERY_EXCLUDED_$(level)) &&) true
