@@ -41,3 +41,111 @@ fit" also keeps 0.05 ns of hold at fast, 0.6 ns of slew, 0.3 pF of load
 and the library's fanout limit of 8. Setup binds little: most repair
 buffers split a fanout or a long wire, and removing one breaks the fanout
 or slew limit. In the slice 84 candidates fit every limit (684 um2).
+
+Recovery in the ECO
+-------------------
+
+Both ECO scripts now run the recovery after the swaps and splits and before
+their repairs (``flow/eco/recover.tcl``). The frozen layout is routed, so
+every net but the split ones still has its wires: the step extracts them
+with the updated rules and tries the candidates in a fixed order (repair
+buffers, load and slew buffers, inverter pairs, oversized cells, each by
+name). A change is made, timed and kept only if every pin of it keeps
+0.5 ns of setup plus the flow's offset to sign-off's max RC (0.34 ns at the
+top, 0.10 ns in the slice, the worst over sign-off's own worst endpoints),
+hold keeps 0.13 ns or loses nothing, slew stays under 0.6 ns at the pins
+and at the loads' outputs, the load under 0.3 pF and the fanout at 8 at
+most. Buffers go through ``remove_buffers`` by name, inverter pairs are
+collapsed by database edits and sizes change through ``replace_cell``. The
+protected cells and nets are marked don't-touch for the step and released
+after it.
+
+Two effects of the first attempts shaped the step. The extraction rules,
+once read, change the estimates that the later repairs see, so the whole
+trial is taken back and the kept changes are made again. The repairs then
+judge slew on global routes, which read more wire capacitance than the
+extraction, and ``repair_design`` buffered 466 nets again. The kept
+changes are therefore estimated on global routes once more, and those
+whose net the repair would buffer again are dropped. ``repair_timing
+-setup`` takes ``-few_cells`` in the slice, where its sizing of every cell
+for slack and area upsized 60 cells and cost hold buffers; at the top the
+option brought 380 hold buffers on global routes and was left out. A
+change that misses a guard on the final route goes to the level's
+exclusion list (``make recovery-exclusions``); 24 oversized cells and
+rebuffers of the top were excluded after the first clean run.
+
+Each level writes ``reports/recovery.rpt``. For the top, on commit
+``4e0bb71`` (``make eco-slice views-slice-eco eco-top``)::
+
+   class                    considered  accepted  freed um2  rejected, by reason
+   repair buffers                 2260       422     3833.8  fanout 1204, hold 41, load 3, repaired on global routes 347, setup 85, slew 158
+   load and slew buffers           448        45      408.2  fanout 24, hold 1, repaired on global routes 98, setup 47, slew 233
+   inverter pairs                  882        88      645.9  changed 2, fanout 218, gone 40, load 148, repaired on global routes 56, setup 174, slew 156
+   oversized cells                 457       309     1168.5  gone 2, repaired on global routes 16, setup 2, slew 128
+   total                          4047       864     6056.5
+   cell area before the recovery 503084.1 um2, after it 497027.7 um2, final 499694.8 um2
+     worst setup slack through changed nets    0.846 ns (sign-off estimate 0.506 ns)
+     worst hold slack through changed nets     0.144 ns
+     changes that miss a guard                     0
+     hold into the bank pins, slow             0.884 ns
+     hold into the bank pins, fast             0.394 ns
+     top's share into the slices  setup slow    0.324 ns
+     top's share into the slices  hold  fast    0.157 ns
+     top's share from the slices  setup slow     0.91 ns
+     top's share from the slices  hold  fast    0.339 ns
+
+The paths into the slices are those of the ECO before the recovery, since
+their nets are protected: the worst is still ``scan_en`` into
+``u_slice0/scan_en``, 0.324 ns on the flow's extraction. In the slice 51
+of 741 candidates were kept (404.6 um2), and every guard holds (setup
+through changed nets 0.651 ns, bank hold 0.957 and 0.390 ns).
+
+Results
+-------
+
+Utilization is the frozen placed cell area plus the ECO's final cell area
+less the frozen final cell area (fill and decap left out), over the rows,
+computed by a short script of ours on ``7_dpl.odb`` and both ``final.odb``
+files (the project's check for this measure is not written yet):
+
+=================== ============= ============= ============= =============
+Level               ECO before    attempt 1     attempt 2     attempt 3
+=================== ============= ============= ============= =============
+top, final area     505,100 um2   499,045 um2   499,341 um2   499,695 um2
+top, utilization    57.82%        57.08%        57.12%        57.16%
+slice, utilization  56.65%        56.57%        56.57%        56.57%
+=================== ============= ============= ============= =============
+
+Attempt 1 tried the changes on extraction alone (the 466 nets buffered
+again and 380 hold buffers of ``-few_cells`` at the top, five changes
+missing the setup guard); attempt 2 dropped the changes over the slew limit
+on global routes; attempt 3, the committed step, also drops those that the
+slew repair buffers again and excludes the 24 that missed a guard. The top
+stays 0.16 points over the window's 57%: about 1,300 um2 more must go.
+
+What limits it: the library's fanout limit of 8 (1,204 repair buffers split
+a fanout), the protected cones (2,171 ``rebuffer`` cells lie between the
+slice pins and their registers and 528 in the bank cones), and the slew
+repair on global routes, which buffers 512 more merged nets again.
+
+Checks on the layouts of ``4e0bb71``:
+
+=========================================== ==================== ====================
+Check                                       ECO before           after the recovery
+=========================================== ==================== ====================
+``make equiv-slice-eco``                    proved               proved
+``make equiv-top-eco``                      proved               proved
+``make check-eco-except``                   321 and 554 points   321 and 554 points
+slice setup, sign-off slow                  +0.667 ns            +0.646 ns
+slice hold, sign-off fast                   +0.070 ns            +0.072 ns
+top setup, sign-off slow                    +0.157 ns            +0.150 ns
+top hold, sign-off fast                     +0.065 ns            +0.063 ns
+top setup / hold, typical                   +1.421 / +0.180 ns   +1.415 / +0.182 ns
+=========================================== ==================== ====================
+
+The sign-off figures after the recovery come from ``signoff run
+signoff/vbf_slice_eco.toml --only parasitics,corners,slack,electrical -j 4``
+and the same for the top (SIGNOFF PARTIAL, every item of the four checks
+passed), worst of the three modes. Both detailed routes came out with no
+marker, antenna violation or wiring fault, and the top's clock trees as
+frozen.
