@@ -141,11 +141,18 @@ slice hold, sign-off fast                   +0.070 ns            +0.072 ns
 top setup, sign-off slow                    +0.157 ns            +0.150 ns
 top hold, sign-off fast                     +0.065 ns            +0.063 ns
 top setup / hold, typical                   +1.421 / +0.180 ns   +1.415 / +0.182 ns
+standard-cell power, full load              87.923 mW            87.906 mW
+standard-cell power, idle                   10.588 mW (12.0%)    10.588 mW (12.0%)
 =========================================== ==================== ====================
 
 The sign-off figures after the recovery come from ``signoff run
 signoff/vbf_slice_eco.toml --only parasitics,corners,slack,electrical -j 4``
 and the same for the top (SIGNOFF PARTIAL, every item of the four checks
-passed), worst of the three modes. Both detailed routes came out with no
+passed), worst of the three modes. Power is ``make check-power-eco`` on the
+gate-level activity of the workload and idle runs at the typical corner;
+the check extracts the ECO layouts itself at nominal RC and does not read
+sign-off's parasitics, so the folders of the ``--only`` runs change
+nothing there. The "before" column is the release run's. The recovered
+cells were off the clock trees, so full load falls by 0.017 mW only. Both detailed routes came out with no
 marker, antenna violation or wiring fault, and the top's clock trees as
 frozen.
