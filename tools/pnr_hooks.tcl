@@ -27,3 +27,9 @@ proc change_keep {} {
 proc change_undo {} {
   end_trial -undo
 }
+
+# setup repair that changes only the cells of failing paths, where the plain
+# repair also resizes cells on paths that met
+proc repair_setup_failing {margin} {
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -few_cells
+}
