@@ -323,7 +323,7 @@ TOP_ECO_HOLD_MARGIN := 0.05
 # within reach, which takes the last stages off the top's worst setup path.
 TOP_ECO_SHORTCUT_PINS := u_slice0/scan_en u_slice1/scan_en u_slice2/scan_en u_slice3/scan_en
 TOP_ECO_SHORTCUT_REACH := 300
-TOP_ECO_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/figures.tcl $(SLICE_FLOW)/clock_report.tcl $(TOP_SDC) \
+TOP_ECO_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/figures.tcl $(TOP_FLOW)/shortcut.tcl $(SLICE_FLOW)/clock_report.tcl $(TOP_SDC) \
 	$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(KIT_ECO_FILES) $(SLICE_ECO_VIEWS)
 TOP_ECO_ENV = $(TOP_ROUTED_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_LEF) SC_LEF=$(ECO_CELL_LEF) \
 	LIB_FILES='$(eco_view_libs_slow) $(SLICE_ECO_ABSTRACT)/vbf_slice_slow.lib' \

@@ -64,7 +64,7 @@ repair_design
 # Setup repair changes cells on failing paths alone. Its sizing of every
 # cell for slack and area would give back recovered area and speed up paths
 # that hold repair then pads.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -few_cells
+repair_setup_failing $::env(SETUP_MARGIN)
 repair_hold
 
 # legalize and route again

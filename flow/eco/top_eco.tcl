@@ -92,82 +92,11 @@ puts "eco: $splits a221oi cells split"
 global_connect
 
 # broadcast pins on shorter chains
-# The scan_en tree reaches the slices through long chains of inverters and
-# buffers, the last stages of which drive little more than the slice pin. A
-# pin named in SHORTCUT_PINS is moved to the earliest net of its chain that
-# carries its polarity and whose driver lies within SHORTCUT_REACH microns of
-# it, with the antenna diode beside it; the stages it leaves keep their other
-# loads.
-proc chain_source {pin reach} {
-  set block [ord::get_db_block]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set limit [expr {round($reach * $::dbu)}]
-  set net [$pin getNet]
-  set best $net
-  set inverted 0
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [$driver isDoNotTouch]} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
-      break
-    }
-    set input [[$driver findITerm A] getNet]
-    if {$kind eq "inv"} {
-      set inverted [expr {!$inverted}]
-    }
-    set driver_box [$driver getBBox]
-    set upstream [lindex [$input getITerms] 0]
-    foreach iterm [$input getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-        set upstream $iterm
-      }
-    }
-    set source_box [[$upstream getInst] getBBox]
-    set distance [expr {abs([$source_box xMin] - $pin_x) + abs([$source_box yMin] - $pin_y)}]
-    if {$distance > $limit} {
-      break
-    }
-    set net $input
-    if {!$inverted} {
-      set best $net
-    }
-  }
-  return $best
-}
-
-foreach name $::env(SHORTCUT_PINS) {
-  lassign [split $name /] inst_name pin_name
-  set pin [[$block findInst $inst_name] findITerm $pin_name]
-  set old_net [$pin getNet]
-  set new_net [chain_source $pin $::env(SHORTCUT_REACH)]
-  if {$new_net eq $old_net} {
-    continue
-  }
-  set box [$pin getBBox]
-  foreach iterm [$old_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
-      lassign [$inst getLocation] x y
-      if {abs($x - [$box xMin]) < round(10 * $dbu)} {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-    }
-  }
-  $pin disconnect
-  $pin connect $new_net
-  puts "eco: $name moved from [$old_net getName] to [$new_net getName]"
-}
+# The frozen top's global route already takes each slice's scan_en pin to the
+# earliest stage of its chain within reach, so this moves a pin only where
+# the frozen chain has changed since.
+source $::env(FLOW_DIR)/shortcut.tcl
+shorten_pin_chains $::env(SHORTCUT_PINS) $::env(SHORTCUT_REACH) $::env(ANTENNA_DIODE)
 
 # area recovery on the frozen wires
 # Every net but the split and moved ones still has its routed wires, so the
@@ -183,7 +112,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage_timing $reports eco_swapped
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+# Setup repair changes cells on failing paths alone. Its sizing of every
+# cell for slack and area would give back the recovered area.
+repair_setup_failing $::env(SETUP_MARGIN)
 
 # legalize and route again
 legalize_changed $frozen_instances
