@@ -123,9 +123,9 @@ On the rebuilt layouts, with the configurations and constraints of commit
 =========== ================ ======= ==============================================
 Level       Run (UTC)        Verdict Figures
 =========== ================ ======= ==============================================
-vbf_slice   19:52 to 20:19   PASS    29 passed; setup +1.371 ns, hold +0.085 ns,
+vbf_slice   19:52 to 20:20   PASS    29 passed; setup +1.371 ns, hold +0.085 ns,
                                      cell area 355,129 um2, 51.56 mW
-vbf_top     20:19 to 20:55   PASS    30 passed; setup +0.241 ns, hold +0.077 ns,
+vbf_top     20:20 to 20:51   PASS    30 passed; setup +0.241 ns, hold +0.077 ns,
                                      cell area 490,538 um2, 234.8 mW
 =========== ================ ======= ==============================================
 
