@@ -2,64 +2,64 @@ name,figure,value
 vbf_slice,bench_idle_end_ns,63327
 vbf_slice,bench_idle_start_ns,3335
 vbf_slice,bench_pass_cycles,32804
-vbf_slice,cell_area_um2,353383
+vbf_slice,cell_area_um2,355129
 vbf_slice,core_area_um2,1.72397e+06
 vbf_slice,die_area_um2,1.73174e+06
 vbf_slice,excepted_endpoints,96
 vbf_slice,exceptions,5
-vbf_slice,hold_slack_ns,0.095018
+vbf_slice,hold_slack_ns,0.085269
 vbf_slice,max_delays_ns,40
 vbf_slice,period_ns,10
-vbf_slice,power_mw,51.2384
-vbf_slice,setup_slack_ns,1.53152
+vbf_slice,power_mw,51.5575
+vbf_slice,setup_slack_ns,1.37053
 vbf_slice,synth_cells,13858
 vbf_slice,timed_endpoints,29051
-vbf_slice,wire_length_um,1.03349e+06
+vbf_slice,wire_length_um,1.02798e+06
 vbf_slice_eco,bench_idle_end_ns,63327
 vbf_slice_eco,bench_idle_start_ns,3335
 vbf_slice_eco,bench_pass_cycles,32804
-vbf_slice_eco,cell_area_um2,361396
+vbf_slice_eco,cell_area_um2,362797
 vbf_slice_eco,core_area_um2,1.72397e+06
 vbf_slice_eco,die_area_um2,1.73174e+06
 vbf_slice_eco,excepted_endpoints,96
 vbf_slice_eco,exceptions,5
-vbf_slice_eco,hold_slack_ns,0.069566
+vbf_slice_eco,hold_slack_ns,0.096477
 vbf_slice_eco,max_delays_ns,40
 vbf_slice_eco,period_ns,10
-vbf_slice_eco,power_mw,51.9006
-vbf_slice_eco,setup_slack_ns,0.666727
+vbf_slice_eco,power_mw,51.9724
+vbf_slice_eco,setup_slack_ns,0.747739
 vbf_slice_eco,synth_cells,14345
 vbf_slice_eco,timed_endpoints,29051
-vbf_slice_eco,wire_length_um,1.0414e+06
+vbf_slice_eco,wire_length_um,1.0364e+06
 vbf_top,bench_idle_end_ns,63327
 vbf_top,bench_idle_start_ns,3335
 vbf_top,bench_pass_cycles,32804
-vbf_top,cell_area_um2,491358
+vbf_top,cell_area_um2,490538
 vbf_top,core_area_um2,9.2412e+06
 vbf_top,die_area_um2,9.34987e+06
 vbf_top,excepted_endpoints,5684
 vbf_top,exceptions,9
-vbf_top,hold_slack_ns,0.098124
+vbf_top,hold_slack_ns,0.076616
 vbf_top,max_delays_ns,70
 vbf_top,period_ns,10
-vbf_top,power_mw,232.913
-vbf_top,setup_slack_ns,0.069965
+vbf_top,power_mw,234.811
+vbf_top,setup_slack_ns,0.241118
 vbf_top,synth_cells,20350
 vbf_top,timed_endpoints,46087
-vbf_top,wire_length_um,2.59124e+06
+vbf_top,wire_length_um,2.60523e+06
 vbf_top_eco,bench_idle_end_ns,63327
 vbf_top_eco,bench_idle_start_ns,3335
 vbf_top_eco,bench_pass_cycles,32804
-vbf_top_eco,cell_area_um2,508377
+vbf_top_eco,cell_area_um2,501117
 vbf_top_eco,core_area_um2,9.2412e+06
 vbf_top_eco,die_area_um2,9.34987e+06
 vbf_top_eco,excepted_endpoints,5684
 vbf_top_eco,exceptions,9
-vbf_top_eco,hold_slack_ns,0.065127
+vbf_top_eco,hold_slack_ns,0.088003
 vbf_top_eco,max_delays_ns,70
 vbf_top_eco,period_ns,10
-vbf_top_eco,power_mw,236.155
-vbf_top_eco,setup_slack_ns,0.15688
+vbf_top_eco,power_mw,236.869
+vbf_top_eco,setup_slack_ns,0.230482
 vbf_top_eco,synth_cells,20507
 vbf_top_eco,timed_endpoints,46087
-vbf_top_eco,wire_length_um,2.61457e+06
+vbf_top_eco,wire_length_um,2.62451e+06
