@@ -274,6 +274,14 @@ the write staging (open from ``acq_open`` to the last write) and one clocks
 the lanes (open while ``acq_pass`` is high). ``test_mode`` forces every gate
 open.
 
+Clock slew. Both levels' constraints limit every clock path to 0.2 ns of
+transition in every mode (``set_max_transition -clock_path``). The value is
+the bank clock slew of the budgets below, which sets the bank's hold. A
+transition limit cannot be put on a pin in the constraints, so it binds the
+whole tree, and the tree builder works to it. The bank and register clock
+pins keep well inside it. The longest trunk wires of the top do not (run
+record "Clock slew limit and the kit's Liberty").
+
 Crossings. The host link crosses between the clocks through two asynchronous
 FIFOs with Gray-coded pointers and two-flop synchronizers (``vbf_sync``). No
 other signal crosses, apart from the resets.
@@ -334,6 +342,12 @@ and ``scan_out`` ports directly. The top has 8 chains of its own on
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz.
+
+``scan_en`` stays free in ``func`` and ``idle``, so its path into the slices
+is timed at 10 ns against its 6.0 ns budget. The slices capture it on their
+early clock, which leaves the top's buffer tree about 1 ns. The top therefore
+drives each slice's ``scan_en`` pin from the earliest stage of the tree
+within 300 um of it that has the right polarity.
 
 Floorplan
 ---------
@@ -505,7 +519,7 @@ slice output delay, ``sum_``                      6.0 ns                        
 boundary paths, slack at freeze (slow)            at least 0.4 ns                  as above
 boundary paths, flat hold (fast, min RC)          at least 0.05 ns, every mode     flat timing across the hierarchy
 bank clock lead over the mean flop arrival        1.0 to 1.5 ns at slow,           sign-off timing, bank paths in
-                                                  clock slew at most 0.2 ns        the run records
+                                                  clock slew at most 0.2 ns        the run records, clock-pin slew
 bank read path and hold into the bank             at least 0.3 ns, every corner    as above
 hold cells                                        under 4% of cell area frozen,    hold-buffer area
                                                   under 10% after the ECO
@@ -693,6 +707,8 @@ layouts against the same boundary hold margin (0.05 ns). A pad that the
 ``fe_`` hold might need goes on the top's ``fe_`` nets at their port
 buffers, which leaves the clock trees alone.
 
+The frozen levels are signed off on the kit's own Liberty of each corner,
+on which they are synthesized and repaired and their views are written.
 Each ECO level is signed off on the updated kit: its platform LEF and its
 corner Liberty are the updated ones, so a layout that kept a banned cell
 cannot be read. Sign-off compares the final layout with the frozen one, which
@@ -712,8 +728,30 @@ the sequencer's wait counter unchanged. The list is generated, and a check
 fails when it no longer equals the trace.
 
 The utilization target is one of placement, and the ECO does not place
-again. The ECO design is judged on the frozen placement with each banned
-cell counted as the cells that take its place: ``inv_1`` and ``buf_1`` as
-their ``_2`` twins, 1.33 and 1.25 times their area, and ``a221oi_1`` as its
-two parts. The routed layouts' utilization is reported without a limit, as
-for the frozen design.
+again. A level's ECO utilization is its frozen placed cell area plus the
+standard-cell area that the ECO adds, over the frozen placement's rows. The
+added area is the cell area of the ECO's final layout less that of the
+frozen final layout, each read on the LEF it was built on, with fill, decap
+and tap cells left out, so every swap, split, resize, added or removed
+buffer, antenna diode and tie cell counts. The routed layouts' utilization
+is reported without a limit, as for the frozen design.
+
+Area recovery. The swaps take the top about 2 points up, and the
+kit's ``buf_2`` and ``inv_2`` cannot be made smaller, so each ECO takes out
+area after the swaps and splits and before its repairs. It removes timing
+repair buffers, load and slew buffers and inverter pairs, and downsizes
+cells, one change at a time in a fixed order. The frozen layout is routed,
+so a change is timed on extracted wires with the updated rules, at its
+driver and at every load of the net that it merges. It is kept only if
+every path through it keeps 0.5 ns of setup at slow beyond the flow's
+measured offset to sign-off's maximum RC (0.34 ns at the top, 0.10 ns in
+the slice), hold keeps 0.13 ns or loses nothing, and slew, load and fanout
+stay within 0.6 ns, 0.3 pF and 8. A change whose net the slew repair on
+global routes would buffer again is dropped. Fanout buffers, port buffers,
+the ``fe_`` band, the clock trees, tie cells, the cones into and out of the
+bank pins and the cones between the ports or slice pins and their
+registers are not touched, so the bank hold budget and the top's share of
+the slice-boundary budgets stay as they were. The setup repair that follows
+changes only the cells of failing paths, since a repair that resizes every
+cell would give the area back. A change that misses a guard after the final
+route is excluded by name in the next run (``make recovery-exclusions``).
