@@ -86,6 +86,13 @@ check-flat-timing-bad: $(FLAT_SIGNOFF_FILES)
 	  $(FLAT_MARGINS) --margin fe=1.0 --basis 'margin of 1 ns' > $(CHECKS_BAD)/flat_timing/margin.log 2>&1; then \
 	  echo "flat timing passed an fe_ hold margin of 1 ns"; exit 1; fi
 	@grep -m 1 '^FAIL flat func fast fe' $(CHECKS_BAD)/flat_timing/margin.log | sed 's/^/fails as expected: /'
+	{ cat $(TOP_SDC); echo 'set_false_path -from [get_ports {fe_data[0]}]'; } > $(CHECKS_BAD)/flat_timing/vbf_top_cut.sdc
+	@mkdir -p $(CHECKS_BAD)/flat_timing/cut
+	@$(call flat_run,flat,func,fast,$(CHECKS_BAD)/flat_timing/cut,$(CHECKS_BAD)/flat_timing/vbf_top_cut.sdc,signoff_spef)
+	@if python3 scripts/flat_timing_summary.py $(CHECKS_BAD)/flat_timing/cut/flat_func_fast.tsv --views flat --modes func \
+	  --corners fast $(FLAT_MARGINS) --basis 'one fe_ port cut' > $(CHECKS_BAD)/flat_timing/cut.log 2>&1; then \
+	  echo "flat timing passed an fe_ port that reaches no register"; exit 1; fi
+	@grep -m 1 'fe_ ports reach a register' $(CHECKS_BAD)/flat_timing/cut.log | sed 's/^/fails as expected: /'
 
 # flat timing after the kit-update ECO
 # The same runs on the ECO levels' sign-off netlists and parasitics, with the

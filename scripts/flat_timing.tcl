@@ -145,10 +145,17 @@ foreach {class selector} $classes {
     puts $text
 
     # every fe_ port reaches a register of its own
+    # A sample register behind an enable also takes fe_strobe, whose path can
+    # be the worst one into it, so each port is traced on its own.
     if {$class eq "fe" && $side eq "min"} {
-      set starts [lsort -unique [lmap path_end $ends { get_full_name [[[$path_end path] start_path] pin] }]]
-      puts "FE_PORTS [llength $fe_ports] [llength $starts]"
-      puts $table [join [list $view $mode $corner fe_ports count [llength $fe_ports] [llength $starts] - - - -] \t]
+      set reached 0
+      foreach port $fe_ports {
+        if {[llength [find_timing_paths -from $port -path_delay min]] > 0} {
+          incr reached
+        }
+      }
+      puts "FE_PORTS [llength $fe_ports] $reached"
+      puts $table [join [list $view $mode $corner fe_ports count [llength $fe_ports] $reached - - - -] \t]
     }
   }
 }
