@@ -119,18 +119,15 @@ modes, on an unresolved SDC and on an SDC that names a register that the
 netlist lacks.
 
 The views and the resolved constraints use the kit's Liberty (revision
-0.1.4), as the flow does, and the ECO levels use the updated kit made from
-it. The frozen levels' sign-off reads the Liberty of the kit's OpenROAD
-platform (revision 0.1.3), which gives more slack. Read back by
-``make handoff``, the ECO levels give their sign-off's worst slack in
-``func`` to within 1 ps (top +0.157 ns setup and +0.065 ns hold, slice
-+0.667 and +0.071 ns against +0.070 ns). The frozen slice gives +1.199 and
-+0.068 ns, where its sign-off run gave +1.532 and +0.095 ns. The frozen top
-gives -0.017 ns of setup and +0.071 ns of hold, where its sign-off run gave
-+0.070 and +0.098 ns. Note that with the kit's Liberty the frozen top misses
-setup on one path, ``scan_en`` into ``u_slice0``, which the ECO brought to
-+0.157 ns (run record "Top level, kit-update ECO"). The run record "Flat
-timing on sign-off's parasitics" compares the two releases.
+0.1.4), as the flow and the frozen levels' sign-off do, and the ECO levels
+use the updated kit made from it. Read back by ``make handoff``, every
+level gives its sign-off's worst slack in ``func``: frozen slice +1.371 ns
+of setup and +0.085 ns of hold, frozen top +0.241 and +0.077 ns, ECO slice
++0.748 and +0.094 ns (sign-off +0.096 ns), ECO top +0.230 and +0.088 ns.
+Before release 1.1 the frozen levels were signed off on the OpenROAD
+platform's Liberty (revision 0.1.3), which gave more slack, and on the
+kit's the frozen top missed setup by 0.017 ns on ``scan_en`` into
+``u_slice0`` (run record "Clock slew limit and the kit's Liberty").
 
 Budgets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,21 +383,24 @@ Figure                          Value                          Source
 =============================== ============================== ==============================
 block outline                   4,324.32 x 2,162.16 um         outline at RTL freeze
 slice outline                   1,027.20 x 1,685.88 um         outline at RTL freeze
-placed cells                    72,438 (four slices and top)   sign-off of the routed top
-power at full load              232.9 mW, of which 207.6 mW    sign-off, workload run,
-                                in the top's banks and slices  typical corner
-idle standard-cell power        12.2% of full load             gate-level activity of the
+placed cells                    28,677 at the top, 18,305 in   sign-off of each level
+                                each slice
+power at full load              234.8 mW                       sign-off, workload run,
+                                                               typical corner
+idle standard-cell power        11.9% of full load             gate-level activity of the
                                                                routed netlists, typical
                                                                corner
-static IR drop                  0.47% (top), 0.03% (slice)     sign-off of each level
+static IR drop                  0.48% (top), 0.03% (slice)     sign-off of each level
 scan chain lengths              99 to 502 flops, 42 chains     scan shift check
 timing at the ports             budgets above, met             sign-off of each level
 =============================== ============================== ==============================
 
-The figures are those of the frozen layouts of commit ``2318f92``, as the
-clean-checkout sign-off of commit ``87512e9`` rebuilt them (run record
-"Closure of the frozen design"), where both levels give SIGNOFF PASS. The
-design after the ECO gives SIGNOFF PASS at both levels too (run record "ECO
-sign-off against the frozen start"). One of the project's own targets is
-missed after the ECO: the top's utilization, taken on its frozen placement
-with the updated kit's cells, is 57.4% against 52% +- 5 points.
+The figures are those of the frozen layouts rebuilt for release 1.1 under
+the clock-path slew limit, signed off on the kit's Liberty with SIGNOFF
+PASS at both levels (run record "Clock slew limit and the kit's Liberty").
+The design after the ECO gives SIGNOFF PASS at both levels too, with its
+utilization inside the window after area recovery (run record "Area
+recovery after the kit update"). One project target is missed at both
+versions: the clock slew on the top's longest trunk wires at the slow
+corner, up to 0.238 ns frozen against the 0.2 ns limit, while every register
+and bank clock pin keeps well inside it.

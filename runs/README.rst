@@ -23,6 +23,10 @@ top, kit-update ECO     bbcbcb2  sign-off, OPEN        +0.157     0.000      +0.
 slice ECO, frozen read  c97d880  sign-off, PASS        +0.667     0.000      +0.070     unknown    0          361,396
 top ECO, frozen read    c97d880  sign-off, PASS        +0.157     0.000      +0.065     unknown    0          508,377
 release, all four       a401ef8  sign-off, PASS four   +0.070     0.000      +0.065     unknown    0          as above
+slice, kit's Liberty    18928cc  sign-off, PASS        +1.371     0.000      +0.085     0          0          355,129
+top, kit's Liberty      18928cc  sign-off, PASS        +0.241     0.000      +0.077     0          0          490,538
+slice ECO, recovery     93c1857  sign-off, PASS        +0.748     0.000      +0.096     unknown    0          362,797
+top ECO, recovery       93c1857  sign-off, PASS        +0.230     0.000      +0.088     unknown    0          501,120
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -70,6 +74,14 @@ Records
   cells read only for the start, the points behind the ``a221oi`` splits
   traced and excepted, SIGNOFF PASS of both ECO levels, the utilization of
   the ECO design on its placement, and the release run.
+- Clock slew limit and the kit's Liberty (``clock-slew-liberty.rst``): the
+  frozen levels signed off on the kit's Liberty, the top's ``scan_en``
+  paths into the slices mended, the 0.2 ns clock-path limit that rebuilt
+  every layout, the top's trunk miss, and the whole runs of both frozen
+  levels.
+- Area recovery after the kit update (``eco-recovery.rst``): the candidate
+  report, the recovery step of both ECO levels and its attempts, and the
+  ECO levels' whole runs and checks on the rebuilt layouts.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

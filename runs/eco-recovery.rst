@@ -66,10 +66,11 @@ trial is taken back and the kept changes are made again. The repairs then
 judge slew on global routes, which read more wire capacitance than the
 extraction, and ``repair_design`` buffered 466 nets again. The kept
 changes are therefore estimated on global routes once more, and those
-whose net the repair would buffer again are dropped. ``repair_timing
--setup`` takes ``-few_cells`` in the slice, where its sizing of every cell
-for slack and area upsized 60 cells and cost hold buffers; at the top the
-option brought 380 hold buffers on global routes and was left out. A
+whose net the repair would buffer again are dropped. The slice's setup
+repair after the recovery changes only the cells of failing paths, where
+its sizing of every cell for slack and area upsized 60 cells and cost hold
+buffers; at the top that repair brought 380 hold buffers on global routes
+of the release layouts and was left out at first. A
 change that misses a guard on the final route goes to the level's
 exclusion list (``make recovery-exclusions``); 24 oversized cells and
 rebuffers of the top were excluded after the first clean run.
@@ -105,8 +106,9 @@ Results
 
 Utilization is the frozen placed cell area plus the ECO's final cell area
 less the frozen final cell area (fill and decap left out), over the rows,
-computed by a short script of ours on ``7_dpl.odb`` and both ``final.odb``
-files (the project's check for this measure is not written yet):
+computed by a short script on ``7_dpl.odb`` and both ``final.odb`` files
+before ``make check-utilization-eco`` took this measure (the project's check
+gives the same figures on the same layouts):
 
 =================== ============= ============= ============= =============
 Level               ECO before    attempt 1     attempt 2     attempt 3
@@ -117,7 +119,7 @@ slice, utilization  56.65%        56.57%        56.57%        56.57%
 =================== ============= ============= ============= =============
 
 Attempt 1 tried the changes on extraction alone (the 466 nets buffered
-again and 380 hold buffers of ``-few_cells`` at the top, five changes
+again and 380 hold buffers of the limited setup repair at the top, five changes
 missing the setup guard); attempt 2 dropped the changes over the slew limit
 on global routes; attempt 3, the committed step, also drops those that the
 slew repair buffers again and excludes the 24 that missed a guard. The top
@@ -156,3 +158,110 @@ nothing there. The "before" column is the release run's. The recovered
 cells were off the clock trees, so full load falls by 0.017 mW only. Both detailed routes came out with no
 marker, antenna violation or wiring fault, and the top's clock trees as
 frozen.
+
+On the rebuilt layouts
+----------------------
+
+The frozen layouts were then built again under the clock-path slew limit
+and with the top's ``scan_en`` fix (run record "Clock slew limit and the
+kit's Liberty"), and both ECOs with them, the recovery included and the
+exclusion lists emptied (``make eco-slice views-slice-eco eco-top``, commit
+``886007c``). The ECO top started at 57.28% without recovery. With it, the
+recovery freed 4,790 um2 at the top, but the final cell area came out only
+1,045 um2 below the ECO without recovery: the setup repair before the
+route, with WNS already at +0.344 ns against its 0.3 ns margin, resized 329
+cells (324 up) on paths that met. The fourth attempt (commit ``93c1857``)
+gives the top's setup repair the same limit to failing paths as the
+slice's. Hold padding stayed small here (57, 8 and 60 buffers in the three
+hold rounds)::
+
+   class                    considered  accepted  freed um2  rejected, by reason
+   repair buffers                 1816       195     1774.5  fanout 1257, hold 13, load 5, repaired on global routes 190, setup 10, slew 146
+   load and slew buffers           418        64      580.6  fanout 4, load 4, repaired on global routes 93, setup 31, slew 222
+   inverter pairs                  786        65      486.3  changed 5, fanout 225, gone 25, load 156, repaired on global routes 47, setup 107, slew 156
+   oversized cells                 668       460     1948.7  gone 10, repaired on global routes 36, setup 1, slew 161
+   total                          3688       784     4790.0
+   cell area before the recovery 501093.7 um2, after it 496303.7 um2, final 497851.4 um2
+     worst setup slack through changed nets    1.028 ns (sign-off estimate 0.688 ns)
+     worst hold slack through changed nets     0.159 ns
+     changes that miss a guard                     0
+     hold into the bank pins, slow             0.888 ns
+     hold into the bank pins, fast             0.406 ns
+     top's share into the slices  setup slow    0.333 ns
+     top's share into the slices  hold  fast    0.123 ns
+     top's share from the slices  setup slow    1.144 ns
+     top's share from the slices  hold  fast    0.282 ns
+
+The slice kept 54 of 747 candidates (419.1 um2), with setup through
+changed nets at 0.740 ns and bank hold at 1.004 and 0.402 ns. No change
+missed a guard at either level, so both exclusion lists are empty.
+``make check-utilization-eco`` then gives:
+
+=================== ================ ================ ================
+Level               frozen placed    ECO, no recovery ECO, recovered
+=================== ================ ================ ================
+slice               55.33%           56.64%           56.58%
+top                 55.4%            57.28%           56.75%
+=================== ================ ================ ================
+
+Both levels are inside the 52% +- 5 window. Both ECO netlists were proved
+equal to their frozen ones again (``make equiv-slice-eco equiv-top-eco``),
+``make check-eco-except`` matches 321 and 554 points, and sign-off's
+``--only frozen`` passed on both (321 and 554 changes allowed).
+
+Whole runs and checks of the recovered ECO
+------------------------------------------
+
+Both ECO levels were signed off whole on these layouts, with the
+configurations of commit ``93c1857``, one at a time under the project's
+lock and with ``--record``:
+
+=============== ================ ======= ==============================================
+Configuration   Run (UTC)        Verdict Figures
+=============== ================ ======= ==============================================
+vbf_slice_eco   20:57 to 21:23   PASS    30 passed; setup +0.748 ns, hold +0.096 ns,
+                                         cell area 362,797 um2, 51.97 mW
+vbf_top_eco     21:23 to 21:54   PASS    31 passed, levels reading the slice ECO's
+                                         PASS; setup +0.230 ns, hold +0.088 ns,
+                                         cell area 501,120 um2, 236.9 mW
+=============== ================ ======= ==============================================
+
+Sign-off read the top's worst path 0.10 ns later than the flow did
+(+0.230 ns against +0.333 ns), inside the 0.34 ns offset that the
+recovery allows for.
+
+``make checks-eco`` on the same layouts:
+
+=================================== ======================= =========================
+Check                               Frozen (release 1.1)    After the ECO
+=================================== ======================= =========================
+scan shift, chains                  8 and 42 pass           8 and 42 pass
+unknown control outputs after reset 0                       0 (netlists)
+issue to adder register             23 cycles               23 cycles (netlists)
+utilization                         55.33% and 55.4%        56.58% and 56.75%
+standard-cell power, full load      86.368 mW               88.568 mW
+standard-cell power, idle           10.290 mW (11.9%)       10.436 mW (11.8%)
+hold cells                          1.86% and 0.15%         2.30% and 0.26%
+summed IR drop, VDD and VSS         0.499% and 0.502%       0.503% and 0.506%
+flat ``fe_`` hold, fast             +0.137 ns               +0.085 ns
+clock-pin slew, slow                0.158 and 0.238 ns      0.173 and 0.264 ns
+banned cells                        present                 0 and 0
+=================================== ======================= =========================
+
+Power is that of the gate-level workload and idle runs at the typical
+corner, on the check's own nominal extraction. The ECO's full load is
+2.2 mW above the frozen design's, from the ``_2`` swaps and the added
+capacitance; on the release layouts the recovery itself moved it by
+0.017 mW only (table above), since its cells were off the clock trees.
+
+Two checks failed on the first pass. The clock-pin slew fails at the top,
+at slow on eight trunk inputs and at typical on one, which is the listed
+miss of the run record "Clock slew limit and the kit's Liberty". Flat
+timing failed on its count of ``fe_`` ports that reach a register (764 and
+756 of 772): the count took the start of the worst path into each register,
+and a sample register behind an enable also takes ``fe_strobe``, whose path
+became the worst into up to 16 of them after the ECO. The check now traces
+each port on its own (commit ``9dcbb9a``), with a bad input that cuts
+``fe_data[0]`` and must fail. On the same layouts it gives 772 of 772 and
+passes, with ``fe_`` hold +0.085 ns, broadcast +0.345 ns and ``sum_``
++0.188 ns at fast, and +0.244 ns of setup at slow.
