@@ -221,7 +221,7 @@ Configuration   Run (UTC)        Verdict Figures
 =============== ================ ======= ==============================================
 vbf_slice_eco   20:57 to 21:23   PASS    30 passed; setup +0.748 ns, hold +0.096 ns,
                                          cell area 362,797 um2, 51.97 mW
-vbf_top_eco     21:23 to 21:54   PASS    31 passed, levels reading the slice ECO's
+vbf_top_eco     21:23 to 21:50   PASS    31 passed, levels reading the slice ECO's
                                          PASS; setup +0.230 ns, hold +0.088 ns,
                                          cell area 501,120 um2, 236.9 mW
 =============== ================ ======= ==============================================
