@@ -2,10 +2,8 @@
 
 # flat timing across the hierarchy
 # The flat design is read as sign-off left each level: its netlist and its
-# own extraction, at max RC for the slow corner and min RC for the fast one.
-# Sign-off times with the Liberty of the kit's OpenROAD platform, whose cells
-# are 15 to 30 ps apart from the kit's newer release on short hold paths, so
-# these runs read the same files.
+# own extraction, at max RC for the slow corner and min RC for the fast one,
+# with the kit's Liberty that sign-off reads too.
 FLAT := $(CHECKS)/flat_timing
 FLAT_SIGNOFF := $(BUILD)/signoff
 FLAT_VIEWS := flat slice top
@@ -13,11 +11,10 @@ FLAT_MODES := func idle shift
 FLAT_CORNERS := slow fast
 FLAT_THREADS := 2
 FLAT_WORST := 10
-FLAT_LIB_DIR := $(PLATFORM_SOURCE)/lib
 FLAT_CORNER_slow := slow_1p08V_125C
 FLAT_CORNER_fast := fast_1p32V_m40C
-FLAT_LIBS_slow := $(FLAT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLAT_LIB_DIR)/$(BANK_MASTER)_slow_1p08V_125C.lib
-FLAT_LIBS_fast := $(FLAT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLAT_LIB_DIR)/$(BANK_MASTER)_fast_1p32V_m55C.lib
+FLAT_LIBS_slow := $(LIBS_slow)
+FLAT_LIBS_fast := $(LIBS_fast)
 
 # least flat hold slack of each boundary class, in ns (specification, Budgets)
 FLAT_HOLD_MARGIN_FE ?= 0.05
@@ -54,7 +51,7 @@ flat_run = env CHECK_THREADS=$(FLAT_THREADS) CHECK_WORST=$(FLAT_WORST) CHECK_VIE
 	|| { tail -n 20 $(4)/$(1)_$(2)_$(3).log; exit 1; }
 
 FLAT_BASIS = sign-off netlists and parasitics (max RC slow, min RC fast) of $(FLAT_SIGNOFF)/vbf_slice and \
-	$(FLAT_SIGNOFF)/vbf_top, the platform Liberty, and the slice views in $(TOP)/abstract for the top alone
+	$(FLAT_SIGNOFF)/vbf_top, the Liberty of the kit, and the slice views in $(TOP)/abstract for the top alone
 
 .PHONY: check-flat-timing check-flat-timing-bad
 check-flat-timing: $(FLAT_SIGNOFF_FILES)
@@ -99,8 +96,8 @@ check-flat-timing-bad: $(FLAT_SIGNOFF_FILES)
 # updated kit's Liberty and, for the top alone, the ECO slice's views.
 FLAT_ECO := $(CHECKS)/flat_timing_eco
 FLAT_ECO_LEVELS := vbf_slice_eco vbf_top_eco
-FLAT_ECO_LIBS_slow := $(call eco_liberty,slow_1p08V_125C) $(FLAT_LIB_DIR)/$(BANK_MASTER)_slow_1p08V_125C.lib
-FLAT_ECO_LIBS_fast := $(call eco_liberty,fast_1p32V_m40C) $(FLAT_LIB_DIR)/$(BANK_MASTER)_fast_1p32V_m55C.lib
+FLAT_ECO_LIBS_slow := $(call eco_liberty,slow_1p08V_125C) $(BANK_LIB_SLOW)
+FLAT_ECO_LIBS_fast := $(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST)
 FLAT_ECO_SIGNOFF_FILES := $(foreach level,$(FLAT_ECO_LEVELS),$(FLAT_SIGNOFF)/$(level)/report.json $(call signoff_netlist,$(level)) \
 	$(foreach corner,$(FLAT_CORNERS),$(call signoff_spef,$(level),$(corner))))
 FLAT_ECO_VIEW_LIBS := $(foreach corner,$(FLAT_CORNERS),$(SLICE_ECO_ABSTRACT)/vbf_slice_$(corner).lib)
@@ -171,7 +168,7 @@ define preview_extract
 endef
 
 PREVIEW_BASIS = frozen layouts of $(FLAT_SIGNOFF) extracted with $(ECO_SIGNOFF_RULES) (max RC slow, min RC fast), \
-	the platform Liberty, and the frozen slice views for the top alone
+	the Liberty of the kit, and the frozen slice views for the top alone
 
 .PHONY: cap-preview
 cap-preview: $(FLAT_SIGNOFF_FILES) $(ECO_SIGNOFF_RULES)
