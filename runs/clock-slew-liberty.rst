@@ -133,6 +133,9 @@ The project's checks on the same layouts (``make check-routed-parasitics``
 and ``make -k checks``) all passed but the clock-pin slew of the top:
 scan through 8 and 42 chains, no unknown after reset, 23 cycles from issue
 to the adder, utilization 55.33% and 55.4%, channels 40.32 um, hold cells
-1.86% and 0.15%, idle power 11.9%, flat timing +0.523 ns of setup at slow
-and ``fe_`` hold +0.137 ns at fast, no feed difference, summed drop 0.499%
-and 0.502%, no antenna fault on the strict deck.
+1.86% and 0.15%, idle power 11.9%, no feed difference, summed drop 0.499%
+and 0.502%, no antenna fault on the strict deck. Flat timing passed then on
+the platform's Liberty (+0.523 ns of setup at slow, ``fe_`` hold +0.137 ns
+at fast); it now reads the kit's, as sign-off does, and gives +0.344 ns of
+setup at slow and ``fe_`` hold +0.095 ns, broadcast hold +0.334 ns and
+``sum_`` hold +0.165 ns at fast (commit ``a74ca26``).

@@ -243,7 +243,7 @@ standard-cell power, full load      86.368 mW               88.568 mW
 standard-cell power, idle           10.290 mW (11.9%)       10.436 mW (11.8%)
 hold cells                          1.86% and 0.15%         2.30% and 0.26%
 summed IR drop, VDD and VSS         0.499% and 0.502%       0.503% and 0.506%
-flat ``fe_`` hold, fast             +0.137 ns               +0.085 ns
+flat ``fe_`` hold, fast             +0.095 ns               +0.085 ns
 clock-pin slew, slow                0.158 and 0.238 ns      0.173 and 0.264 ns
 banned cells                        present                 0 and 0
 =================================== ======================= =========================
