@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show, each with its failing case. Rows 1 to 16 are
 that review's findings. Rows 17 to 21 come from a second list of cases that
 arrived later. Rows 22 to 25 come from a review of the design as it stood at
-RTL freeze, of the top's port buffers and of the kit-update ECO. The plan was
+RTL freeze, of the top's port buffers and of the kit-update ECO. Rows 26 to
+29 come from a review of the area recovery planned for the ECO after
+release 1.0, and rows 30 to 33 from a review of release 1.0 itself. The plan was
 fixed as stated in the Fix column, and the specification carries every fix
 (section names in parentheses).
 
@@ -42,7 +44,7 @@ commit, and other figures name their run in the run records.
        budget.
      - flat timing across the hierarchy (slow and fast, hold on every
        ``fe_`` bit), hold-buffer area
-     - passes on the routed levels with the top's ``fe_`` port buffers: flat ``fe_`` hold +0.126 ns fast (min RC) and +0.361 ns slow (max RC), against a margin of 0.05 ns; ECO layouts under row 24
+     - passes on the routed levels with the top's ``fe_`` port buffers: flat ``fe_`` hold +0.095 ns fast (min RC) and +0.349 ns slow (max RC) on the release 1.1 layouts, against a margin of 0.05 ns; ECO layouts under row 24
    * - 2
      - Top utilization. With a 4,310 x 2,156 um die and 1,030 x 1,670 um
        slices, the top keeps 0.75 to 1.36 mm2 for about 0.34 mm2 of cells
@@ -54,7 +56,7 @@ commit, and other figures name their run in the run records.
        exists, the floorplan is revisited and the best figures recorded
        (Floorplan).
      - standard-cell utilization, both placed levels, in CI
-     - passes at placement (slice 55.3%, top 55.7% with the ``fe_`` band row)
+     - passes at placement (slice 55.3%, top 55.4% with the ``fe_`` band row, release 1.1 layouts)
    * - 3
      - Last word of the sample window. With 1,024 samples stored, word 255
        waits for sample 1024, which never arrives, so indices 1020 to
@@ -150,7 +152,7 @@ commit, and other figures name their run in the run records.
        bank keep at least 0.3 ns at every corner (Budgets).
      - sign-off timing at the slow and fast corners, with the bank paths
        quoted in the run records
-     - passes: bank read path 2.54 ns slow, hold into the banks 0.32 ns fast (slice) and 0.355 ns (top)
+     - passes: bank read path 2.50 ns slow, hold into the banks 0.34 ns fast (slice) and 0.372 ns (top, the flow's report) on the release 1.1 layouts
    * - 13
      - Each delay cell that the kit update removes costs about 2.3 times its
        area in buffers.
@@ -158,7 +160,7 @@ commit, and other figures name their run in the run records.
      - All hold cells together stay under 4% of cell area in the frozen
        design (Budgets).
      - hold-buffer area, frozen and ECO layouts
-     - passes on the routed levels: 1.48% (slice), 0.37% (top); ECO 1.93% (slice) and 0.65% (top)
+     - passes on the routed levels: 1.86% (slice), 0.15% (top); ECO 2.30% (slice) and 0.26% (top)
    * - 14
      - A 101 um band along the slice's south edge cannot hold the 960 input
        and staging flops with their load multiplexers at 52%.
@@ -266,7 +268,7 @@ commit, and other figures name their run in the run records.
        the core (Floorplan).
      - top utilization and floorplan checks, sign-off's grid, routing and
        electrical checks
-     - passes: slices at 11.34 um as at RTL freeze, top 55.7% placed (window 46 to 58%), sign-off grid, routing and electrical pass on the routed top
+     - passes: slices at 11.34 um as at RTL freeze, top 55.4% placed on the release 1.1 layouts (window 47 to 57%), sign-off grid, routing and electrical pass on the routed top
    * - 23
      - The frozen-layout table of the ECO sign-off could not hold logic,
        macros or the grid as planned. Each ``a221oi`` split adds a cell and a
@@ -300,7 +302,7 @@ commit, and other figures name their run in the run records.
        either final netlist (Budgets, Kit update in the integration notes).
      - banned-cell check, flat timing on the ECO layouts, the top ECO's
        levels check
-     - slice ECO: no banned cell left, SIGNOFF PASS; top ECO: no banned cell among 65,817 instances, flat ``fe_`` hold +0.066 ns fast after the ECO against 0.05 ns, SIGNOFF PASS with the levels check reading the slice ECO's PASS
+     - slice ECO: no banned cell left, SIGNOFF PASS; top ECO: no banned cell among 65,817 instances, flat ``fe_`` hold +0.085 ns fast after the ECO against 0.05 ns (release 1.1), SIGNOFF PASS with the levels check reading the slice ECO's PASS
    * - 25
      - The hold-cell budget assumed delay cells that the frozen design does
        not use. The flow keeps delay cells out from synthesis on, and hold
@@ -310,4 +312,85 @@ commit, and other figures name their run in the run records.
      - The budget is stated for ``buf_1`` hold cells, counted by the names
        that hold repair gives them (Budgets).
      - hold-buffer area on the frozen and ECO layouts
-     - passes: frozen 1.48% (slice) and 0.37% (top) of cell area, ECO 1.93% and 0.65%; the frozen top still holds 51 delay cells from its routed-stage repair, which sets no don't-use list (listed in the top ECO record)
+     - passes: frozen 1.86% (slice) and 0.15% (top) of cell area, ECO 2.30% and 0.26%; the rebuilt frozen top holds no delay cell (row 33)
+   * - 26
+     - Removals accepted on global routes would fail at sign-off. Global
+       routes read the accumulator's clock branch 0.3 to 0.4 ns late, and
+       the flow's extraction reads the top's worst path about 0.23 ns kinder
+       than sign-off's maximum RC, so a removal kept at +0.5 ns on global
+       routes lands near zero and the final repair puts the buffer back.
+     - serious
+     - Global routes only shortlist. Each change is timed on the frozen
+       layout's extracted wires with the updated rules and kept with 0.5 ns
+       of setup beyond the flow's measured offset to sign-off (Kit update).
+     - the recovery report of each ECO level on extracted wires, the whole
+       sign-off of both ECO levels
+     - passes: the top kept 784 of 3,688 candidates (4,790 um2) with at least 1.028 ns of setup through every changed net on the flow's extraction (0.688 ns less the measured offset) and none missing a guard after the final route; both ECO levels give SIGNOFF PASS (setup +0.748 and +0.230 ns)
+   * - 27
+     - The hold guard left out the bank hold budget. Paths into the
+       accumulator banks are budgeted at 0.3 ns of hold at every corner,
+       and removing a buffer on an address, data, mask or enable net takes
+       30 to 60 ps, which breaks the budget while sign-off's 0 ns still
+       passes.
+     - serious
+     - The cones into the bank pins are kept out of recovery, and the bank
+       hold is reported on the ECO layout (Kit update).
+     - the recovery report's bank-pin hold, the bank-path report of the ECO
+       top
+     - passes at slow and fast: hold into the bank pins after recovery 0.888 and 0.406 ns at the top, 1.004 and 0.402 ns in the slice, on the flow's extraction; the typical corner is not reported
+   * - 28
+     - A removal was judged only through the removed cell. A buffer that
+       shields a critical net puts its side loads back on the driver, and
+       fanout buffers exist for a fanout limit that no size changes.
+     - serious
+     - A change is judged at its driver over every load of the merged net,
+       with the slew, load and fanout limits, and fanout buffers are not
+       candidates (Kit update).
+     - the recovery report by class, sign-off's electrical check
+     - passes: each candidate judged at its driver and every load of the merged net, 1,257 of the top's repair buffers kept for the fanout limit; sign-off's electrical check passes on both ECO levels
+   * - 29
+     - Nothing held the top to its share of the slice-boundary budget.
+       Removing repeaters on the 2.2 mm ``vox_``, ``cfg_``, ``acq_`` runs or
+       the ``sum_`` returns could use 8 of the 9.7 ns and still show 0.5 ns
+       of slack.
+     - serious
+     - The cones between the top's boundary registers and the slice pins
+       are kept out of recovery (Kit update).
+     - the recovery report's boundary figures, flat timing of the ECO
+       design by boundary class
+     - partly: the boundary nets are untouched and flat timing of the ECO design passes every class (``fe_`` hold +0.085 ns, broadcast +0.345 ns, ``sum_`` +0.188 ns fast; setup +0.244 ns slow); the top's paths into the slices keep +0.333 ns through the slices' views, but the top's share is not yet reported against 5.6 ns on its own
+   * - 30
+     - The bank clock slew budget of 0.2 ns was stated in no SDC, so the
+       clock-slew check printed a skip and nothing held the trees to it.
+     - serious
+     - Both SDCs limit every clock path to 0.2 ns in every mode, and the
+       check fails without a limit (Clocks).
+     - clock-pin slew on the frozen and ECO layouts at every corner and
+       mode
+     - fails at the top: the slices meet it at every corner (frozen 0.158 ns, ECO 0.173 ns); the top's trunk misses at slow, 0.238 ns frozen and 0.264 ns after the ECO (0.214 ns at typical), with bank and register clock pins inside; two fixes tried and taken back (run record "Clock slew limit and the kit's Liberty")
+   * - 31
+     - The frozen levels were signed off on the platform's Liberty
+       (revision 0.1.3), while the flow implements with the kit's (0.1.4).
+       On the kit's, the frozen top missed setup by 0.017 ns on
+       ``scan_en`` into ``u_slice0``.
+     - serious
+     - Every configuration names the Liberty that the flow implements
+       with. The top drives each slice's ``scan_en`` pin from the earliest
+       stage of its chain within reach (Test).
+     - whole sign-off of both frozen levels
+     - passes: on the kit's Liberty both frozen levels give SIGNOFF PASS, slice +1.371 ns and top +0.241 ns of setup (the top was -0.017 ns before the fix)
+   * - 32
+     - The kit's extra DRC rules had never run at the top, because both top
+       configurations leave them out for run time.
+     - minor
+     - They run once on the frozen and the ECO top GDS, each in a run of
+       its own (``make drc-extra-top``, ``make drc-extra-top-eco``).
+     - sign-off's drc check with the extra rules on
+     - open: both runs were started on the release 1.1 top GDS (``make drc-extra-top``, ``make drc-extra-top-eco``); at this commit neither had finished, and the frozen top's had found no marker in the groups it had written
+   * - 33
+     - The frozen top's routed-stage repair set no don't-use list, so it
+       left 51 delay cells that the other stages keep out.
+     - minor
+     - The routed-stage repair takes the same don't-use list.
+     - the frozen top's netlist, hold-buffer area
+     - passes: no delay cell in the rebuilt frozen top; hold cells 0.15% of its cell area
