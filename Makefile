@@ -688,12 +688,16 @@ SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run -j $(THREA
 # they run alone, from a copy of each configuration with the rules on, into
 # a folder of their own.
 DRC_EXTRA := $(BUILD)/drc_extra
+# Each group of extra rules took about 16 GB on the top, and four at once
+# beside other runs were killed for memory, so two run at a time and
+# nothing else large should run beside them.
+DRC_EXTRA_THREADS := 2
 # $(call drc_extra,CONFIG)
 define drc_extra
 	@mkdir -p $(DRC_EXTRA)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA)/$(1).toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(1).toml
-	signoff run $(DRC_EXTRA)/$(1).toml --only drc -j $(THREADS) --out $(DRC_EXTRA)/$(1)
+	signoff run $(DRC_EXTRA)/$(1).toml --only drc -j $(DRC_EXTRA_THREADS) --out $(DRC_EXTRA)/$(1)
 endef
 
 .PHONY: drc-extra-top drc-extra-top-eco

@@ -386,7 +386,7 @@ commit, and other figures name their run in the run records.
      - They run once on the frozen and the ECO top GDS, each in a run of
        its own (``make drc-extra-top``, ``make drc-extra-top-eco``).
      - sign-off's drc check with the extra rules on
-     - open: both runs were started on the release 1.1 top GDS (``make drc-extra-top``, ``make drc-extra-top-eco``); at this commit neither had finished, and the frozen top's had found no marker in the groups it had written
+     - open: the first frozen-top run lost four of its six extra-rule groups to memory (about 16 GB each at four threads) and found no marker in the groups that finished; it was started again at two threads, and the ECO top's waits for it (run record "Clock slew limit and the kit's Liberty")
    * - 33
      - The frozen top's routed-stage repair set no don't-use list, so it
        left 51 delay cells that the other stages keep out.

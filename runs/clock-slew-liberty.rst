@@ -139,3 +139,24 @@ the platform's Liberty (+0.523 ns of setup at slow, ``fe_`` hold +0.137 ns
 at fast); it now reads the kit's, as sign-off does, and gives +0.344 ns of
 setup at slow and ``fe_`` hold +0.095 ns, broadcast hold +0.334 ns and
 ``sum_`` hold +0.165 ns at fast (commit ``a74ca26``).
+
+The kit's extra DRC rules at the top
+------------------------------------
+
+Both top configurations leave the kit's extra rules out for run time (a
+release of over 10,000 cells does too). ``make drc-extra-top`` runs
+sign-off's drc check alone on the frozen top's GDS from a copy of the
+configuration with the rules on. The first run (19:53 to 22:38, four
+threads, beside the whole runs of the other configurations) ended in ERROR
+after 9,885 s: four of the six groups of extra rules were killed by the
+kernel for memory, each at about 16 GB. What finished found no marker::
+
+   PASS gds/wires   0 shapes of the database are missing from the GDS
+   PASS gds/cells   0 cells differ between the GDS and the database
+   ERROR run        klayout exited with -9: no output; see .../drc/extra4.log
+
+   front.lyrdb 0 items, wells.lyrdb 0, extra1.lyrdb 0, extra5.lyrdb 0
+
+The target now runs two groups at a time (``DRC_EXTRA_THREADS``), and the
+frozen top's run was started again alone at 22:47; the ECO top's run waits
+for it. Neither has a verdict in this record.

@@ -82,7 +82,7 @@ project's checks on the same layouts.
   limit (its timer ignores it), so the project's clock-pin slew check is the
   only judge of that limit.
 - Open: the release 1.1 run from a clean checkout; the clock-pin slew of
-  the top's trunk (two fixes tried and taken back); the kit's extra DRC rules on the frozen and ECO top GDS, each started as a run of its own (`make drc-extra-top`, `make drc-extra-top-eco`) and not finished at this commit; the top's share of the slice-boundary budget is not yet reported on its own against 5.6 ns (design review, row 29).
+  the top's trunk (two fixes tried and taken back); the kit's extra DRC rules on the frozen and ECO top GDS (`make drc-extra-top`, `make drc-extra-top-eco`): the first frozen run lost four of six rule groups to memory and found no marker in the rest, and runs at two threads are not finished at this commit; the top's share of the slice-boundary budget is not yet reported on its own against 5.6 ns (design review, row 29).
 
 ## Building
 
