@@ -392,9 +392,9 @@ need = for file in $(1) _; do [ "$$file" = _ ] || [ -s "$$file" ] || { echo "mis
 	check-clock-slew check-clock-slew-bad check-flat-timing check-flat-timing-bad signoff
 
 checks: check-scan check-reset check-latency check-utilization check-channels check-hold check-power \
-	check-clock-slew check-flat-timing check-ir-sources check-ir-sum check-antenna-strict
+	check-clock-slew check-flat-timing check-top-share check-ir-sources check-ir-sum check-antenna-strict
 checks-bad: check-scan-bad check-reset-bad check-latency-bad check-utilization-bad check-channels-bad check-hold-bad check-power-bad \
-	check-clock-slew-bad check-flat-timing-bad check-ir-sources-bad check-ir-sum-bad check-antenna-strict-bad
+	check-clock-slew-bad check-flat-timing-bad check-top-share-bad check-ir-sources-bad check-ir-sum-bad check-antenna-strict-bad
 
 include scripts/ir_drop.mk
 

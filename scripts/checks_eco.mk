@@ -56,7 +56,7 @@ checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-utilization-eco
 
 # the ECO's own checks, with their results here too
 eco-own-checks:
-	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells check-eco-except check-eco-layout check-hold-eco check-flat-timing-eco
+	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells check-eco-except check-eco-layout check-hold-eco check-flat-timing-eco check-top-share-eco
 
 eco-own-checks-bad:
 	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells-bad check-eco-except-bad check-eco-layout-bad check-flat-timing-eco-bad

@@ -91,6 +91,35 @@ check-flat-timing-bad: $(FLAT_SIGNOFF_FILES)
 	  echo "flat timing passed an fe_ port that reaches no register"; exit 1; fi
 	@grep -m 1 'fe_ ports reach a register' $(CHECKS_BAD)/flat_timing/cut.log | sed 's/^/fails as expected: /'
 
+# the top's share of the slice budgets
+# The slice is signed off with its inputs arriving 6.0 ns after the mean
+# register arrival, and the specification keeps 0.4 ns of that in reserve, so
+# the top may take 5.6 ns up to each slice input pin, at slow in func and
+# idle. Each level's sign-off netlist and parasitics are read with the
+# slice's views.
+TOP_SHARE_LIMIT := 5.6
+TOP_SHARE_MODES := func idle
+# $(call top_share,TOP_LEVEL,LIBS,MODE,LIMIT,LOG)
+top_share = env CHECK_LIBS='$(2)' CHECK_NETLIST=$(call signoff_netlist,$(1)) CHECK_SPEF=$(call signoff_spef,$(1),slow) \
+	CHECK_MODE=$(3) CHECK_SDC=$(TOP_SDC) CHECK_LIMIT=$(4) $(PNR_RUN) scripts/top_share.tcl > $(5) 2>&1
+
+.PHONY: check-top-share check-top-share-eco check-top-share-bad
+check-top-share check-top-share-eco: check-top-share%:
+	@mkdir -p $(CHECKS)/top_share
+	@status=0; for mode in $(TOP_SHARE_MODES); do \
+	  log=$(CHECKS)/top_share/vbf_top$*_$$mode.log; \
+	  $(call top_share,vbf_top$(subst -,_,$*),$(if $*,$(FLAT_ECO_LIBS_slow) $(SLICE_ECO_ABSTRACT),$(FLAT_LIBS_slow) $(TOP)/abstract)/vbf_slice_slow.lib,$$mode,$(TOP_SHARE_LIMIT),$$log) \
+	    || status=1; \
+	  grep -E '^(broadcast|reset|RESULT)' $$log | sed "s/^/$$mode /"; \
+	done; exit $$status
+
+# a limit of 1 ns, which no broadcast path meets
+check-top-share-bad:
+	@mkdir -p $(CHECKS_BAD)/top_share
+	@if $(call top_share,vbf_top,$(FLAT_LIBS_slow) $(TOP)/abstract/vbf_slice_slow.lib,func,1.0,$(CHECKS_BAD)/top_share/run.log); then \
+	  echo "the share check passed a limit of 1 ns"; exit 1; fi
+	@grep -m 1 '^RESULT fail' $(CHECKS_BAD)/top_share/run.log | sed 's/^/fails as expected: /'
+
 # flat timing after the kit-update ECO
 # The same runs on the ECO levels' sign-off netlists and parasitics, with the
 # updated kit's Liberty and, for the top alone, the ECO slice's views.
