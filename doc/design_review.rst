@@ -358,7 +358,7 @@ commit, and other figures name their run in the run records.
        are kept out of recovery (Kit update).
      - the recovery report's boundary figures, flat timing of the ECO
        design by boundary class
-     - partly: the boundary nets are untouched and flat timing of the ECO design passes every class (``fe_`` hold +0.085 ns, broadcast +0.345 ns, ``sum_`` +0.188 ns fast; setup +0.244 ns slow); the top's paths into the slices keep +0.333 ns through the slices' views, but the top's share is not yet reported against 5.6 ns on its own
+     - partly: the boundary nets are untouched by recovery, and flat timing of the ECO design passes every class (``fe_`` hold +0.085 ns, broadcast +0.345 ns, ``sum_`` +0.188 ns fast; setup +0.244 ns slow); ``make check-top-share-eco`` gives the top 4.426 ns of the 5.6 ns on ``vox_``, ``cfg_`` and ``acq_`` (4.200 ns frozen), but 5.655 ns on the synchronized ``core_rst_n`` (6.065 ns frozen), a listed miss from before the ECO; the ``sum_`` returns are not yet measured this way
    * - 30
      - The bank clock slew budget of 0.2 ns was stated in no SDC, so the
        clock-slew check printed a skip and nothing held the trees to it.

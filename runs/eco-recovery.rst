@@ -265,3 +265,30 @@ each port on its own (commit ``9dcbb9a``), with a bad input that cuts
 ``fe_data[0]`` and must fail. On the same layouts it gives 772 of 772 and
 passes, with ``fe_`` hold +0.085 ns, broadcast +0.345 ns and ``sum_``
 +0.188 ns at fast, and +0.244 ns of setup at slow.
+
+The top's share of the slice budget
+-----------------------------------
+
+The recovery leaves the nets between the top's boundary registers and the
+slice pins alone, but flat timing judges only the whole path. ``make
+check-top-share`` (``scripts/top_share.tcl``, commit ``916395b``) reads the
+top's sign-off netlist and parasitics at slow with the slice's views, and
+takes for each slice input pin the latest arrival less the mean ``core_clk``
+register arrival, which is where the slice's 6.0 ns input budget counts
+from. The specification keeps 0.4 ns of that in reserve, so the limit is
+5.6 ns. ``func`` and ``idle`` agree::
+
+   frozen   broadcast: 436 pins, worst share 4.200 ns at u_slice3/vox_half[3], limit 5.600 ns
+            reset: 4 pins, worst share 6.065 ns at u_slice0/core_rst_n, limit 5.600 ns
+   ECO      broadcast: 436 pins, worst share 4.426 ns at u_slice3/vox_half[2], limit 5.600 ns
+            reset: 4 pins, worst share 5.655 ns at u_slice0/core_rst_n, limit 5.600 ns
+
+The broadcast keeps over 1.1 ns of the share after the ECO. The
+synchronized reset does not, and it did not before the ECO either: its path
+from the top's reset synchronizer to ``u_slice0`` takes 6.065 ns in the
+frozen top, more than the 6.0 ns with which the slice is signed off. Both
+levels pass sign-off and flat timing, because the slice's own reset paths
+are short, but the split of the budget is not kept. This stays a listed
+miss, and its fix belongs to the top's reset distribution, outside the ECO.
+The ``sum_`` returns are not measured this way yet. A limit of 1 ns makes
+the check fail (``make check-top-share-bad``).

@@ -22,8 +22,10 @@ configurations gave SIGNOFF PASS in whole runs on the working build
 (`--record`, one at a time), listed below. The release run itself, one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been
 made yet for release 1.1, so the figures below rest on the working build.
-One project check fails and is a listed miss: the clock-pin slew of the
-top's longest trunk wires at the slow corner (`runs/clock-slew-liberty.rst`).
+Two project checks fail and are listed misses: the clock-pin slew of the
+top's longest trunk wires at the slow corner (`runs/clock-slew-liberty.rst`),
+and the top's share of the slices' 6.0 ns input budget on the synchronized
+reset (`runs/eco-recovery.rst`).
 
 ## Targets and results
 
@@ -40,6 +42,7 @@ project's checks on the same layouts.
 | Flat timing across the hierarchy | slack not negative, 0.05 ns of hold at every slice boundary class | setup +0.344 ns slow; `fe_` hold +0.095 ns, broadcast +0.334 ns, `sum_` +0.165 ns fast | setup +0.244 ns slow; `fe_` hold +0.085 ns, broadcast +0.345 ns, `sum_` +0.188 ns fast | `make check-flat-timing`, `make check-flat-timing-eco` |
 | Standard-cell utilization | 52% +- 5 points, at placement | slice 55.33%, top 55.4% after placement | frozen placement plus the cell area that the ECO adds: slice 56.58%, top 56.75% (routed 59.17% and 62.5%, no limit) | `make check-utilization`, `make check-utilization-eco`, `runs/eco-recovery.rst` |
 | Clock-pin slew | 0.2 ns on every clock path | slice 0.158 ns; top 0.238 ns at slow on seven trunk inputs, a listed miss | slice 0.173 ns; top 0.264 ns at slow on eight trunk inputs and 0.214 ns at typical on one, a listed miss | `make check-clock-slew`, `make check-clock-slew-eco`, `runs/clock-slew-liberty.rst` |
+| The top's share of the slice input budget | 5.6 ns (6.0 ns less 0.4 ns of reserve), slow | broadcast 4.200 ns; synchronized reset 6.065 ns, a listed miss | broadcast 4.426 ns; reset 5.655 ns, a listed miss | `make check-top-share`, `make check-top-share-eco`, `runs/eco-recovery.rst` |
 | Plain channels between slices | at most 50 um | 40.32 um | 40.32 um | `make check-channels` |
 | Issue to slice adder register | at most 24 cycles | 23 cycles | 23 cycles (ECO netlists) | `make check-latency` |
 | Slab pass | at most 32,832 cycles | 32,804 cycles | 32,804 cycles | testbench workload run in sign-off |
@@ -65,8 +68,8 @@ project's checks on the same layouts.
   check, latency, utilization, channels, hold cells, idle power on
   gate-level activity, flat timing on sign-off's parasitics with the
   boundary hold margins, the slice's supply feeds, the summed IR drop and
-  the strict antenna deck pass. The clock-pin slew check fails at the top
-  (above).
+  the strict antenna deck pass. The clock-pin slew check and the top's share
+  of the slice budget on the reset fail at the top (above).
 - Kit update (`flow/eco/`): `make kit-eco` writes the updated kit,
   `make eco-slice` and `make eco-top` apply it to the frozen layouts with
   area recovery (`make recovery-candidates` reports the candidates), and
@@ -82,7 +85,7 @@ project's checks on the same layouts.
   limit (its timer ignores it), so the project's clock-pin slew check is the
   only judge of that limit.
 - Open: the release 1.1 run from a clean checkout; the clock-pin slew of
-  the top's trunk (two fixes tried and taken back); the kit's extra DRC rules on the frozen and ECO top GDS (`make drc-extra-top`, `make drc-extra-top-eco`): the first frozen run lost four of six rule groups to memory and found no marker in the rest, and runs at two threads are not finished at this commit; the top's share of the slice-boundary budget is not yet reported on its own against 5.6 ns (design review, row 29).
+  the top's trunk (two fixes tried and taken back); the kit's extra DRC rules on the frozen and ECO top GDS (`make drc-extra-top`, `make drc-extra-top-eco`): the first frozen run lost four of six rule groups to memory and found no marker in the rest, and runs at two threads are not finished at this commit; the top's share of the slice input budget on the synchronized reset into the slices (6.065 ns frozen, 5.655 ns after the ECO, against 5.6 ns; the broadcast keeps 4.2 to 4.4 ns, and the `sum_` returns are not yet measured this way).
 
 ## Building
 
