@@ -514,7 +514,10 @@ Budget                                            Value                         
 ================================================= ================================ ================================
 slice input delay, ``vox_``, ``cfg_``, ``acq_``   6.0 ns                           sign-off timing of both levels,
                                                                                    flat timing across the hierarchy
-slice input delay, ``fe_``                        4.5 ns                           as above
+                                                                                   and the top's share (5.6 ns)
+slice input delay, ``core_rst_n``                 6.0 ns                           as above
+slice input delay, ``fe_``                        4.5 ns                           sign-off timing of both levels,
+                                                                                   flat timing across the hierarchy
 slice output delay, ``sum_``                      6.0 ns                           as above
 boundary paths, slack at freeze (slow)            at least 0.4 ns                  as above
 boundary paths, flat hold (fast, min RC)          at least 0.05 ns, every mode     flat timing across the hierarchy
