@@ -161,6 +161,93 @@ foreach pin $bank_pins {
 detailed_placement
 report_clock_figures $::env(REPORTS_DIR)/8_clock_tree.rpt
 
+# reset branch
+# Placement's repair buffers the synchronized reset as one tree for the
+# top's four thousand reset pins, and the slice pins hang at its leaves,
+# twenty stages and 5.7 ns from the synchronizer at the farthest slice. The
+# slice pins are taken off that tree and given a branch of their own from
+# its root, which the repair below buffers for its length alone. Stages of
+# the old tree that are left without a load are removed.
+proc buffer_source {iterm} {
+  # the net that feeds the buffer stages ahead of a pin
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] \
+          || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set reset_pins {}
+set reset_root ""
+foreach slice [lsort [instances_of vbf_slice]] {
+  set pin [[$block findInst $slice] findITerm $::env(RESET_BRANCH_PIN)]
+  set root [buffer_source $pin]
+  if {$reset_root ne "" && $root ne $reset_root} {
+    error "cts: $slice/$::env(RESET_BRANCH_PIN) comes from [$root getName], the others from [$reset_root getName]"
+  }
+  set reset_root $root
+  lappend reset_pins $pin
+}
+if {[llength $reset_pins] != 4} {
+  error "cts: expected 4 slice reset pins, found [llength $reset_pins]"
+}
+set root_driver ""
+foreach term [$reset_root getITerms] {
+  if {[$term isOutputSignal]} {
+    set root_driver [$term getInst]
+  }
+}
+set branch_net [odb::dbNet_create $block reset_branch]
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_BRANCH_BUFFER)] reset_branch_buffer]
+[$branch findITerm A] connect $reset_root
+[$branch findITerm X] connect $branch_net
+global_connect
+lassign [$root_driver getLocation] x y
+$branch setLocation $x $y
+$branch setPlacementStatus PLACED
+set left [list]
+foreach pin $reset_pins {
+  lappend left [$pin getNet]
+  $pin disconnect
+  $pin connect $branch_net
+}
+set left [lsort -unique $left]
+set removed 0
+while {[llength $left] > 0} {
+  set net [lindex $left 0]
+  set left [lrange $left 1 end]
+  set loads 0
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" || $net eq $reset_root
+      || [$driver isDoNotTouch] || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {[lsearch -exact $left $input] < 0} {
+    lappend left $input
+  }
+}
+puts "cts: slice reset pins on a branch from [$reset_root getName], $removed stages removed"
+detailed_placement
+
 # timing behind the tree
 # The constraints are read again so that the port budgets count from the
 # registers' mean arrival, then setup and hold are repaired at both corners.
