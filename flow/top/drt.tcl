@@ -15,7 +15,24 @@ detailed_route -output_drc $::env(REPORTS_DIR)/10_drc.rpt \
 # antennas left by the route
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]
 if {$antennas > 0} {
+  # Port nets are kept untouchable so that repair keeps their buffers, and
+  # the antenna repair then has only layer jumps for them. A diode does not
+  # take the buffer away, so those nets are opened to the repair alone.
+  set file [open $::env(REPORTS_DIR)/10_antenna.rpt]
+  set opened {}
+  foreach {- name} [regexp -all -inline -line {^Net: (\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend opened $net
+    }
+  }
+  close $file
+  puts "drt: [llength $opened] untouchable nets opened to the antenna repair"
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  foreach net $opened {
+    $net setDoNotTouch 1
+  }
   detailed_placement
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/10_drc.rpt \
