@@ -139,6 +139,81 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -no_gate_clones -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew
 
 set ::clock_tree_built 1
+
+# trunk repeaters
+# The trunk runs along the strip above the slices, and some of its nets
+# reach a buffer 1 to 1.3 mm from their driver on Metal5. Such a wire's
+# resistance, not its driver, sets the slew at the far end, which came to
+# 0.238 ns at sign-off's slow corner against the 0.2 ns limit, while the
+# builder's estimate saw 0.15 ns. A wider routing rule on those nets did not
+# lower their extracted resistance. Each group of sinks that lies more than
+# TRUNK_REACH microns from its driver, on one side of it, gets a repeater
+# halfway along, so that neither wire is much longer than the reach. Slice
+# clock pins are left to the builder's balance; the bank pins' own buffers
+# count as sinks, since the wire into a far one broke the limit as well.
+set repeaters 0
+set reach [expr {round($::env(TRUNK_REACH) * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  array unset far
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set sink [$term getInst]
+    if {[[$sink getMaster] isBlock] || ![string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far([expr {$x < $dx ? "west" : "east"}]) $term
+    }
+  }
+  foreach side [lsort [array names far]] {
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach term $far($side) {
+      lassign [[$term getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+    set kept {}
+    foreach term $far($side) {
+      if {[[$term getInst] isDoNotTouch]} {
+        [$term getInst] setDoNotTouch 0
+        lappend kept [$term getInst]
+      }
+    }
+    set n [llength $far($side)]
+    set x [microns [expr {($dx + $sx / $n) / 2}]]
+    set y [microns [expr {($dy + $sy / $n) / 2}]]
+    set buffer [insert_buffer -buffer_cell $::env(TRUNK_REPEATER) -load_pins $pins -location [list $x $y] \
+      -buffer_name trunk_repeater -net_name trunk_repeater_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    foreach sink $kept {
+      $sink setDoNotTouch 1
+    }
+    puts [format "cts: repeater %s on %s for %d sinks to the %s, at %.0f %.0f" [$inst getName] [$net getName] $n $side $x $y]
+    incr repeaters
+  }
+}
+puts "cts: $repeaters trunk repeaters"
+detailed_placement
 estimate_parasitics -placement
 
 # bank clock slew
@@ -165,9 +240,13 @@ report_clock_figures $::env(REPORTS_DIR)/8_clock_tree.rpt
 # Placement's repair buffers the synchronized reset as one tree for the
 # top's four thousand reset pins, and the slice pins hang at its leaves,
 # twenty stages and 5.7 ns from the synchronizer at the farthest slice. The
-# slice pins are taken off that tree and given a branch of their own from
-# its root, which the repair below buffers for its length alone. Stages of
-# the old tree that are left without a load are removed.
+# slice pins are taken off that tree onto a branch of their own from its
+# root: a buffer beside the root's driver, one in the middle of the strip
+# above the slices, and a repeater straight above each slice pin. Repair
+# rebuilds a buffered tree as a whole and moved a branch that it could touch,
+# or the branch's input on the root net, back to the leaves, so the branch
+# and the root net are kept as built. Stages of the old tree that are left
+# without a load are removed.
 proc buffer_source {iterm} {
   # the net that feeds the buffer stages ahead of a pin
   set net [$iterm getNet]
@@ -185,6 +264,17 @@ proc buffer_source {iterm} {
     set net [[$driver findITerm A] getNet]
   }
 }
+proc branch_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set site [expr {round(0.48 * $::dbu)}]
+  $inst setLocation [expr {($x / $site) * $site}] $y
+  $inst setPlacementStatus PLACED
+  lappend ::branch_objects $inst $output
+  return $output
+}
 set reset_pins {}
 set reset_root ""
 foreach slice [lsort [instances_of vbf_slice]] {
@@ -199,26 +289,43 @@ foreach slice [lsort [instances_of vbf_slice]] {
 if {[llength $reset_pins] != 4} {
   error "cts: expected 4 slice reset pins, found [llength $reset_pins]"
 }
+set top_edge_max 0
+foreach slice [instances_of vbf_slice] {
+  set top_edge_max [expr {max($top_edge_max, [[[$block findInst $slice] getBBox] yMax])}]
+}
+set strip_y [expr {$top_edge_max + round(($slice_halo + 4 * 3.78) * $dbu)}]
+set xs {}
+foreach pin $reset_pins {
+  set box [$pin getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set xs [lsort -integer $xs]
+set branch_objects {}
+set centre [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
 set root_driver ""
 foreach term [$reset_root getITerms] {
   if {[$term isOutputSignal]} {
     set root_driver [$term getInst]
   }
 }
-set branch_net [odb::dbNet_create $block reset_branch]
-set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_BRANCH_BUFFER)] reset_branch_buffer]
-[$branch findITerm A] connect $reset_root
-[$branch findITerm X] connect $branch_net
-global_connect
-lassign [$root_driver getLocation] x y
-$branch setLocation $x $y
-$branch setPlacementStatus PLACED
+lassign [$root_driver getLocation] root_x root_y
+set riser [branch_buffer reset_branch_root $::env(RESET_BRANCH_REPEATER) $reset_root $root_x $root_y]
+set spine [branch_buffer reset_branch $::env(RESET_BRANCH_BUFFER) $riser $centre $strip_y]
 set left [list]
+set index 0
 foreach pin $reset_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set tap [branch_buffer reset_branch_$index $::env(RESET_BRANCH_REPEATER) $spine $x $strip_y]
   lappend left [$pin getNet]
   $pin disconnect
-  $pin connect $branch_net
+  $pin connect $tap
+  incr index
 }
+foreach object [concat $branch_objects [list $reset_root]] {
+  $object setDoNotTouch 1
+}
+global_connect
 set left [lsort -unique $left]
 set removed 0
 while {[llength $left] > 0} {
@@ -271,7 +378,10 @@ set diodes 0
 proc add_diode {net x y} {
   set name "antenna_diode_$::diodes"
   set inst [odb::dbInst_create $::block $::diode_master $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr ::diodes
