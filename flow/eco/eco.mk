@@ -323,6 +323,8 @@ TOP_ECO_HOLD_MARGIN := 0.05
 # within reach, which takes the last stages off the top's worst setup path.
 TOP_ECO_SHORTCUT_PINS := u_slice0/scan_en u_slice1/scan_en u_slice2/scan_en u_slice3/scan_en
 TOP_ECO_SHORTCUT_REACH := 300
+TOP_ECO_SLICE_CLEARANCE := 0.3
+TOP_ECO_SLICE_BLOCKED := Metal2 Metal3
 TOP_ECO_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/figures.tcl $(TOP_FLOW)/shortcut.tcl $(SLICE_FLOW)/clock_report.tcl $(TOP_SDC) \
 	$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(KIT_ECO_FILES) $(SLICE_ECO_VIEWS)
 TOP_ECO_ENV = $(TOP_ROUTED_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_LEF) SC_LEF=$(ECO_CELL_LEF) \
@@ -332,6 +334,7 @@ TOP_ECO_ENV = $(TOP_ROUTED_ENV) PLATFORM_DIR=$(KIT_ECO) TECH_LEF=$(ECO_TECH_LEF)
 	RESULTS_DIR=$(TOP_ECO) REPORTS_DIR=$(TOP_ECO)/reports BANNED_CELLS='$(KIT_ECO_BANNED)' \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ANTENNA_DIODE=$(TOP_DIODE) \
 	SHORTCUT_PINS='$(TOP_ECO_SHORTCUT_PINS)' SHORTCUT_REACH=$(TOP_ECO_SHORTCUT_REACH) \
+	SLICE_CLEARANCE=$(TOP_ECO_SLICE_CLEARANCE) SLICE_BLOCKED_LAYERS='$(TOP_ECO_SLICE_BLOCKED)' \
 	$(call recovery_env,vbf_top)
 TOP_ECO_SCRIPTS := flow/eco/top_eco.tcl flow/eco/common.tcl flow/eco/recover.tcl tools/pnr_hooks.tcl \
 	$(RECOVERY_EXCLUDED_vbf_top)

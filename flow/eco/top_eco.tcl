@@ -18,6 +18,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The database holds the frozen slice's abstract. A LEF whose library name is
 # already taken is skipped, so the ECO slice's LEF is read from a copy under
 # a name of its own, and the four slices take its master.
+set frozen_slice_boxes {}
+foreach box [[[$block findInst [lindex [instances_of vbf_slice] 0]] getMaster] getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL"} {
+    lappend frozen_slice_boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 file copy -force $::env(SLICE_LEF) $results/vbf_slice_eco.lef
 read_lef $results/vbf_slice_eco.lef
 set slice_master [[[ord::get_db] findLib vbf_slice_eco] findMaster vbf_slice]
@@ -30,6 +37,133 @@ foreach name $slices {
   }
 }
 puts "eco: [llength $slices] slices on the ECO slice abstract"
+
+# The router's own check passed a top via 0.13 um from a Metal2 shape of the
+# ECO slice's edge band, which sign-off's routing and drc checks fail. The
+# slice's signal pins are all on Metal4, so the top needs none of the layers
+# below inside a slice: they are blocked over each slice for the ECO route.
+set slice_blocked {}
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  foreach layer_name $::env(SLICE_BLOCKED_LAYERS) {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend slice_blocked [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# wires into the slices' edge band
+# The slice's abstract keeps its real shapes within 3 um of its edges, and
+# the frozen top reaches some slice pins with vias inside that band where the
+# frozen slice had nothing. The ECO slice may have a wire there: a top via
+# 0.18 um from one broke Metal2 spacing at sign-off, though the router's own
+# check passed. Every net with a wire or via within the clearance of an
+# obstruction of the ECO slice's abstract that the frozen one lacks, on the
+# same layer, loses its wires and is routed again against that abstract.
+proc unroute_slice_conflicts {slice_names clearance frozen_boxes blocked} {
+  set block [ord::get_db_block]
+  set margin [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+  set obstructions {}
+  set frozen {}
+  foreach name $slice_names {
+    set inst [$block findInst $name]
+    if {[$inst getOrient] ne "R0"} {
+      error "eco: $name is placed [$inst getOrient], expected R0"
+    }
+    lassign [$inst getLocation] x0 y0
+    foreach box [[$inst getMaster] getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        lappend obstructions [list [$layer getName] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+          [expr {[$box xMax] + $x0}] [expr {[$box yMax] + $y0}]]
+      }
+    }
+    foreach box $frozen_boxes {
+      lassign $box layer x1 y1 x2 y2
+      lappend frozen [list $layer [expr {$x1 + $x0}] [expr {$y1 + $y0}] [expr {$x2 + $x0}] [expr {$y2 + $y0}]]
+    }
+  }
+  set outlines {}
+  foreach name $slice_names {
+    set box [[$block findInst $name] getBBox]
+    lappend outlines [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set shape [odb::dbShape]
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    set near 0
+    foreach outline $outlines {
+      lassign $outline x1 y1 x2 y2
+      if {[$bbox xMin] < $x2 && [$bbox xMax] > $x1 && [$bbox yMin] < $y2 && [$bbox yMax] > $y1} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set hit 0
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {!$hit && [$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach box $blocked {
+        lassign $box layer x1 y1 x2 y2
+        if {$layer in $layers && [$shape xMin] < $x2 && [$shape xMax] > $x1
+            && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+          set hit 1
+        }
+      }
+      set sx1 [expr {[$shape xMin] - $margin}]
+      set sy1 [expr {[$shape yMin] - $margin}]
+      set sx2 [expr {[$shape xMax] + $margin}]
+      set sy2 [expr {[$shape yMax] + $margin}]
+      foreach obstruction $obstructions {
+        lassign $obstruction layer x1 y1 x2 y2
+        if {$layer ni $layers || $sx1 >= $x2 || $sx2 <= $x1 || $sy1 >= $y2 || $sy2 <= $y1} {
+          continue
+        }
+        # The part of the obstruction within the clearance of the shape is
+        # a conflict only where the frozen abstract had no obstruction: the
+        # frozen route was clean against that one.
+        set ix1 [expr {max($sx1, $x1)}]
+        set iy1 [expr {max($sy1, $y1)}]
+        set ix2 [expr {min($sx2, $x2)}]
+        set iy2 [expr {min($sy2, $y2)}]
+        set covered 0
+        foreach box $frozen {
+          lassign $box flayer fx1 fy1 fx2 fy2
+          if {$flayer eq $layer && $fx1 <= $ix1 && $fy1 <= $iy1 && $fx2 >= $ix2 && $fy2 >= $iy2} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
 
 # frozen state
 remove_fillers
@@ -122,6 +256,8 @@ check_placement -verbose
 global_connect
 lassign [unroute_changed $frozen_instances $frozen_nets] changed rerouted
 puts "eco: $changed cells changed or moved, $rerouted nets to route again"
+set crossing [unroute_slice_conflicts $slices $::env(SLICE_CLEARANCE) $frozen_slice_boxes $slice_blocked]
+puts "eco: $crossing more nets inside a slice below Metal4 or by the ECO slice's new edge shapes, to route again"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing $reports eco_grt
