@@ -110,15 +110,20 @@ check-top-share check-top-share-eco: check-top-share%:
 	  log=$(CHECKS)/top_share/vbf_top$*_$$mode.log; \
 	  $(call top_share,vbf_top$(subst -,_,$*),$(if $*,$(FLAT_ECO_LIBS_slow) $(SLICE_ECO_ABSTRACT),$(FLAT_LIBS_slow) $(TOP)/abstract)/vbf_slice_slow.lib,$$mode,$(TOP_SHARE_LIMIT),$$log) \
 	    || status=1; \
-	  grep -E '^(broadcast|reset|RESULT)' $$log | sed "s/^/$$mode /"; \
+	  grep -E '^(broadcast|reset|return|RESULT)' $$log | sed "s/^/$$mode /"; \
 	done; exit $$status
 
-# a limit of 1 ns, which no broadcast path meets
+# a limit of 1 ns, which no broadcast path meets, and the sum_ returns
+# alone against a limit of 1 ns
 check-top-share-bad:
 	@mkdir -p $(CHECKS_BAD)/top_share
 	@if $(call top_share,vbf_top,$(FLAT_LIBS_slow) $(TOP)/abstract/vbf_slice_slow.lib,func,1.0,$(CHECKS_BAD)/top_share/run.log); then \
 	  echo "the share check passed a limit of 1 ns"; exit 1; fi
 	@grep -m 1 '^RESULT fail' $(CHECKS_BAD)/top_share/run.log | sed 's/^/fails as expected: /'
+	@if CHECK_ONLY=return $(call top_share,vbf_top,$(FLAT_LIBS_slow) $(TOP)/abstract/vbf_slice_slow.lib,func,1.0,$(CHECKS_BAD)/top_share/return.log); then \
+	  echo "the share check passed the sum_ returns at a limit of 1 ns"; exit 1; fi
+	@grep -q '^return: ' $(CHECKS_BAD)/top_share/return.log || { echo "the sum_ returns were not judged"; exit 1; }
+	@grep -m 1 '^RESULT fail' $(CHECKS_BAD)/top_share/return.log | sed 's/^/fails as expected (sum_ returns alone): /'
 
 # flat timing after the kit-update ECO
 # The same runs on the ECO levels' sign-off netlists and parasitics, with the

@@ -32,12 +32,17 @@ if {$count == 0} {
 set mean [expr {$total / $count}]
 
 set limit $::env(CHECK_LIMIT)
+# CHECK_ONLY names one class to judge, for the bad inputs
+set only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : ""}]
 puts [format "mean core_clk register arrival %.3f ns over %d registers" $mean $count]
 set over 0
 foreach {class pattern} {
   broadcast {u_slice*/vox_* u_slice*/cfg_* u_slice*/acq_* u_slice*/slice_id*}
   reset {u_slice*/core_rst_n}
 } {
+  if {$only ne "" && $only ne $class} {
+    continue
+  }
   set ends [find_timing_paths -to [get_pins $pattern] -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $ends] == 0} {
@@ -59,6 +64,60 @@ foreach {class pattern} {
     incr over
   }
 }
+# sum_ returns
+# The slice's 6.0 ns output budget is the part of the period that the path
+# from its sum_ pins to a top register may take, counted to the mean
+# register arrival. The top's share of a path is therefore its delay from
+# the slice pin to the register's data pin, plus the register's setup time,
+# less how much later than the mean the register's clock arrives. Clock
+# uncertainty is charged to the slice, as on the inputs.
+set return_pins [expr {$only in {"" return} ? [get_pins u_slice*/sum_*] : {}}]
+if {$only in {"" return} && [llength $return_pins] == 0} {
+  puts "RESULT fail: no sum_ pin on the slices"
+  exit 1
+}
+set worst 0.0
+set worst_pin ""
+set timed 0
+foreach pin $return_pins {
+  set pin_name [get_full_name $pin]
+  set ends [find_timing_paths -through $pin -path_delay max -group_path_count 20 -endpoint_path_count 20]
+  foreach path_end $ends {
+    set pin_arrival ""
+    foreach point [$path_end points] {
+      if {[get_full_name [$point pin]] eq $pin_name} {
+        set pin_arrival [$point arrival]
+      }
+    }
+    if {$pin_arrival eq ""} {
+      puts "RESULT fail: a path through $pin_name does not pass it"
+      exit 1
+    }
+    set share [expr {([$path_end data_arrival_time] - $pin_arrival + [$path_end margin] \
+      - [$path_end target_clk_delay]) * 1e9 + $mean}]
+    if {$share > $worst} {
+      set worst $share
+      set worst_pin $pin_name
+    }
+  }
+  if {[llength $ends] > 0} {
+    incr timed
+  }
+}
+if {$only ni {"" return}} {
+  # not judged
+} elseif {$timed != [llength $return_pins]} {
+  puts "RESULT fail: [expr {[llength $return_pins] - $timed}] sum_ pins reach no register"
+  exit 1
+}
+if {$only in {"" return}} {
+  puts [format "return: %d pins, worst share %.3f ns from %s, limit %.3f ns" $timed $worst $worst_pin $limit]
+  puts [format "FIGURE top_share_return_ns %.3f" $worst]
+  if {$worst > $limit} {
+    incr over
+  }
+}
+
 if {$over > 0} {
   puts "RESULT fail: the top takes more than its share on $over classes"
   exit 1
