@@ -278,9 +278,12 @@ Clock slew. Both levels' constraints limit every clock path to 0.2 ns of
 transition in every mode (``set_max_transition -clock_path``). The value is
 the bank clock slew of the budgets below, which sets the bank's hold. A
 transition limit cannot be put on a pin in the constraints, so it binds the
-whole tree, and the tree builder works to it. The bank and register clock
-pins keep well inside it. The longest trunk wires of the top do not (run
-record "Clock slew limit and the kit's Liberty").
+whole tree, and the tree builder works to it. On a trunk leg of 1 mm or
+more the wire, not its driver, sets the slew, so at the top every clock
+buffer or bank-pin buffer more than 700 um from its driver gets a repeater
+halfway along; slice clock pins are left to the builder's balance. With
+that, every clock pin of both levels keeps inside the limit (run record
+"Clock slew limit and the kit's Liberty", section "The top's trunks").
 
 Crossings. The host link crosses between the clocks through two asynchronous
 FIFOs with Gray-coded pointers and two-flop synchronizers (``vbf_sync``). No
@@ -293,6 +296,14 @@ Resets
 Each has a two-flop synchronizer (``vbf_reset_sync``) in its own domain, and
 each is also passed into the other domain through a synchronizer of that
 domain. ``test_mode`` bypasses the synchronizers.
+
+At the top, the synchronized ``core_rst_n`` reaches the four slices on a
+branch of its own, apart from the buffer tree of the top's own reset pins: a
+buffer beside the synchronizer's bypass multiplexer, one in the middle of the
+strip above the slices and a repeater above each slice pin, kept as built
+through every repair. As a leaf of the top's tree the farthest slice pin took
+6.065 ns of the 6.0 ns input budget; on the branch it takes well under the
+top's 5.6 ns share (Budgets).
 
 Each reset must be held low for at least 40 ns, two ``host_clk`` periods.
 Assertion acts at once in both domains. Release takes effect two edges of each

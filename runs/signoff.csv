@@ -34,32 +34,32 @@ vbf_slice_eco,wire_length_um,1.0364e+06
 vbf_top,bench_idle_end_ns,63327
 vbf_top,bench_idle_start_ns,3335
 vbf_top,bench_pass_cycles,32804
-vbf_top,cell_area_um2,490538
+vbf_top,cell_area_um2,493662
 vbf_top,core_area_um2,9.2412e+06
 vbf_top,die_area_um2,9.34987e+06
 vbf_top,excepted_endpoints,5684
 vbf_top,exceptions,9
-vbf_top,hold_slack_ns,0.076616
+vbf_top,hold_slack_ns,0.06433
 vbf_top,max_delays_ns,70
 vbf_top,period_ns,10
-vbf_top,power_mw,234.811
-vbf_top,setup_slack_ns,0.241118
+vbf_top,power_mw,235.025
+vbf_top,setup_slack_ns,0.235421
 vbf_top,synth_cells,20350
 vbf_top,timed_endpoints,46087
-vbf_top,wire_length_um,2.60523e+06
+vbf_top,wire_length_um,2.6066e+06
 vbf_top_eco,bench_idle_end_ns,63327
 vbf_top_eco,bench_idle_start_ns,3335
 vbf_top_eco,bench_pass_cycles,32804
-vbf_top_eco,cell_area_um2,501117
+vbf_top_eco,cell_area_um2,505630
 vbf_top_eco,core_area_um2,9.2412e+06
 vbf_top_eco,die_area_um2,9.34987e+06
 vbf_top_eco,excepted_endpoints,5684
 vbf_top_eco,exceptions,9
-vbf_top_eco,hold_slack_ns,0.088003
+vbf_top_eco,hold_slack_ns,0.0839
 vbf_top_eco,max_delays_ns,70
 vbf_top_eco,period_ns,10
-vbf_top_eco,power_mw,236.869
-vbf_top_eco,setup_slack_ns,0.230482
+vbf_top_eco,power_mw,237.09
+vbf_top_eco,setup_slack_ns,0.145539
 vbf_top_eco,synth_cells,20507
 vbf_top_eco,timed_endpoints,46087
-vbf_top_eco,wire_length_um,2.62451e+06
+vbf_top_eco,wire_length_um,2.63042e+06

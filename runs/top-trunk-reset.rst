@@ -1,0 +1,141 @@
+Trunk repeaters and the slices' reset branch
+============================================
+
+Two project checks failed at the top of release 1.1's working build: the
+clock-pin slew on the longest trunk wires (0.238 ns at slow against the
+0.2 ns limit, run record "Clock slew limit and the kit's Liberty") and the
+top's share of the slices' 6.0 ns input budget on the synchronized reset
+(6.065 ns against 5.6 ns, run record "Area recovery after the kit update").
+Both are mended in the top's clock-tree stage (``flow/top/cts.tcl``), so the
+frozen top was built again, and the ECO top after it.
+
+Trials were judged on sign-off's own extraction and timing
+(``signoff run --only parasitics,slack`` with an ``--out`` of their own),
+read by the project's ``scripts/clock_slew.tcl`` and ``scripts/top_share.tcl``
+as ``make check-clock-slew`` and ``make check-top-share`` do.
+
+The synchronized reset into the slices
+--------------------------------------
+
+Placement's repair buffers the synchronized ``core_rst_n`` as one tree for
+the top's 4,022 reset pins, and the four slice pins hung at its leaves: the
+path to ``u_slice0`` ran through twenty ``buf_1`` to ``buf_16`` stages from
+the synchronizer at the middle of the north edge to the slice's pin 1.6 mm
+west, 5.7 ns of wire and buffers.
+
+=============================================== ======================= =========================
+Version                                         Share on ``core_rst_n`` Why
+=============================================== ======================= =========================
+release 1.1 working build (before)              6.065 ns                leaf of the reset tree
+branch from the root, left to repair            4.944 ns, then 5.978 ns repair rebuilt the tree
+                                                                        and moved the branch's
+                                                                        loads back to its leaves
+branch kept as built, input left on the root    6.089 ns                repair moved the branch's
+                                                                        input to a leaf
+branch and root net kept as built               2.606 ns                (commit ``14cdacc``)
+=============================================== ======================= =========================
+
+The timing repair of this flow rebuilds a buffered net as a whole, so any
+part of the branch that it may touch goes back into the tree wherever
+slack allows, and the slice pins have over 1 ns of sign-off slack. The
+branch is therefore built and kept as it is: ``reset_branch_root``
+(``buf_4``) beside the synchronizer's bypass multiplexer, ``reset_branch``
+(``buf_16``) in the middle of the strip above the slices, and
+``reset_branch_0`` to ``_3`` (``buf_4``) straight above each slice pin, all
+under don't-touch with their nets and the root net. Four stages of the old
+tree that were left without a load were removed. The broadcast share moved
+from 4.200 to 4.132 ns.
+
+The top's trunk
+---------------
+
+The seven inputs over the limit were trunk buffers 1.0 to 1.35 mm from
+their drivers, mostly on minimum-width Metal5, where the wire's resistance
+sets the slew whatever the driver. Two fixes had been tried and taken back
+(repair of every clock net, and a shorter buffer distance in the tree
+build). Two more were tried here:
+
+- A routing rule of 0.6 um on Metal3 and Metal4 and 0.8 um on Metal5, with
+  double spacing, on the 16 clock nets that span more than 800 um (not
+  committed). The nets were routed on it, but their extracted resistance
+  rose (``clknet_3_0_0__00492_``: 1,881 to 2,440 ohm summed over its
+  resistors, for 0.259 to 0.263 pF) and the worst slew with it, to
+  0.258 ns at slow (typical 0.205 ns). Taken back.
+- A repeater (``buf_16``) halfway between a trunk driver and every group of
+  its buffer sinks that lies more than 700 um away on one side, inserted
+  right after the tree build and before the timing repair behind it
+  (commit ``14cdacc``). Thirteen repeaters went on 11 nets. Slice clock pins
+  are left to the builder's balance. A first version left the bank pins'
+  own buffers out as well, and one of them, 990 um from its driver, then
+  read 0.200 ns at slow; they count as sinks since.
+
+With the repeaters the register arrivals at slow spread by -0.106 to
++0.182 ns around the mean on the final layout (before -0.029 to
++0.057 ns), and on the first trial sign-off's worst hold fell to +0.006 ns, on the input ``seq_source[3]`` into its register.
+The flow read that path 0.034 ns kinder than sign-off, so the routed-stage
+hold margin went from 0.03 to 0.06 ns (sign-off hold +0.060 ns on the
+trial; the final layout has 261 hold cells, 0.40% of the cell area).
+
+Rebuilding the top also left one antenna violation on the port net
+``seq_start``, which the routed stage could only mend with layer jumps,
+since port nets are kept from repair. The detailed-route stage now opens a
+port net with an antenna violation to the antenna repair alone (commit
+``38b45af``).
+
+The ECO top against the ECO slice's edge band
+---------------------------------------------
+
+The rebuilt frozen top reaches 15 slice pins with Metal2 vias inside the
+slices' 3 um edge band, where the frozen slice's abstract had nothing. The
+ECO slice has new Metal2 shapes there, and the first whole run of the ECO
+top failed sign-off's ``routing`` (16 Metal2 spacing faults, for example
+``inst:u_slice0 and net10233 at 523.200 1696.590 um``) and ``drc`` (one
+M2.b at 3724.32, 1696.59), though the router's own check passed them. Every
+slice signal pin is on Metal4, so the ECO now blocks Metal2 and Metal3 over
+each slice for its route, and routes again every net with a wire inside a
+slice below Metal4 or within 0.3 um of an ECO-slice shape that the frozen
+abstract lacks (471 nets beyond the 13,617 that the ECO reroutes anyway;
+commit ``9f53bcd``). On that layout sign-off's ``routing``, ``drc``,
+``frozen``, ``parasitics`` and ``slack`` passed (setup +0.146 ns, hold
++0.084 ns). The frozen top's own comparison is unchanged: its except list
+still equals the 554 traced points (``make check-eco-except``).
+
+Whole runs and checks on the rebuilt layouts
+--------------------------------------------
+
+One at a time under the project's lock, with ``--record``:
+
+=========== ============== ======= ================================================
+Level       Run (UTC)      Verdict Figures
+=========== ============== ======= ================================================
+vbf_top     00:10 to 00:39 PASS    30 passed; setup +0.235 ns, hold +0.064 ns,
+            (``14cdacc``)          cell area 493,662 um2, 235.0 mW
+vbf_top_eco 01:44 to 02:23 PASS    31 passed; setup +0.146 ns, hold +0.084 ns,
+            (``9f53bcd``)          cell area 505,630 um2, 237.1 mW
+=========== ============== ======= ================================================
+
+A first whole run of the ECO top (00:39 to 01:14), on the layout before the
+fix of the section above, failed ``routing`` and ``drc`` alone.
+
+The slices were not rebuilt; their runs of the run record "Clock slew
+limit and the kit's Liberty" stand.
+
+The project's checks on the frozen layouts (``make check-routed-parasitics``
+and ``make -k checks``, 00:40 to 01:14) all pass: scan through 8 and 42
+chains, no unknown after reset, 23 cycles from issue to the adder,
+utilization 55.33% and 55.4%, channels 40.32 um, hold cells 1.86% and
+0.40%, idle power 11.9% (10.322 of 86.616 mW), the clock-pin slew 0.158 ns
+worst (``u_link.u_registers.lat[6]`` at slow; every level, corner and
+mode), the top's share 4.132 ns on the broadcast and 2.606 ns on the reset,
+flat timing +0.368 ns of setup at slow with ``fe_`` hold +0.079 ns,
+broadcast +0.358 ns and ``sum_`` +0.066 ns at fast, summed drop 0.499% and
+0.502%, and no antenna fault on the strict deck.
+
+The kit's extra DRC rules ran on the rebuilt frozen top's GDS
+(``make drc-extra-top DRC_EXTRA_THREADS=1``, 00:15 to 01:17, one rule group
+at a time beside the whole run, GDS sha256 ``80eb43c8...``)::
+
+   PASS  drc          3 of 3 items passed, 3700 s
+   pass gds/wires 0 shapes of the database are missing from the GDS
+   pass gds/cells 0 cells differ between the GDS and the database
+   pass deck ran 862 KLayout rules; markers in .../build/drc_extra/vbf_top/drc
