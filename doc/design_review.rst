@@ -358,7 +358,7 @@ commit, and other figures name their run in the run records.
        are kept out of recovery (Kit update).
      - the recovery report's boundary figures, flat timing of the ECO
        design by boundary class
-     - partly: the boundary nets are untouched by recovery, and flat timing of the ECO design passes every class (``fe_`` hold +0.085 ns, broadcast +0.345 ns, ``sum_`` +0.188 ns fast; setup +0.244 ns slow); ``make check-top-share-eco`` gives the top 4.426 ns of the 5.6 ns on ``vox_``, ``cfg_`` and ``acq_`` (4.200 ns frozen), but 5.655 ns on the synchronized ``core_rst_n`` (6.065 ns frozen), a listed miss from before the ECO; the ``sum_`` returns are not yet measured this way
+     - passes: the boundary nets are untouched by recovery; on the rebuilt layouts flat timing of the ECO design passes every class (``fe_`` hold +0.074 ns, broadcast +0.349 ns, ``sum_`` +0.225 ns fast; setup +0.286 ns slow), and ``make check-top-share-eco`` gives the top 4.334 ns of the 5.6 ns on ``vox_``, ``cfg_`` and ``acq_``, 2.700 ns on the synchronized ``core_rst_n`` (6.065 ns before the top's reset branch) and 2.897 ns on the ``sum_`` returns (run record "Trunk repeaters and the slices' reset branch")
    * - 30
      - The bank clock slew budget of 0.2 ns was stated in no SDC, so the
        clock-slew check printed a skip and nothing held the trees to it.
@@ -367,7 +367,7 @@ commit, and other figures name their run in the run records.
        check fails without a limit (Clocks).
      - clock-pin slew on the frozen and ECO layouts at every corner and
        mode
-     - fails at the top: the slices meet it at every corner (frozen 0.158 ns, ECO 0.173 ns); the top's trunk misses at slow, 0.238 ns frozen and 0.264 ns after the ECO (0.214 ns at typical), with bank and register clock pins inside; two fixes tried and taken back (run record "Clock slew limit and the kit's Liberty")
+     - passes: with repeaters on the top's trunk legs over 700 um (the fourth attempt; two earlier fixes and a wider routing rule were taken back), the worst clock pin reads 0.158 ns frozen and 0.173 ns after the ECO at slow, every level, corner and mode (run records "Clock slew limit and the kit's Liberty" and "Trunk repeaters and the slices' reset branch")
    * - 31
      - The frozen levels were signed off on the platform's Liberty
        (revision 0.1.3), while the flow implements with the kit's (0.1.4).
@@ -386,7 +386,7 @@ commit, and other figures name their run in the run records.
      - They run once on the frozen and the ECO top GDS, each in a run of
        its own (``make drc-extra-top``, ``make drc-extra-top-eco``).
      - sign-off's drc check with the extra rules on
-     - open: the first frozen-top run lost four of its six extra-rule groups to memory (about 16 GB each at four threads) and found no marker in the groups that finished; it was started again at two threads, and the ECO top's waits for it (run record "Clock slew limit and the kit's Liberty")
+     - passes at the frozen top: 862 rules, no marker, on the rebuilt frozen top's GDS (one rule group at a time, 3,700 s); an earlier run on the ECO top's GDS of the recovery build found none either, and the run on the rebuilt ECO top is in the run record "Trunk repeaters and the slices' reset branch"
    * - 33
      - The frozen top's routed-stage repair set no don't-use list, so it
        left 51 delay cells that the other stages keep out.

@@ -383,9 +383,9 @@ Figure                          Value                          Source
 =============================== ============================== ==============================
 block outline                   4,324.32 x 2,162.16 um         outline at RTL freeze
 slice outline                   1,027.20 x 1,685.88 um         outline at RTL freeze
-placed cells                    28,677 at the top, 18,305 in   sign-off of each level
+placed cells                    29,121 at the top, 18,305 in   sign-off of each level
                                 each slice
-power at full load              234.8 mW                       sign-off, workload run,
+power at full load              235.0 mW                       sign-off, workload run,
                                                                typical corner
 idle standard-cell power        11.9% of full load             gate-level activity of the
                                                                routed netlists, typical
@@ -400,7 +400,8 @@ the clock-path slew limit, signed off on the kit's Liberty with SIGNOFF
 PASS at both levels (run record "Clock slew limit and the kit's Liberty").
 The design after the ECO gives SIGNOFF PASS at both levels too, with its
 utilization inside the window after area recovery (run record "Area
-recovery after the kit update"). One project target is missed at both
-versions: the clock slew on the top's longest trunk wires at the slow
-corner, up to 0.238 ns frozen against the 0.2 ns limit, while every register
-and bank clock pin keeps well inside it.
+recovery after the kit update"). The top's trunk carries repeaters on its
+legs over 700 um, which keep every clock pin inside the 0.2 ns limit, and
+the slices' synchronized reset runs on a branch of its own (run record
+"Trunk repeaters and the slices' reset branch"); every project check passes
+at both versions.

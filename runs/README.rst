@@ -27,6 +27,8 @@ slice, kit's Liberty    18928cc  sign-off, PASS        +1.371     0.000      +0.
 top, kit's Liberty      18928cc  sign-off, PASS        +0.241     0.000      +0.077     0          0          490,538
 slice ECO, recovery     93c1857  sign-off, PASS        +0.748     0.000      +0.096     unknown    0          362,797
 top ECO, recovery       93c1857  sign-off, PASS        +0.230     0.000      +0.088     unknown    0          501,120
+top, trunk and reset    14cdacc  sign-off, PASS        +0.235     0.000      +0.064     5 adjusted 0          493,662
+top ECO, slice edges    9f53bcd  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,630
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -82,6 +84,10 @@ Records
 - Area recovery after the kit update (``eco-recovery.rst``): the candidate
   report, the recovery step of both ECO levels and its attempts, and the
   ECO levels' whole runs and checks on the rebuilt layouts.
+- Trunk repeaters and the slices' reset branch (``top-trunk-reset.rst``):
+  the top's clock-slew and reset-share misses mended at its clock-tree
+  stage, the attempts taken back, the ECO route kept off the ECO slice's
+  edge shapes, and the whole runs and checks of the rebuilt top.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

@@ -110,9 +110,11 @@ tree stage and taken back:
   buffers in, 2,493 out, 5,484 cells resized), and the route ended with an
   antenna violation on the ``seq_start`` port net.
 
-The top's clock-slew miss stays listed; a third attempt would buffer the
-long trunk nets inside the tree build with the ``scan_en`` shortcut moved
-ahead of it.
+The top's clock-slew miss stayed listed at this point. A wider routing
+rule on the long trunk nets was the third attempt and was taken back; trunk
+repeaters, the fourth, keep every clock pin inside the limit, and the top
+was built and signed off again (run record "Trunk repeaters and the slices'
+reset branch").
 
 Whole runs of the frozen levels
 -------------------------------

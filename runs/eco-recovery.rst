@@ -288,7 +288,9 @@ synchronized reset does not, and it did not before the ECO either: its path
 from the top's reset synchronizer to ``u_slice0`` takes 6.065 ns in the
 frozen top, more than the 6.0 ns with which the slice is signed off. Both
 levels pass sign-off and flat timing, because the slice's own reset paths
-are short, but the split of the budget is not kept. This stays a listed
-miss, and its fix belongs to the top's reset distribution, outside the ECO.
-The ``sum_`` returns are not measured this way yet. A limit of 1 ns makes
+are short, but the split of the budget is not kept. This was listed here,
+and its fix belongs to the top's reset distribution, outside the ECO: the
+slices' reset now has a branch of its own at the top, which takes 2.606 ns
+of the share frozen, and the check measures the ``sum_`` returns as well
+(run record "Trunk repeaters and the slices' reset branch"). A limit of 1 ns makes
 the check fail (``make check-top-share-bad``).

@@ -114,14 +114,17 @@ vbf_top_eco 01:44 to 02:23 PASS    31 passed; setup +0.146 ns, hold +0.084 ns,
             (``9f53bcd``)          cell area 505,630 um2, 237.1 mW
 =========== ============== ======= ================================================
 
-A first whole run of the ECO top (00:39 to 01:14), on the layout before the
+The frozen top's global route ended 5 tracks over the adjusted capacity on
+5 gcell edges, all with free tracks ("5 adjusted" in the runs table), and
+its detailed route with no marker. A first whole run of the ECO top
+(00:39 to 01:14), on the layout before the
 fix of the section above, failed ``routing`` and ``drc`` alone.
 
 The slices were not rebuilt; their runs of the run record "Clock slew
 limit and the kit's Liberty" stand.
 
 The project's checks on the frozen layouts (``make check-routed-parasitics``
-and ``make -k checks``, 00:40 to 01:14) all pass: scan through 8 and 42
+and ``make -k checks``, started at 00:40 and done by 01:14) all pass: scan through 8 and 42
 chains, no unknown after reset, 23 cycles from issue to the adder,
 utilization 55.33% and 55.4%, channels 40.32 um, hold cells 1.86% and
 0.40%, idle power 11.9% (10.322 of 86.616 mW), the clock-pin slew 0.158 ns
@@ -139,3 +142,30 @@ at a time beside the whole run, GDS sha256 ``80eb43c8...``)::
    pass gds/wires 0 shapes of the database are missing from the GDS
    pass gds/cells 0 cells differ between the GDS and the database
    pass deck ran 862 KLayout rules; markers in .../build/drc_extra/vbf_top/drc
+
+The ECO top's area recovery on the rebuilt frozen top accepted 892 of
+3,790 candidates and freed 5,750 um2 (before 504,882 um2, after 499,132
+um2, final 502,358 um2), with every guard kept: setup through the changed
+nets 0.898 ns on the flow's extraction (0.558 ns as sign-off estimate), bank
+hold 0.968 ns slow and 0.436 ns fast.
+
+The project's checks on the ECO layouts (``make -k checks-eco``, started at 02:25 and
+done by 02:34) all pass: scan through 8 and 42 chains, no unknown after reset,
+23 cycles, utilization on the ECO measure 56.58% and 56.93% (routed 59.17%
+and 63.0%, no limit), channels 40.32 um, idle power 11.8% (10.467 of
+88.834 mW), no supply-feed difference, summed drop 0.503% and 0.506%, the
+clock-pin slew 0.173 ns worst (the slice; the top 0.167 ns at slow and
+0.123 ns at typical), no banned cell, the except lists equal to the 321 and
+554 traced points, macros and supply shapes unchanged, hold cells 2.30% and
+0.78%, flat timing +0.286 ns of setup at slow with ``fe_`` hold +0.074 ns,
+broadcast +0.349 ns and ``sum_`` +0.225 ns at fast, and the top's share
+4.334 ns on the broadcast, 2.700 ns on the reset and 2.897 ns on the
+``sum_`` returns (``func`` and ``idle``).
+
+The ``sum_`` returns are measured since commit ``3d21122``: the share of a
+return path is its delay from the slice pin to the top register, plus the
+register's setup time, less how much later than the mean the register's
+clock arrives; clock uncertainty is charged to the slice, as on the inputs.
+On the frozen top it is 2.838 ns (``u_slice0/sum_data[8]``), and ``make
+check-top-share-bad`` now also judges the returns alone at a limit of 1 ns,
+which fails as it must.

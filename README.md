@@ -16,39 +16,40 @@ banks on the north edge and its logic in the band between](doc/images/vbf_top_ro
 **Release 1.0 is commit `a401ef8`** (`runs/eco-signoff.rst`). Release 1.1
 is in preparation on `main`: the frozen levels are now signed off on the
 kit's own Liberty, both levels' constraints state the 0.2 ns clock-path slew
-limit, which rebuilt every layout, and the kit-update ECO recovers area, so
-that the top's utilization after the ECO is back inside its window. All four
-configurations gave SIGNOFF PASS in whole runs on the working build
-(`--record`, one at a time), listed below. The release run itself, one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been
-made yet for release 1.1, so the figures below rest on the working build.
-Two project checks fail and are listed misses: the clock-pin slew of the
-top's longest trunk wires at the slow corner (`runs/clock-slew-liberty.rst`),
-and the top's share of the slices' 6.0 ns input budget on the synchronized
-reset (`runs/eco-recovery.rst`).
+limit, the top's trunk has repeaters that keep every clock pin inside it,
+the slices' synchronized reset has a branch of its own at the top, and the
+kit-update ECO recovers area, so that the top's utilization after the ECO
+is back inside its window. All four configurations gave SIGNOFF PASS in
+whole runs on the working build (`--record`, one at a time), and every
+project check passes on those layouts, frozen and after the ECO
+(`runs/top-trunk-reset.rst`). The release run itself, one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+build folder, is not finished at this commit, so the figures below rest on
+the working build.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has each record
 and `runs/signoff.csv` the recorded sign-off figures of all four
-configurations. The whole sign-off runs were made on the working build at
-commits `18928cc` (frozen levels) and `93c1857` (ECO levels), and the
-project's checks on the same layouts.
+configurations. The whole sign-off runs were made on the working build, the
+slices at commits `18928cc` (frozen) and `93c1857` (ECO), the top at
+`14cdacc` (frozen) and `9f53bcd` (ECO), and the project's checks on the same
+layouts.
 
 | Target | Limit | Frozen | After the ECO | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | slice PASS, top PASS | slice PASS, top PASS | whole runs with `--record`, `runs/clock-slew-liberty.rst`, `runs/eco-recovery.rst` |
-| Core clock, slow corner, 5% OCV, kit's Liberty | 10 ns | setup slack slice +1.371 ns, top +0.241 ns; hold +0.085 and +0.077 ns | setup +0.748 and +0.230 ns; hold +0.096 and +0.088 ns | whole sign-off |
-| Flat timing across the hierarchy | slack not negative, 0.05 ns of hold at every slice boundary class | setup +0.344 ns slow; `fe_` hold +0.095 ns, broadcast +0.334 ns, `sum_` +0.165 ns fast | setup +0.244 ns slow; `fe_` hold +0.085 ns, broadcast +0.345 ns, `sum_` +0.188 ns fast | `make check-flat-timing`, `make check-flat-timing-eco` |
-| Standard-cell utilization | 52% +- 5 points, at placement | slice 55.33%, top 55.4% after placement | frozen placement plus the cell area that the ECO adds: slice 56.58%, top 56.75% (routed 59.17% and 62.5%, no limit) | `make check-utilization`, `make check-utilization-eco`, `runs/eco-recovery.rst` |
-| Clock-pin slew | 0.2 ns on every clock path | slice 0.158 ns; top 0.238 ns at slow on seven trunk inputs, a listed miss | slice 0.173 ns; top 0.264 ns at slow on eight trunk inputs and 0.214 ns at typical on one, a listed miss | `make check-clock-slew`, `make check-clock-slew-eco`, `runs/clock-slew-liberty.rst` |
-| The top's share of the slice input budget | 5.6 ns (6.0 ns less 0.4 ns of reserve), slow | broadcast 4.200 ns; synchronized reset 6.065 ns, a listed miss | broadcast 4.426 ns; reset 5.655 ns, a listed miss | `make check-top-share`, `make check-top-share-eco`, `runs/eco-recovery.rst` |
+| Sign-off | SIGNOFF PASS | slice PASS, top PASS | slice PASS, top PASS | whole runs with `--record`, `runs/clock-slew-liberty.rst`, `runs/eco-recovery.rst`, `runs/top-trunk-reset.rst` |
+| Core clock, slow corner, 5% OCV, kit's Liberty | 10 ns | setup slack slice +1.371 ns, top +0.235 ns; hold +0.085 and +0.064 ns | setup +0.748 and +0.146 ns; hold +0.096 and +0.084 ns | whole sign-off |
+| Flat timing across the hierarchy | slack not negative, 0.05 ns of hold at every slice boundary class | setup +0.368 ns slow; `fe_` hold +0.079 ns, broadcast +0.358 ns, `sum_` +0.066 ns fast | setup +0.286 ns slow; `fe_` hold +0.074 ns, broadcast +0.349 ns, `sum_` +0.225 ns fast | `make check-flat-timing`, `make check-flat-timing-eco` |
+| Standard-cell utilization | 52% +- 5 points, at placement | slice 55.33%, top 55.4% after placement | frozen placement plus the cell area that the ECO adds: slice 56.58%, top 56.93% (routed 59.17% and 63.0%, no limit) | `make check-utilization`, `make check-utilization-eco`, `runs/eco-recovery.rst`, `runs/top-trunk-reset.rst` |
+| Clock-pin slew | 0.2 ns on every clock path | 0.158 ns worst (slice 0.158 ns, top 0.158 ns), every corner and mode | 0.173 ns worst (slice; top 0.167 ns) | `make check-clock-slew`, `make check-clock-slew-eco`, `runs/top-trunk-reset.rst` |
+| The top's share of the slice boundary budgets | 5.6 ns (6.0 ns less 0.4 ns of reserve), slow | broadcast 4.132 ns, synchronized reset 2.606 ns, `sum_` returns 2.838 ns | 4.334, 2.700 and 2.897 ns | `make check-top-share`, `make check-top-share-eco`, `runs/top-trunk-reset.rst` |
 | Plain channels between slices | at most 50 um | 40.32 um | 40.32 um | `make check-channels` |
 | Issue to slice adder register | at most 24 cycles | 23 cycles | 23 cycles (ECO netlists) | `make check-latency` |
 | Slab pass | at most 32,832 cycles | 32,804 cycles | 32,804 cycles | testbench workload run in sign-off |
-| Idle standard-cell power | at most 15% of full load | 11.9% (10.290 of 86.368 mW) | 11.8% (10.436 of 88.568 mW) | `make check-power`, `runs/eco-recovery.rst` |
-| Hold buffers | under 10% of cell area (4% frozen) | slice 1.86%, top 0.15% | 2.30% and 0.26% | `make check-hold`, `make check-hold-eco` |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.026%, top 0.477%, summed 0.499% and 0.502% | slice 0.026%, top 0.481%, summed 0.503% and 0.506% | sign-off `ir`, `make check-ir-sum` |
+| Idle standard-cell power | at most 15% of full load | 11.9% (10.322 of 86.616 mW) | 11.8% (10.467 of 88.834 mW) | `make check-power`, `runs/top-trunk-reset.rst` |
+| Hold buffers | under 10% of cell area (4% frozen) | slice 1.86%, top 0.40% | 2.30% and 0.78% | `make check-hold`, `make check-hold-eco` |
+| Static IR drop | 3% per rail, 1.5% each level | summed 0.499% and 0.502% | summed 0.503% and 0.506% | sign-off `ir`, `make check-ir-sum` |
 | Banned cells after the kit update | none | present in both levels | 0 and 0 | `make check-banned-cells` |
 | Cells at synthesis | slice about 15,000, top about 16,000 | 13,858 and 20,350 | 14,345 and 20,507 on the updated kit | sign-off `size` |
 
@@ -63,13 +64,13 @@ project's checks on the same layouts.
   (sign-off `gatesim`); coverage and mutants pass at both levels.
 - Layout (`flow/`, `constraints/`): both levels go from synthesis through
   scan, clock trees, routing, fill and GDS with no routing or DRC violation.
-- The project's own checks (`make checks`) pass on the routed frozen
-  layouts but one: scan shift through all 42 chains, the four-state reset
-  check, latency, utilization, channels, hold cells, idle power on
-  gate-level activity, flat timing on sign-off's parasitics with the
-  boundary hold margins, the slice's supply feeds, the summed IR drop and
-  the strict antenna deck pass. The clock-pin slew check and the top's share
-  of the slice budget on the reset fail at the top (above).
+- The project's own checks (`make checks`, `make checks-eco`) pass on the
+  routed layouts, frozen and after the ECO: scan shift through all 42
+  chains, the four-state reset check, latency, utilization, channels, hold
+  cells, idle power on gate-level activity, the clock-pin slew, flat timing
+  on sign-off's parasitics with the boundary hold margins, the top's share
+  of the slice boundary budgets, the slice's supply feeds, the summed IR
+  drop and the strict antenna deck.
 - Kit update (`flow/eco/`): `make kit-eco` writes the updated kit,
   `make eco-slice` and `make eco-top` apply it to the frozen layouts with
   area recovery (`make recovery-candidates` reports the candidates), and
@@ -84,8 +85,10 @@ project's checks on the same layouts.
 - Sign-off's `electrical` check does not apply a clock-path transition
   limit (its timer ignores it), so the project's clock-pin slew check is the
   only judge of that limit.
-- Open: the release 1.1 run from a clean checkout; the clock-pin slew of
-  the top's trunk (two fixes tried and taken back); the kit's extra DRC rules on the frozen and ECO top GDS (`make drc-extra-top`, `make drc-extra-top-eco`): the first frozen run lost four of six rule groups to memory and found no marker in the rest, and runs at two threads are not finished at this commit; the top's share of the slice input budget on the synchronized reset into the slices (6.065 ns frozen, 5.655 ns after the ECO, against 5.6 ns; the broadcast keeps 4.2 to 4.4 ns, and the `sum_` returns are not yet measured this way).
+- Open: the release 1.1 run from a clean checkout, and its hand-off. The
+  kit's extra DRC rules passed on the rebuilt frozen top's GDS (862 rules,
+  no marker); on the rebuilt ECO top's GDS the run is in
+  `runs/top-trunk-reset.rst`.
 
 ## Building
 
