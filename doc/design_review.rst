@@ -386,7 +386,7 @@ commit, and other figures name their run in the run records.
      - They run once on the frozen and the ECO top GDS, each in a run of
        its own (``make drc-extra-top``, ``make drc-extra-top-eco``).
      - sign-off's drc check with the extra rules on
-     - passes at the frozen top: 862 rules, no marker, on the rebuilt frozen top's GDS (one rule group at a time, 3,700 s); an earlier run on the ECO top's GDS of the recovery build found none either, and the run on the rebuilt ECO top is in the run record "Trunk repeaters and the slices' reset branch"
+     - passes: 862 rules and no marker on the rebuilt frozen top's GDS (3,700 s) and on the rebuilt ECO top's (4,152 s), one rule group at a time (run record "Trunk repeaters and the slices' reset branch")
    * - 33
      - The frozen top's routed-stage repair set no don't-use list, so it
        left 51 delay cells that the other stages keep out.

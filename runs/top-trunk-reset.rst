@@ -143,6 +143,20 @@ at a time beside the whole run, GDS sha256 ``80eb43c8...``)::
    pass gds/cells 0 cells differ between the GDS and the database
    pass deck ran 862 KLayout rules; markers in .../build/drc_extra/vbf_top/drc
 
+and on the rebuilt ECO top's GDS (``make drc-extra-top-eco
+DRC_EXTRA_THREADS=1``, 01:44 to 02:53, GDS sha256 ``7d1fa219...``)::
+
+   PASS  drc          3 of 3 items passed, 4152 s
+   pass gds/wires 0 shapes of the database are missing from the GDS
+   pass gds/cells 0 cells differ between the GDS and the database
+   pass deck ran 862 KLayout rules; markers in .../build/drc_extra/vbf_top_eco/drc
+
+An earlier run on the ECO top of the recovery build (GDS sha256
+``2e5cda28...``, 22:10 to 22:43 on the day before, four groups at a time)
+had found no marker either, in 2,006 s. The GDS of the clean-checkout build
+equals the working build's at both top levels (``strmcmp``, which fails on a
+frozen against an ECO GDS), and the DEFs are the same byte for byte.
+
 The ECO top's area recovery on the rebuilt frozen top accepted 892 of
 3,790 candidates and freed 5,750 um2 (before 504,882 um2, after 499,132
 um2, final 502,358 um2), with every guard kept: setup through the changed

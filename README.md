@@ -85,10 +85,10 @@ layouts.
 - Sign-off's `electrical` check does not apply a clock-path transition
   limit (its timer ignores it), so the project's clock-pin slew check is the
   only judge of that limit.
-- Open: the release 1.1 run from a clean checkout, and its hand-off. The
-  kit's extra DRC rules passed on the rebuilt frozen top's GDS (862 rules,
-  no marker); on the rebuilt ECO top's GDS the run is in
-  `runs/top-trunk-reset.rst`.
+- The kit's extra DRC rules (`make drc-extra-top`, `make drc-extra-top-eco`)
+  passed on the frozen and the ECO top's GDS: 862 rules, no marker
+  (`runs/top-trunk-reset.rst`).
+- Open: the release 1.1 run from a clean checkout, and its hand-off.
 
 ## Building
 
