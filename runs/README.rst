@@ -29,6 +29,7 @@ slice ECO, recovery     93c1857  sign-off, PASS        +0.748     0.000      +0.
 top ECO, recovery       93c1857  sign-off, PASS        +0.230     0.000      +0.088     unknown    0          501,120
 top, trunk and reset    14cdacc  sign-off, PASS        +0.235     0.000      +0.064     5 adjusted 0          493,662
 top ECO, slice edges    9f53bcd  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,630
+release 1.1, all four   4d8e67c  sign-off, PASS four   +0.146     0.000      +0.064     as above   0          as above
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -87,7 +88,8 @@ Records
 - Trunk repeaters and the slices' reset branch (``top-trunk-reset.rst``):
   the top's clock-slew and reset-share misses mended at its clock-tree
   stage, the attempts taken back, the ECO route kept off the ECO slice's
-  edge shapes, and the whole runs and checks of the rebuilt top.
+  edge shapes, the whole runs and checks of the rebuilt top, and the
+  release 1.1 run.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

@@ -183,3 +183,41 @@ clock arrives; clock uncertainty is charged to the slice, as on the inputs.
 On the frozen top it is 2.838 ns (``u_slice0/sum_data[8]``), and ``make
 check-top-share-bad`` now also judges the returns alone at a limit of 1 ns,
 which fails as it must.
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` (with ``SIGNOFF_LOCK``) from a
+clean checkout of ``4d8e67c`` with an empty build folder and an empty
+``HOME``, 02:23:47 to 04:21:15 UTC. It built every layout, ran the four
+whole sign-offs one at a time, the frozen checks beside the two ECO runs
+and the ECO checks after them, and exited 0. The four final DEFs equal the
+working build's byte for byte, and the two top GDS files equal them by
+``strmcmp``.
+
+::
+
+   SIGNOFF PASS vbf_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS vbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS vbf_slice_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS vbf_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+Each report says ``release: true``, and ``record`` passed in all four.
+Setup and hold slack: slice +1.371 / +0.085 ns, top +0.235 / +0.064 ns,
+slice ECO +0.748 / +0.096 ns, top ECO +0.146 / +0.084 ns. Every project
+check passed, frozen and after the ECO, with the figures of the sections
+above, among them the clock-pin slew (158.2 and 172.9 ps worst), the top's
+share (4.132, 2.606 and 2.838 ns frozen; 4.334, 2.700 and 2.897 ns after
+the ECO) and the ECO utilization (56.58% and 56.93%).
+
+``lock`` was not applicable in this run: the checkout lay in a folder of
+its own, away from the one that holds the locked files, so sign-off had
+nothing to compare (its note: there is no lock folder beside the project).
+A clean checkout of the same commit placed beside it gave ``signoff run
+--only lock`` PASS for each of the four configurations (3, 3, 2 and 2
+items). A release run that compares the lock in the same run is still to
+be made.
+
+``make handoff`` then ran in the same checkout (04:21 to 04:30 UTC) and
+wrote all 51 files of the hand-off, frozen and after the ECO, with
+``build/handoff/MANIFEST`` naming commit ``4d8e67c``.

@@ -13,25 +13,28 @@ compound accumulator with four more banks.
 ![Routed top level: the four slices in a row along the south edge, the top's
 banks on the north edge and its logic in the band between](doc/images/vbf_top_routed.png)
 
-**Release 1.0 is commit `a401ef8`** (`runs/eco-signoff.rst`). Release 1.1
-is in preparation on `main`: the frozen levels are now signed off on the
-kit's own Liberty, both levels' constraints state the 0.2 ns clock-path slew
-limit, the top's trunk has repeaters that keep every clock pin inside it,
-the slices' synchronized reset has a branch of its own at the top, and the
+**Release 1.1 is commit `4d8e67c`** (`runs/top-trunk-reset.rst`, section
+"Release 1.1 run"); release 1.0 was commit `a401ef8` (`runs/eco-signoff.rst`).
+Since release 1.0 the frozen levels are signed off on the kit's own
+Liberty, both levels' constraints state the 0.2 ns clock-path slew limit,
+the top's trunk has repeaters that keep every clock pin inside it, the
+slices' synchronized reset has a branch of its own at the top, and the
 kit-update ECO recovers area, so that the top's utilization after the ECO
-is back inside its window. All four configurations gave SIGNOFF PASS in
-whole runs on the working build (`--record`, one at a time), and every
-project check passes on those layouts, frozen and after the ECO
-(`runs/top-trunk-reset.rst`). The release run itself, one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
-build folder, is not finished at this commit, so the figures below rest on
-the working build.
+is back inside its window. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of `4d8e67c` with an empty build folder exited 0: SIGNOFF
+PASS on all four configurations and every project check passing, frozen and
+after the ECO, with the figures below; `make handoff` then wrote all 51
+files. Sign-off's `lock` item was not applicable in that run, since the
+checkout lay away from the locked files; `signoff run --only lock` passed
+for all four configurations on a clean checkout of the same commit beside
+them.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has each record
 and `runs/signoff.csv` the recorded sign-off figures of all four
-configurations. The whole sign-off runs were made on the working build, the
+configurations. The release run gave the same figures. The recorded whole
+sign-off runs were made on the working build, the
 slices at commits `18928cc` (frozen) and `93c1857` (ECO), the top at
 `14cdacc` (frozen) and `9f53bcd` (ECO), and the project's checks on the same
 layouts.
@@ -88,7 +91,8 @@ layouts.
 - The kit's extra DRC rules (`make drc-extra-top`, `make drc-extra-top-eco`)
   passed on the frozen and the ECO top's GDS: 862 rules, no marker
   (`runs/top-trunk-reset.rst`).
-- Open: the release 1.1 run from a clean checkout, and its hand-off.
+- Open: a release run that compares the lock in the same run (for release
+  1.1 the lock was compared in a run of its own).
 
 ## Building
 
