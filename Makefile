@@ -720,6 +720,7 @@ doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def $(SLICE)/final.def $(TOP)/fina
 
 # kit update and ECO
 include flow/eco/eco.mk
+include flow/eco/eco2.mk
 
 # flat timing and the capacitance preview
 include scripts/flat_timing.mk
