@@ -735,13 +735,14 @@ include scripts/checks_eco.mk
 drc-extra-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(SLICE_ECO)/final.gds
 	$(call drc_extra,vbf_top_eco)
 
-# Every layout is built first, the ECO's included. The four whole sign-off
+# Every layout is built first, both ECOs included. The five whole sign-off
 # runs go one at a time; the frozen levels' checks run beside the ECO runs,
-# into build/checks.log, which is printed when they end, and the ECO's checks
-# follow its runs.
+# into build/checks.log, which is printed when they end, and the checks of
+# each ECO follow its runs.
 SIGNOFF_ECO_LAYOUTS := $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v \
 	$(SLICE_ECO_VIEWS) $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v \
-	$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES)
+	$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES) \
+	$(ECO2)/final.def $(ECO2)/final.gds $(ECO2_START) $(ECO2)/1_synth.v $(ECO2_SRC)/.applied
 
 .PHONY: signoff
 signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS)
@@ -752,7 +753,9 @@ signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS)
 	  > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-slice-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco2 || status=1; \
 	wait $$checks || { status=1; echo "frozen checks FAILED"; }; \
 	echo "frozen checks, from $(BUILD)/checks.log:"; grep -E '^(FIGURE|FAIL|RESULT|PASS|fails)|Error' $(BUILD)/checks.log || true; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco2 || status=1; \
 	exit $$status

@@ -7,11 +7,17 @@
 # to build/checks_eco. A missing ECO layout or report fails the check that
 # reads it. Reset and latency run on the ECO netlists at gate level, where
 # the frozen checks run the RTL.
-CHECKS_ECO := $(BUILD)/checks_eco
+CHECKS_ECO ?= $(BUILD)/checks_$(patsubst vbf_top_%,%,$(ECO_TOP))
 ECO_LAYOUT_vbf_slice ?= $(SLICE_ECO)
-ECO_LAYOUT_vbf_top ?= $(call eco_dir,vbf_top)
+ECO_LAYOUT_vbf_top ?= $(BUILD)/$(ECO_TOP)
 ECO_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/vbf_slice_eco
-ECO_SIGNOFF_vbf_top ?= $(BUILD)/signoff/vbf_top_eco
+ECO_SIGNOFF_vbf_top ?= $(BUILD)/signoff/$(ECO_TOP)
+# what the functional ECO changes beside the layout: its except list, and
+# the testbench whose workload and idle runs give the power activity
+ECO_EXCEPT_CHECK_vbf_top_eco := check-eco-except
+ECO_EXCEPT_CHECK_vbf_top_eco2 := check-eco2-except
+ECO_BENCH_vbf_top_eco := tb/vbf_tb_pkg.sv tb/vbf_tb.sv
+ECO_BENCH_vbf_top_eco2 := $(ECO2_SRC)/tb/vbf_tb_pkg.sv $(ECO2_SRC)/tb/vbf_tb.sv
 ECO_CORNER_slow := slow_1p08V_125C
 ECO_CORNER_typ := typ_1p20V_25C
 ECO_CORNER_fast := fast_1p32V_m40C
@@ -35,7 +41,7 @@ ECO_CHECK_SETTINGS = CHECKS=$(CHECKS_ECO) \
 	POWER_DB_vbf_slice=$(call eco_layout,vbf_slice,odb) POWER_DB_vbf_top=$(call eco_layout,vbf_top,odb) \
 	POWER_RULES=$(ECO_RULES) \
 	IR_SLICE_NAME=vbf_slice_eco IR_SLICE_REPORT=$(ECO_SIGNOFF_vbf_slice)/report.json \
-	IR_TOP_NAME=vbf_top_eco IR_TOP_REPORT=$(ECO_SIGNOFF_vbf_top)/report.json \
+	IR_TOP_NAME=$(ECO_TOP) IR_TOP_REPORT=$(ECO_SIGNOFF_vbf_top)/report.json \
 	IR_SLICE_DEF=$(call eco_layout,vbf_slice,def) IR_TOP_DEF=$(call eco_layout,vbf_top,def) \
 	IR_SLICE_CONFIG=signoff/vbf_slice_eco.toml
 ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
@@ -56,7 +62,8 @@ checks-eco-bad: check-latency-eco-bad check-ir-sum-eco-bad check-utilization-eco
 
 # the ECO's own checks, with their results here too
 eco-own-checks:
-	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells check-eco-except check-eco-layout check-hold-eco check-flat-timing-eco check-top-share-eco
+	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells $(ECO_EXCEPT_CHECK_$(ECO_TOP)) check-eco-layout check-hold-eco \
+	  check-flat-timing-eco check-top-share-eco
 
 eco-own-checks-bad:
 	$(MAKE) --no-print-directory -k CHECKS=$(CHECKS_ECO) check-banned-cells-bad check-eco-except-bad check-eco-layout-bad check-flat-timing-eco-bad
@@ -142,7 +149,7 @@ check-channels-eco:
 	$(ECO_CHECKS_RUN) check-channels
 
 check-power-eco:
-	$(ECO_CHECKS_RUN) check-power
+	$(ECO_CHECKS_RUN) check-power 'POWER_BENCH=$(ECO_BENCH_$(ECO_TOP))'
 
 # The ECO slice's sign-off is fed at the ECO top's vias, as the frozen one is
 # at the frozen top's.

@@ -14,7 +14,7 @@ import random
 import re
 import sys
 
-from netlist import OUTPUT_PINS, read_netlists
+from netlist import OUTPUT_PINS, net_loads, read_netlists
 
 SEQUENTIAL = re.compile(r'^sg13g2_(s?dfrbp|dllrq|dlhq|dlhr|slgcp|lgcp|sdfbbp|dfrbpq|sdfrbpq|dlygate)')
 CONSTANTS = {"1'b0", "1'b1"}
@@ -180,9 +180,11 @@ def trace(module, registers, areas, reuse=None):
             if driver is not None and SEQUENTIAL.match(driver[0].master):
                 boundary[net] = {'kind': 'register', 'instance': driver[0].name, 'pin': driver[1]}
                 continue
-            if reuse is not None and net != root and net in reuse:
-                boundary[net] = {'kind': 'net', 'name': reuse[net]}
-                continue
+            if reuse is not None and net != root:
+                routed_net = reuse.take(net)
+                if routed_net is not None:
+                    boundary[net] = {'kind': 'net', 'name': routed_net}
+                    continue
             if net in kept_d and net != root:
                 boundary[net] = {'kind': 'register', 'instance': kept_d[net], 'pin': 'D'}
                 continue
@@ -207,8 +209,32 @@ def trace(module, registers, areas, reuse=None):
             'area': round(sum(cell['area'] for cell in listed), 3)}
 
 
-def matching_nets(module, registers, routed, patterns, functions, areas, seed):
-    """Nets of the new cones with a net of the same signature in the routed
+class Reuse:
+    """Routed nets of the same function as nets of the new cones. A routed
+    net is taken only while its loads, with the cone's pins that it gains,
+    stay within the fanout limit; the least loaded one is taken first."""
+
+    def __init__(self, candidates, loads, taps, limit):
+        self.candidates = candidates
+        self.loads = loads
+        self.taps = taps
+        self.limit = limit
+        self.taken = {}
+
+    def take(self, net):
+        if net in self.taken:
+            return self.taken[net]
+        gained = self.taps.get(net, 1)
+        for routed_net in sorted(self.candidates.get(net, []), key=lambda name: (self.loads.get(name, 0), name)):
+            if self.loads.get(routed_net, 0) + gained <= self.limit:
+                self.loads[routed_net] = self.loads.get(routed_net, 0) + gained
+                self.taken[net] = routed_net
+                return routed_net
+        return None
+
+
+def matching_nets(module, registers, routed, patterns, functions, areas, seed, limit):
+    """Nets of the new cones with nets of the same signature in the routed
     netlist's cones of the given registers. The old cones of the changed
     registers are offered first, since their cells are removed unless used."""
     shared = {}
@@ -220,23 +246,36 @@ def matching_nets(module, registers, routed, patterns, functions, areas, seed):
     chosen = sorted(name for name in routed.instances
                     if SEQUENTIAL.match(routed.instances[name].master)
                     and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
-    chosen.sort(key=lambda name: name not in registers)
+    old_cone_cells = set()
     for name in chosen:
         cone = trace(routed, [name], areas)
-        nets = [cell['pins'][pin] for cell in cone['cells'] for pin in cell['pins'] if pin in OUTPUT_PINS]
-        for net in nets:
-            signature = old.signature(net, shared)
-            if signature not in (0, MASK):
-                offered.setdefault(signature, net)
-    matches = {}
+        if name in registers:
+            old_cone_cells.update(cell['name'] for cell in cone['cells'])
+        for cell in cone['cells']:
+            for pin, net in cell['pins'].items():
+                if pin in OUTPUT_PINS:
+                    signature = old.signature(net, shared)
+                    if signature not in (0, MASK):
+                        offered.setdefault(signature, set()).add(net)
+
+    # loads of each routed net, less those of the old cones' cells, which go
+    # unless a tap keeps them
+    loads = {}
+    for net, readers in net_loads(routed).items():
+        loads[net] = sum(1 for instance, pin, bit in readers if instance.name not in old_cone_cells)
+    cone_cells = {cell['name'] for cell in full['cells']}
+    taps = {}
+    for net, readers in net_loads(module).items():
+        taps[net] = sum(1 for instance, pin, bit in readers if instance.name in cone_cells)
+
+    candidates = {}
     for cell in full['cells']:
         for pin, net in cell['pins'].items():
-            if pin not in OUTPUT_PINS:
-                continue
-            signature = new.signature(net, shared)
-            if signature in offered:
-                matches[net] = offered[signature]
-    return matches
+            if pin in OUTPUT_PINS:
+                signature = new.signature(net, shared)
+                if signature in offered:
+                    candidates[net] = sorted(offered[signature])
+    return Reuse(candidates, loads, taps, limit)
 
 
 def braced(text):
@@ -269,6 +308,7 @@ def main():
     parser.add_argument('--reuse-cone', action='append', default=[],
                         help='registers (glob) of the routed netlist whose D cones offer nets for reuse')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--max-fanout', type=int, default=8, help='the loads that a tapped routed net may have')
     parser.add_argument('--out', required=True)
     parser.add_argument('--tcl', help='the cone again as Tcl commands, for the layout script')
     args = parser.parse_args()
@@ -289,7 +329,7 @@ def main():
     reuse = None
     if args.reuse_netlist:
         reuse = matching_nets(module, registers, read_netlists([args.reuse_netlist])[args.top],
-                              args.reuse_cone, functions, areas, args.seed)
+                              args.reuse_cone, functions, areas, args.seed, args.max_fanout)
     cone = trace(module, registers, areas, reuse)
     with open(args.out, 'w') as handle:
         json.dump(cone, handle, indent=1, sort_keys=True)

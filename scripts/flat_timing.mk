@@ -107,8 +107,8 @@ top_share = env CHECK_LIBS='$(2)' CHECK_NETLIST=$(call signoff_netlist,$(1)) CHE
 check-top-share check-top-share-eco: check-top-share%:
 	@mkdir -p $(CHECKS)/top_share
 	@status=0; for mode in $(TOP_SHARE_MODES); do \
-	  log=$(CHECKS)/top_share/vbf_top$*_$$mode.log; \
-	  $(call top_share,vbf_top$(subst -,_,$*),$(if $*,$(FLAT_ECO_LIBS_slow) $(SLICE_ECO_ABSTRACT),$(FLAT_LIBS_slow) $(TOP)/abstract)/vbf_slice_slow.lib,$$mode,$(TOP_SHARE_LIMIT),$$log) \
+	  log=$(CHECKS)/top_share/$(if $*,$(ECO_TOP),vbf_top)_$$mode.log; \
+	  $(call top_share,$(if $*,$(ECO_TOP),vbf_top),$(if $*,$(FLAT_ECO_LIBS_slow) $(SLICE_ECO_ABSTRACT),$(FLAT_LIBS_slow) $(TOP)/abstract)/vbf_slice_slow.lib,$$mode,$(TOP_SHARE_LIMIT),$$log) \
 	    || status=1; \
 	  grep -E '^(broadcast|reset|return|RESULT)' $$log | sed "s/^/$$mode /"; \
 	done; exit $$status
@@ -129,21 +129,21 @@ check-top-share-bad:
 # The same runs on the ECO levels' sign-off netlists and parasitics, with the
 # updated kit's Liberty and, for the top alone, the ECO slice's views.
 FLAT_ECO := $(CHECKS)/flat_timing_eco
-FLAT_ECO_LEVELS := vbf_slice_eco vbf_top_eco
+FLAT_ECO_LEVELS := vbf_slice_eco $(ECO_TOP)
 FLAT_ECO_LIBS_slow := $(call eco_liberty,slow_1p08V_125C) $(BANK_LIB_SLOW)
 FLAT_ECO_LIBS_fast := $(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST)
 FLAT_ECO_SIGNOFF_FILES := $(foreach level,$(FLAT_ECO_LEVELS),$(FLAT_SIGNOFF)/$(level)/report.json $(call signoff_netlist,$(level)) \
 	$(foreach corner,$(FLAT_CORNERS),$(call signoff_spef,$(level),$(corner))))
 FLAT_ECO_VIEW_LIBS := $(foreach corner,$(FLAT_CORNERS),$(SLICE_ECO_ABSTRACT)/vbf_slice_$(corner).lib)
 FLAT_ECO_BASIS = sign-off netlists and parasitics (max RC slow, min RC fast) of $(FLAT_SIGNOFF)/vbf_slice_eco and \
-	$(FLAT_SIGNOFF)/vbf_top_eco, extracted with the updated rules, the Liberty of the updated kit, and the views of the \
+	$(FLAT_SIGNOFF)/$(ECO_TOP), extracted with the updated rules, the Liberty of the updated kit, and the views of the \
 	ECO slice in $(SLICE_ECO_ABSTRACT) for the top alone
 
 $(FLAT_ECO_SIGNOFF_FILES):
 	@echo "missing input: $@ (make signoff-slice-eco signoff-top-eco runs the whole sign-off of both ECO levels)"; exit 1
 
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_SLICE_LEVEL := vbf_slice_eco
-check-flat-timing-eco check-flat-timing-eco-bad: FLAT_TOP_LEVEL := vbf_top_eco
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_TOP_LEVEL := $(ECO_TOP)
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_VIEW_DIR := $(SLICE_ECO_ABSTRACT)
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_LIBS_slow := $(FLAT_ECO_LIBS_slow)
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_LIBS_fast := $(FLAT_ECO_LIBS_fast)

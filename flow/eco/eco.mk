@@ -170,6 +170,9 @@ equiv-slice-eco-bad: $(SLICE)/final.v $(SLICE_ECO)/final.v
 # Metal1, Metal5 and TopMetal1 as in the frozen layout. A level whose ECO
 # layout is missing fails.
 ECO_LEVELS := vbf_slice vbf_top
+# The top-level ECO layout that the ECO checks read: vbf_top_eco, or the
+# functional ECO built on it, vbf_top_eco2.
+ECO_TOP ?= vbf_top_eco
 ECO_SUPPLY_LAYERS := Metal1 Metal5 TopMetal1
 eco_dir = $(BUILD)/$(1)_eco
 eco_frozen_lefs = $(TECH_LEF) $(CELL_LEF) $(BANK_LEF) $(if $(filter vbf_top,$(1)),$(TOP)/abstract/vbf_slice.lef)
@@ -194,8 +197,8 @@ endef
 
 .PHONY: check-banned-cells check-banned-cells-bad check-eco-layout check-eco-layout-bad
 check-banned-cells:
-	@status=0; for level in $(ECO_LEVELS); do \
-	  $(BANNED_CHECK) --level $${level}_eco --netlist $(BUILD)/$${level}_eco/final.v || status=1; \
+	@status=0; for level in vbf_slice_eco $(ECO_TOP); do \
+	  $(BANNED_CHECK) --level $$level --netlist $(BUILD)/$$level/final.v || status=1; \
 	done; exit $$status
 
 # the frozen slice, full of them
@@ -248,7 +251,7 @@ check-eco-layout:
 
 .PHONY: eco-layout-run
 eco-layout-run:
-	$(call compare_frozen,$(LEVEL),$(call eco_dir,$(LEVEL))/final.def,$(ECO_CHECKS))
+	$(call compare_frozen,$(LEVEL),$(call eco_layout,$(LEVEL),def),$(ECO_CHECKS))
 
 # The slice's ECO layout with a bank moved 10 um east and one Metal5 via of
 # the grid taken out.
@@ -299,9 +302,9 @@ ECO_HOLD_CHECK = python3 scripts/hold_area.py --lef $(ECO_CELL_LEF) --lef $(BANK
 
 .PHONY: check-hold-eco
 check-hold-eco:
-	@$(call need,$(SLICE_ECO)/final.def $(call eco_dir,vbf_top)/final.def $(SLICE_ECO_ABSTRACT)/vbf_slice.lef,3)
+	@$(call need,$(SLICE_ECO)/final.def $(call eco_layout,vbf_top,def) $(SLICE_ECO_ABSTRACT)/vbf_slice.lef,3)
 	$(ECO_HOLD_CHECK) --level vbf_slice_eco --def $(SLICE_ECO)/final.def
-	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level vbf_top_eco --def $(call eco_dir,vbf_top)/final.def
+	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level $(ECO_TOP) --def $(call eco_layout,vbf_top,def)
 
 # whole sign-off of the ECO slice, with the flags and lock of make signoff
 .PHONY: signoff-slice-eco

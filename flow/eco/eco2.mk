@@ -50,6 +50,8 @@ synth-eco2: $(ECO2)/1_synth.v
 # and nets of the same function in the cones of the output format's
 # registers, found by simulation of both netlists.
 ECO2_REUSE_CONES := u_accumulator.u_format.*
+# the Liberty's fanout limit, which a tapped net keeps
+ECO2_MAX_FANOUT := 8
 ECO2_LIBERTY := $(call eco_liberty,slow_1p08V_125C)
 
 $(ECO2)/differences.txt: $(ECO2)/1_synth.v $(TOP_ECO)/1_synth.v tools/eqcheck/differences.py
@@ -63,7 +65,8 @@ $(ECO2)/differences.txt: $(ECO2)/1_synth.v $(TOP_ECO)/1_synth.v tools/eqcheck/di
 
 $(ECO2)/cone.json $(ECO2)/cone.tcl &: $(ECO2)/differences.txt $(ECO2)/1_synth.v $(TOP_ECO)/final.v scripts/eco_cone.py scripts/netlist.py $(ECO2_LIBERTY)
 	python3 scripts/eco_cone.py --netlist $(ECO2)/1_synth.v --liberty $(ECO2_LIBERTY) --register-file $(ECO2)/differences.txt \
-	  --reuse-netlist $(TOP_ECO)/final.v $(foreach cone,$(ECO2_REUSE_CONES),--reuse-cone '$(cone)') --out $@.new --tcl $(ECO2)/cone.tcl \
+	  --reuse-netlist $(TOP_ECO)/final.v $(foreach cone,$(ECO2_REUSE_CONES),--reuse-cone '$(cone)') \
+	  --max-fanout $(ECO2_MAX_FANOUT) --out $@.new --tcl $(ECO2)/cone.tcl \
 	  | tee $(ECO2)/cone.txt
 	mv $@.new $@
 
@@ -73,7 +76,7 @@ $(ECO2)/cone.json $(ECO2)/cone.tcl &: $(ECO2)/differences.txt $(ECO2)/1_synth.v 
 ECO2_FILL_WINDOW_X := 6
 ECO2_FILL_WINDOW_Y := 3
 TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=$(TOP_ECO)/final.odb RESULTS_DIR=$(ECO2) REPORTS_DIR=$(ECO2)/reports \
-	CONE_FILE=$(ECO2)/cone.tcl FILL_WINDOW_X=$(ECO2_FILL_WINDOW_X) FILL_WINDOW_Y=$(ECO2_FILL_WINDOW_Y)
+	CONE_FILE=$(ECO2)/cone.tcl MAX_FANOUT=$(ECO2_MAX_FANOUT) FILL_WINDOW_X=$(ECO2_FILL_WINDOW_X) FILL_WINDOW_Y=$(ECO2_FILL_WINDOW_Y)
 TOP_ECO2_SCRIPTS := flow/eco/top_eco2.tcl flow/eco/common.tcl flow/eco/recover.tcl
 
 $(ECO2)/stamps/eco: $(TOP_ECO)/final.odb $(ECO2)/cone.json $(ECO2)/cone.tcl $(TOP_ECO_COMMON) $(TOP_ECO2_SCRIPTS) FORCE
@@ -135,3 +138,52 @@ check-eco2-except-bad: $(ECO2)/except.txt
 	@if $(call eco2_except,$(ECO2)/bad/except.txt,--check) > $(ECO2)/bad/except.log 2>&1; then \
 	  echo "the except check passed a list with a register too many"; exit 1; fi
 	@grep -m 1 '^FAIL' $(ECO2)/bad/except.log | sed 's/^/fails as expected: /'
+
+# guards of the patch, from the ECO stage's report on the flow's extraction:
+# the bank hold budget at slow and fast, and setup and hold through every
+# patched cell with the margins that the kit-update ECO kept
+ECO2_BANK_HOLD := 0.3
+ECO2_PATCH_SETUP := 0.5
+ECO2_PATCH_HOLD := 0.05
+eco2_guards = awk -v bank=$(ECO2_BANK_HOLD) -v setup=$(ECO2_PATCH_SETUP) -v hold=$(ECO2_PATCH_HOLD) \
+	'{ limit = $$1 ~ /^bank_hold/ ? bank : $$1 ~ /setup/ ? setup : hold; seen++; \
+	  if ($$2 !~ /^-?[0-9.]+$$/) { print "FAIL", $$1, "unread:", $$2; bad = 1; next } \
+	  verdict = $$2 + 0 >= limit ? "PASS" : "FAIL"; if (verdict == "FAIL") bad = 1; \
+	  printf "%s %s %s ns against %s ns\n", verdict, $$1, $$2, limit } \
+	END { if (seen != 4) { print "FAIL guards report has", seen + 0, "of 4 lines"; bad = 1 } exit bad }' $(1)
+
+.PHONY: check-eco2-guards check-eco2-guards-bad
+check-eco2-guards:
+	@$(call need,$(ECO2)/reports/eco2_guards.rpt,1)
+	$(call eco2_guards,$(ECO2)/reports/eco2_guards.rpt)
+
+# a bank hold of 0.25 ns at the fast corner
+check-eco2-guards-bad:
+	@mkdir -p $(ECO2)/bad
+	sed 's/^bank_hold_fast .*/bank_hold_fast 0.25/' $(ECO2)/reports/eco2_guards.rpt > $(ECO2)/bad/eco2_guards.rpt
+	@if $(call eco2_guards,$(ECO2)/bad/eco2_guards.rpt) > $(ECO2)/bad/guards.log 2>&1; then \
+	  echo "the guard check passed a bank hold of 0.25 ns"; exit 1; fi
+	@grep -m 1 '^FAIL' $(ECO2)/bad/guards.log | sed 's/^/fails as expected: /'
+
+# whole sign-off of the functional ECO, after the kit-update ECO's
+.PHONY: signoff-top-eco2
+signoff-top-eco2: $(ECO2)/final.def $(ECO2)/final.gds $(ECO2_START) $(ECO2)/1_synth.v $(ECO2_SRC)/.applied \
+	$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES) $(SLICE_ECO_VIEWS) $(SLICE_ECO)/final.gds
+	$(SIGNOFF_RUN) signoff/vbf_top_eco2.toml
+
+# the project's checks on the functional ECO: every check of the kit-update
+# ECO, run on this layout into build/checks_eco2, with the except list of
+# this configuration, and the guards of the patch
+.PHONY: checks-eco2 checks-eco2-bad
+checks-eco2:
+	status=0; \
+	$(MAKE) --no-print-directory -k checks-eco ECO_TOP=vbf_top_eco2 || status=1; \
+	$(MAKE) --no-print-directory -k check-eco2-guards || status=1; \
+	exit $$status
+
+checks-eco2-bad: check-eco2-except-bad check-eco2-guards-bad
+
+# the kit's extra DRC rules on the functional ECO's top (see drc-extra-top)
+.PHONY: drc-extra-top-eco2
+drc-extra-top-eco2: $(ECO2)/final.def $(ECO2)/final.gds $(SLICE_ECO)/final.gds
+	$(call drc_extra,vbf_top_eco2)

@@ -165,6 +165,18 @@ while {[llength $queue] > 0} {
 }
 puts "eco2: [llength $new_cells] cells added, $removed removed"
 
+# The cone script keeps its taps within the fanout limit; a tapped net
+# that still exceeds it stops the stage.
+dict for {name net} $nets {
+  if {![dict exists $cone_boundaries $name]} {
+    continue
+  }
+  set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+  if {$loads > $::env(MAX_FANOUT)} {
+    error "eco2: tapped net [$net getName] has $loads loads, over the limit of $::env(MAX_FANOUT)"
+  }
+}
+
 # placement beside the loads
 # Each new cell starts at the mean of the pins that it connects to, new
 # cells taken in as they get a place. The fill is taken out around those
@@ -311,3 +323,15 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_stage_timing $reports final
 report_design_area > $reports/final_area.rpt
 write_spef $results/final.spef
+
+# guards of the patch on the flow's extraction
+set patched_pins [get_pins -of_objects [get_cells [lmap inst $new_cells { $inst getName }]]]
+set banks [get_cells -filter "ref_name == $::env(BANK_MASTER)" *]
+set bank_inputs [get_pins -of_objects $banks -filter "direction == input"]
+set out [open $reports/eco2_guards.rpt w]
+foreach corner {slow fast} {
+  puts $out "bank_hold_$corner [paths_slack -path_delay min -to $bank_inputs -scenes $corner]"
+}
+puts $out "patched_setup_slow [paths_slack -path_delay max -through $patched_pins -scenes slow]"
+puts $out "patched_hold_fast [paths_slack -path_delay min -through $patched_pins -scenes fast]"
+close $out
