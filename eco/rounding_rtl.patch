@@ -1,6 +1,5 @@
-diff -ruN a/rtl/top/vbf_output_format.sv b/rtl/top/vbf_output_format.sv
---- a/rtl/top/vbf_output_format.sv	2026-12-25 08:18:14.891449104 +0000
-+++ b/rtl/top/vbf_output_format.sv	2026-12-25 08:18:14.893056694 +0000
+--- a/rtl/top/vbf_output_format.sv
++++ b/rtl/top/vbf_output_format.sv
 @@ -1,7 +1,8 @@
 -// Output word: rounding, arithmetic right shift and clamp to 16 bits.
 -// Rounding is done after the shift, as floor(A / 2^S) plus bit S-1 of A,

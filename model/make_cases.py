@@ -65,6 +65,8 @@ def main(argv=None):
                         help=f"cases to write, default all ({', '.join(sorted(CASES))})")
     parser.add_argument("--out", default=CASES_DIR,
                         help="directory for NAME_setup.hex and NAME_expect.hex")
+    parser.add_argument("--rounding", default=model.ROUNDING, choices=model.ROUNDING_RULES,
+                        help=f"rule for ties of the output word, default {model.ROUNDING}")
     arguments = parser.parse_args(argv)
     unknown = [name for name in arguments.names if name not in CASES]
     if unknown:
@@ -81,10 +83,12 @@ def main(argv=None):
 
         # The expected slab is computed from the file just written, so the
         # setup file alone decides it.
-        words = model.expect_words(model.read_setup(setup_path), model.Format(model.FRAC_BITS), statistics)
+        words = model.expect_words(model.read_setup(setup_path), model.Format(model.FRAC_BITS), statistics,
+                                   arguments.rounding)
         model.write_hex(expect_path, words)
 
         print(f"{name}: {len(case.writes)} register writes, {len(case.transmits)} transmits")
+        print(f"  rounding            {arguments.rounding}")
         for line in statistics.lines():
             print(f"  {line}")
         print(f"  active per transmit {statistics.per_transmit_active}")

@@ -2,6 +2,7 @@
 
 import contextlib
 import ctypes
+import fractions
 import io
 import math
 import os
@@ -188,6 +189,78 @@ class Output(unittest.TestCase):
         self.assertEqual(model.rounded_shift(-131074, 2), -32768)
         self.assertEqual(model.rounded_shift(-131075, 2), -32769)
 
+    def test_half_up_is_the_default(self):
+        for accumulator in (20, 28, -12, -20, 131070):
+            self.assertEqual(model.output_word(accumulator, 3),
+                             model.output_word(accumulator, 3, "half_up"))
+        self.assertEqual(model.output_word(20, 3), 3)
+
+    def test_half_even_ties(self):
+        cases = [
+            (3, 20, 2), (3, 28, 4), (3, -12, -2), (3, -20, -2), (3, -4, 0), (3, 4, 0),
+            (3, 12, 2), (3, 19, 2), (3, 21, 3), (3, -11, -1), (3, -13, -2),
+            (1, 1, 0), (1, 3, 2), (1, -1, 0), (1, -3, -2), (1, 5, 2), (1, -5, -2),
+            (15, 16384, 0), (15, 49152, 2), (15, -16384, 0), (15, -49152, -2), (15, 16385, 1),
+            (15, -16385, -1),
+        ]
+        for shift, accumulator, expected in cases:
+            self.assertEqual(model.output_word(accumulator, shift, "half_even"), expected,
+                             (shift, accumulator))
+
+    def test_shift_zero_only_clamps(self):
+        for rounding in model.ROUNDING_RULES:
+            for accumulator, expected in ((0, 0), (5, 5), (-7, -7), (32767, 32767), (32768, 32767),
+                                          (-32768, -32768), (-32769, -32768), ((1 << 31) - 1, 32767)):
+                self.assertEqual(model.output_word(accumulator, 0, rounding), expected,
+                                 (rounding, accumulator))
+
+    def test_clamp_edges(self):
+        # 32767.5 rounds to 32768 and -32768.5 to -32768 under both rules
+        for rounding in model.ROUNDING_RULES:
+            for shift in range(1, 16):
+                scale = 1 << shift
+                half = scale >> 1
+                high = 32767 * scale + half
+                low = -32768 * scale - half
+                self.assertEqual(model.rounded_shift(high - 1, shift, rounding), 32767)
+                self.assertEqual(model.rounded_shift(high, shift, rounding), 32768)
+                self.assertEqual(model.output_word(high, shift, rounding), 32767)
+                self.assertEqual(model.rounded_shift(low, shift, rounding), -32768)
+                self.assertEqual(model.rounded_shift(low - 1, shift, rounding), -32769)
+                self.assertEqual(model.output_word(low - 1, shift, rounding), -32768)
+
+    def test_rules_against_fractions(self):
+        # round() on a Fraction takes ties to the even neighbour
+        generator = random.Random(4)
+        values = [generator.randrange(-(1 << 31), 1 << 31) for _ in range(3000)]
+        values += [generator.randrange(-(1 << 25), 1 << 25) for _ in range(3000)]
+        for accumulator in values:
+            shift = generator.randrange(16)
+            exact = fractions.Fraction(accumulator, 1 << shift)
+            for tie in (False, True):
+                value = accumulator
+                if tie and shift > 0:
+                    value = (accumulator >> shift << shift) + (1 << (shift - 1))
+                    exact = fractions.Fraction(value, 1 << shift)
+                self.assertEqual(model.rounded_shift(value, shift, "half_even"), round(exact), (value, shift))
+                self.assertEqual(model.rounded_shift(value, shift, "half_up"),
+                                 math.floor(exact + fractions.Fraction(1, 2)), (value, shift))
+
+    def test_rules_differ_on_even_ties_only(self):
+        generator = random.Random(5)
+        for _ in range(5000):
+            shift = generator.randrange(1, 16)
+            accumulator = generator.randrange(-(1 << 25), 1 << 25)
+            quotient = accumulator >> shift
+            even_tie = (accumulator - (quotient << shift) == 1 << (shift - 1)) and quotient % 2 == 0
+            difference = (model.rounded_shift(accumulator, shift, "half_up")
+                          - model.rounded_shift(accumulator, shift, "half_even"))
+            self.assertEqual(difference, 1 if even_tie else 0, (accumulator, shift))
+
+    def test_unknown_rule(self):
+        with self.assertRaises(ValueError):
+            model.rounded_shift(20, 3, "half_down")
+
 
 class Samples(unittest.TestCase):
 
@@ -256,6 +329,36 @@ class Compound(unittest.TestCase):
                     fresh = model.read_hex(os.path.join(folder, f"{name}_{kind}.hex"))
                     stored = model.read_hex(os.path.join(make_cases.CASES_DIR, f"{name}_{kind}.hex"))
                     self.assertEqual(stored, fresh, f"{name}_{kind}.hex is stale, rerun make_cases.py")
+
+    def test_half_even_cases(self):
+        # Only ties with an even quotient change, each by one, and the
+        # workload has such ties of both signs.
+        with tempfile.TemporaryDirectory() as folder:
+            with contextlib.redirect_stdout(io.StringIO()):
+                make_cases.main(["--out", folder, "--rounding", "half_even"])
+                setup = os.path.join(make_cases.CASES_DIR, "workload_setup.hex")
+                expect = os.path.join(folder, "command_expect.hex")
+                model.main(["--rounding", "half_even", "expect", setup, expect])
+            fresh_setup = model.read_hex(os.path.join(folder, "workload_setup.hex"))
+            fresh = model.read_hex(os.path.join(folder, "workload_expect.hex"))
+            command = model.read_hex(expect)
+        stored_setup = model.read_hex(os.path.join(make_cases.CASES_DIR, "workload_setup.hex"))
+        stored = model.read_hex(os.path.join(make_cases.CASES_DIR, "workload_expect.hex"))
+        self.assertEqual(fresh_setup, stored_setup)
+        self.assertEqual(command, fresh)
+
+        shift = self.settings.out_shift
+        accumulators = model.compound_accumulators(self.settings, self.case.transmits, self.case.seed)
+        signs = set()
+        for voxel, accumulator in enumerate(accumulators):
+            quotient = accumulator >> shift
+            even_tie = accumulator - (quotient << shift) == 1 << (shift - 1) and quotient % 2 == 0
+            visible = even_tie and model.OUT_MIN <= quotient < model.OUT_MAX
+            expected = (stored[voxel] - 1) & 0xFFFF if visible else stored[voxel]
+            self.assertEqual(fresh[voxel], expected, (voxel, accumulator))
+            if visible:
+                signs.add(accumulator > 0)
+        self.assertEqual(signs, {False, True})
 
     def test_overflow_is_caught(self):
         with self.assertRaises(OverflowError):

@@ -507,17 +507,31 @@ def transmit_block_sums(settings, transmit, samples, fmt=Format(), statistics=No
 
 # Compounding and output
 
-def rounded_shift(accumulator, shift):
-    rounding = (1 << (shift - 1)) if shift > 0 else 0
-    return (accumulator + rounding) >> shift
+# Release 1.1 rounds half up, release 1.2 half to even.
+ROUNDING_RULES = ("half_up", "half_even")
+ROUNDING = "half_up"
 
 
-def output_word(accumulator, shift):
-    return max(OUT_MIN, min(OUT_MAX, rounded_shift(accumulator, shift)))
+def rounded_shift(accumulator, shift, rounding=ROUNDING):
+    """accumulator / 2^shift rounded to the nearest integer, ties by the rule."""
+    if rounding not in ROUNDING_RULES:
+        raise ValueError(f"rounding must be one of {', '.join(ROUNDING_RULES)}, not {rounding}")
+    if shift == 0:
+        return accumulator
+    quotient = accumulator >> shift
+    remainder = accumulator - (quotient << shift)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and (rounding == "half_up" or quotient & 1)):
+        quotient += 1
+    return quotient
 
 
-def compound(settings, transmits, seed, fmt=Format(), statistics=None):
-    """Slab words O that the last pass of the compound sends."""
+def output_word(accumulator, shift, rounding=ROUNDING):
+    return max(OUT_MIN, min(OUT_MAX, rounded_shift(accumulator, shift, rounding)))
+
+
+def compound_accumulators(settings, transmits, seed, fmt=Format(), statistics=None):
+    """Accumulator value A of every voxel after the last transmit of the compound."""
     if len(transmits) != settings.compound_length:
         raise ValueError(f"COMPOUND gives {settings.compound_length} transmits, "
                          f"the case has {len(transmits)}")
@@ -527,16 +541,22 @@ def compound(settings, transmits, seed, fmt=Format(), statistics=None):
         totals = transmit_block_sums(settings, transmit, samples, fmt, statistics)
         accumulators = [check_signed(a + b, ACCUMULATOR_BITS, "accumulator")
                         for a, b in zip(accumulators, totals)]
+    return accumulators
+
+
+def compound(settings, transmits, seed, fmt=Format(), statistics=None, rounding=ROUNDING):
+    """Slab words O that the last pass of the compound sends."""
+    accumulators = compound_accumulators(settings, transmits, seed, fmt, statistics)
 
     words = []
     for accumulator in accumulators:
-        shifted = rounded_shift(accumulator, settings.out_shift)
+        shifted = rounded_shift(accumulator, settings.out_shift, rounding)
         if statistics is not None:
             if shifted > OUT_MAX:
                 statistics.saturated_high += 1
             elif shifted < OUT_MIN:
                 statistics.saturated_low += 1
-        words.append(output_word(accumulator, settings.out_shift))
+        words.append(output_word(accumulator, settings.out_shift, rounding))
     return words
 
 
@@ -602,9 +622,9 @@ def read_setup(path):
     return Case(seed, writes, transmits)
 
 
-def expect_words(case, fmt=Format(), statistics=None):
+def expect_words(case, fmt=Format(), statistics=None, rounding=ROUNDING):
     return [word & 0xFFFF for word in compound(case.settings(), case.transmits, case.seed,
-                                               fmt, statistics)]
+                                               fmt, statistics, rounding)]
 
 
 # Command line
@@ -613,7 +633,7 @@ def command_expect(arguments):
     fmt = Format(arguments.frac_bits)
     case = read_setup(arguments.setup)
     statistics = Statistics()
-    write_hex(arguments.expect, expect_words(case, fmt, statistics))
+    write_hex(arguments.expect, expect_words(case, fmt, statistics, arguments.rounding))
     print("\n".join(statistics.lines()))
 
 
@@ -642,6 +662,8 @@ def command_voxel(arguments):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frac-bits", type=int, default=FRAC_BITS, choices=(1, 2, 3))
+    parser.add_argument("--rounding", default=ROUNDING, choices=ROUNDING_RULES,
+                        help=f"rule for ties of the output word, default {ROUNDING}")
     commands = parser.add_subparsers(dest="command", required=True)
 
     expect = commands.add_parser("expect", help="write the expected slab of a setup file")
