@@ -181,9 +181,31 @@ checks-eco2:
 	$(MAKE) --no-print-directory -k check-eco2-guards || status=1; \
 	exit $$status
 
-checks-eco2-bad: check-eco2-except-bad check-eco2-guards-bad
+checks-eco2-bad: check-eco2-except-bad check-eco2-guards-bad check-eco2-bench-release11
 
 # the kit's extra DRC rules on the functional ECO's top (see drc-extra-top)
 .PHONY: drc-extra-top-eco2
 drc-extra-top-eco2: $(ECO2)/final.def $(ECO2)/final.gds $(SLICE_ECO)/final.gds
 	$(call drc_extra,vbf_top_eco2)
+
+# The patched testbench on release 1.1's RTL, which rounds half up: the
+# bench and case patches alone are applied to a copy, and sign-off's bench
+# must fail there in the rounding and workload runs.
+ECO2_RELEASE11 := $(ECO2)/release11
+
+.PHONY: check-eco2-bench-release11
+check-eco2-bench-release11: $(ECO2_SRC)/.applied
+	rm -rf $(ECO2_RELEASE11)
+	mkdir -p $(ECO2_RELEASE11)/src
+	cp --parents $(ECO2_BASE) $(ECO2_RELEASE11)/src/
+	for patch_file in $(filter-out eco/rounding_rtl.patch,$(ECO2_PATCHES)); do \
+	  patch -d $(ECO2_RELEASE11)/src -p1 -N -F 0 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; done
+	sed 's#$(ECO2_SRC)/#$(ECO2_RELEASE11)/src/#g' designs/vbf_top_eco2.json > $(ECO2_RELEASE11)/design.json
+	sed 's#^design = .*#design = "$(ECO2_RELEASE11)/design.json"#' signoff/vbf_top_eco2.toml > $(ECO2_RELEASE11)/vbf_top_eco2.toml
+	@grep -q 'round_bit <= (shift != 4.d0) && accumulated\[{1.b0, shift} - 5.d1];' $(ECO2_RELEASE11)/src/rtl/top/vbf_output_format.sv \
+	  || { echo "the copy does not hold release 1.1's output format"; exit 1; }
+	@if signoff run $(ECO2_RELEASE11)/vbf_top_eco2.toml --only bench --out $(ECO2_RELEASE11)/signoff \
+	  > $(ECO2_RELEASE11)/run.log 2>&1; then echo "the patched bench passed on release 1.1's RTL"; exit 1; fi
+	@for run in rounding workload; do \
+	  grep -h -m 1 '^BENCH FAIL' $(ECO2_RELEASE11)/signoff/bench/run.test=$$run.log | sed "s/^/fails as expected on release 1.1's RTL, $$run: /" \
+	  || { echo "the $$run run did not fail on release 1.1's RTL"; tail -n 5 $(ECO2_RELEASE11)/run.log; exit 1; }; done
