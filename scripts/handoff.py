@@ -40,8 +40,11 @@ def signed(args):
     inputs = data.get('inputs')
     if not isinstance(inputs, dict) or 'verdict' not in data:
         raise HandoffError(f'{report}: no inputs or verdict, so the run did not finish')
-    if data['verdict'] == 'PARTIAL' or data.get('not_run'):
+    partial = data['verdict'] == 'PARTIAL' or data.get('not_run')
+    if partial and not args.accept_partial:
         raise HandoffError(f'{report}: a partial run, which judged only some checks')
+    if partial:
+        print(f'{report}: a partial run, taken for a trial hand-off only')
     for name in args.file:
         need(name)
         if name not in inputs:
@@ -58,6 +61,35 @@ def verdict(args):
     if 'verdict' not in data:
         raise HandoffError(f'{args.report}: no verdict, so the run did not finish')
     print(data['verdict'])
+    return 0
+
+
+# patched sources
+
+def patched(args):
+    copy = Path(args.copy)
+    build = Path(args.build)
+    made = sorted(path.relative_to(copy) for path in copy.rglob('*') if path.is_file())
+    kept = sorted(path.relative_to(build) for path in build.rglob('*')
+                  if path.is_file() and not path.name.startswith('.'))
+    if not made:
+        raise HandoffError(f'{copy}: no patched file')
+    if made != kept:
+        extra = sorted(set(made) ^ set(kept))
+        raise HandoffError(f'{copy} and {build} hold different files, {extra[0]} first of {len(extra)}')
+    for name in made:
+        if sha256(copy / name) != sha256(build / name):
+            raise HandoffError(f'{build / name} is not what the patches make of the released sources')
+    report = need(args.report)
+    data = json.loads(report.read_text())
+    signed_files = {name: digest for name, digest in data.get('inputs', {}).items()
+                    if name.startswith(f'{build.as_posix()}/')}
+    for name, digest in sorted(signed_files.items()):
+        if digest != sha256(name):
+            raise HandoffError(f'{name} changed after the sign-off run of {report.parent}')
+    if not signed_files and not args.accept_partial:
+        raise HandoffError(f'{report}: the sign-off run read no file of {build}')
+    print(f'patched {len(made)} files equal to {build}, {len(signed_files)} of them read by {report.parent}')
     return 0
 
 
@@ -279,7 +311,15 @@ def main():
     command = commands.add_parser('signed', help='files must be those that a sign-off run read')
     command.add_argument('--report', required=True)
     command.add_argument('--file', action='append', required=True)
+    command.add_argument('--accept-partial', action='store_true', help='take a partial run, for trials')
     command.set_defaults(run=signed)
+
+    command = commands.add_parser('patched', help='patched sources must be those that the layout and sign-off used')
+    command.add_argument('--copy', required=True)
+    command.add_argument('--build', required=True)
+    command.add_argument('--report', required=True)
+    command.add_argument('--accept-partial', action='store_true', help='take a run that read no patched file, for trials')
+    command.set_defaults(run=patched)
 
     command = commands.add_parser('verdict', help='the verdict of a sign-off run')
     command.add_argument('--report', required=True)

@@ -1,11 +1,12 @@
-# Hand-off views of both levels, as frozen and after the ECO, included by the project Makefile
+# Hand-off views of both levels, as frozen, after the kit-update ECO and after
+# the functional ECO, included by the project Makefile
 
 # The hand-off packs what the layout stages, the slice views and the whole
 # sign-off runs left in the build folder. It starts none of them, and stops
 # at the first input that is missing or that changed after its sign-off run.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_VERSIONS := frozen eco
+HANDOFF_VERSIONS := frozen eco eco2
 HANDOFF_LEVELS := vbf_slice vbf_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func idle shift
@@ -35,6 +36,29 @@ HANDOFF_eco_vbf_top_SIGNOFF ?= $(BUILD)/signoff/vbf_top_eco
 HANDOFF_eco_SLICE_VIEWS ?= $(HANDOFF_eco_vbf_slice)/abstract
 HANDOFF_eco_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF)
 handoff_eco_cells = $(call eco_liberty,$(1))
+
+# after the functional ECO
+# The functional ECO leaves the slice alone, so this version's slice and its
+# views are those of the kit-update ECO.
+HANDOFF_eco2_vbf_slice ?= $(BUILD)/vbf_slice_eco
+HANDOFF_eco2_vbf_top ?= $(BUILD)/vbf_top_eco2
+HANDOFF_eco2_vbf_slice_SIGNOFF ?= $(BUILD)/signoff/vbf_slice_eco
+HANDOFF_eco2_vbf_top_SIGNOFF ?= $(BUILD)/signoff/vbf_top_eco2
+HANDOFF_eco2_SLICE_VIEWS ?= $(HANDOFF_eco2_vbf_slice)/abstract
+HANDOFF_eco2_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF)
+handoff_eco2_cells = $(call eco_liberty,$(1))
+
+# the functional ECO's layout script, its patches and its changed masks
+HANDOFF_eco2_FILES := flow/eco/top_eco2.tcl
+HANDOFF_eco2_CHECKED := $(addprefix $(HANDOFF)/eco2/,$(notdir $(ECO2_PATCHES))) $(HANDOFF)/eco2/changed_masks.rpt
+handoff_eco2_checked_sources = $(foreach patch,$(ECO2_PATCHES),echo "eco2/$(notdir $(patch)) $(patch)";) \
+	echo "eco2/changed_masks.rpt GDS layers of $(HANDOFF_eco2_vbf_top)/final.gds that differ from $(HANDOFF_eco_vbf_top)/final.gds";
+HANDOFF_LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(LAYER_MAP)
+
+# Versions listed here may take the parasitics and views of a partial
+# sign-off run. This is for trial hand-offs only, and the MANIFEST says so.
+HANDOFF_PARTIAL ?=
+handoff_partial = $(if $(filter $(1),$(HANDOFF_PARTIAL)),--accept-partial)
 
 # libraries of a corner
 # The banks' fast view is characterized at -55 C and stands in at -40 C.
@@ -84,10 +108,10 @@ endef
 define handoff_spef
 $($(1)_$(2)_STAMPS)/spef: FORCE
 	@$$(call handoff_need,$($(1)_$(2)_SIGNOFF)/report.json $($(1)_$(2)_LAYOUT)/final.def $($(1)_$(2)_SIGNED_SPEF))
-	$$(call stamp,$($(1)_$(2)_SIGNOFF)/report.json $($(1)_$(2)_LAYOUT)/final.def $($(1)_$(2)_SIGNED_SPEF),)
+	$$(call stamp,$($(1)_$(2)_SIGNOFF)/report.json $($(1)_$(2)_LAYOUT)/final.def $($(1)_$(2)_SIGNED_SPEF),$(call handoff_partial,$(1)))
 $($(1)_$(2)_SPEF) &: $($(1)_$(2)_STAMPS)/spef
 	@mkdir -p $($(1)_$(2)_OUT)
-	$(HANDOFF_RUN) signed --report $($(1)_$(2)_SIGNOFF)/report.json --file $($(1)_$(2)_LAYOUT)/final.def
+	$(HANDOFF_RUN) signed $(call handoff_partial,$(1)) --report $($(1)_$(2)_SIGNOFF)/report.json --file $($(1)_$(2)_LAYOUT)/final.def
 	$(foreach corner,$(HANDOFF_CORNERS),cp $($(1)_$(2)_SIGNOFF)/parasitics/$(corner).spef $($(1)_$(2)_OUT)/$(2)_$(corner).spef;)
 endef
 
@@ -189,10 +213,10 @@ $(1)_SLICE_VIEW_FILES := $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef \
 
 $($(1)_vbf_slice_STAMPS)/views: FORCE
 	@$$(call handoff_need,$($(1)_vbf_top_SIGNOFF)/report.json $$($(1)_SLICE_VIEW_FILES))
-	$$(call stamp,$($(1)_vbf_top_SIGNOFF)/report.json $$($(1)_SLICE_VIEW_FILES),)
+	$$(call stamp,$($(1)_vbf_top_SIGNOFF)/report.json $$($(1)_SLICE_VIEW_FILES),$(call handoff_partial,$(1)))
 $($(1)_vbf_slice_OUT)/vbf_slice.lef $($(1)_vbf_slice_LIBS) &: $($(1)_vbf_slice_STAMPS)/views
 	@mkdir -p $($(1)_vbf_slice_OUT)
-	$(HANDOFF_RUN) signed --report $($(1)_vbf_top_SIGNOFF)/report.json $$(foreach file,$$($(1)_SLICE_VIEW_FILES),--file $$(file))
+	$(HANDOFF_RUN) signed $(call handoff_partial,$(1)) --report $($(1)_vbf_top_SIGNOFF)/report.json $$(foreach file,$$($(1)_SLICE_VIEW_FILES),--file $$(file))
 	cp $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef $($(1)_vbf_slice_OUT)/vbf_slice.lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_slice_lib,$(1),$(corner)) $($(1)_vbf_slice_OUT)/vbf_slice_$(corner).lib;)
 endef
@@ -228,25 +252,34 @@ define handoff_top_view
 
 endef
 
-# a version's folder: every view checked, the clock latency of the views and
-# the source of each file
+# a version's folder: every view checked, the clock latency of the views, the
+# version's own files and the source of each file
 # $(call handoff_version,VERSION)
 define handoff_version
 $(1)_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$($(1)_$(level)_OUT)/$(level).gds $($(1)_$(level)_OUT)/$(level).v \
 	$($(1)_$(level)_OUT)/$(level).lef $($(1)_$(level)_LIBS) $($(1)_$(level)_SPEF) $($(1)_$(level)_SDCS))
+$(1)_EXTRAS := $(addprefix $(HANDOFF)/$(1)/,$(notdir $(HANDOFF_$(1)_FILES))) $(HANDOFF_$(1)_CHECKED)
 
 $(HANDOFF)/$(1)/clock_latency.rpt: $($(1)_vbf_slice_LIBS) $($(1)_vbf_top_LIBS) scripts/handoff.py
 	$(HANDOFF_RUN) latency --slew $(HANDOFF_LATENCY_SLEW) $($(1)_vbf_slice_LIBS) $($(1)_vbf_top_LIBS) > $$@.new
 	mv $$@.new $$@
 
-$(HANDOFF_WORK)/$(1)/sources: $$($(1)_VIEWS) $(HANDOFF)/$(1)/clock_latency.rpt \
+$(HANDOFF_WORK)/$(1)/sources: $$($(1)_VIEWS) $$($(1)_EXTRAS) $(HANDOFF)/$(1)/clock_latency.rpt \
 	  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/readback.rpt) scripts/handoff.py
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN) check --folder $($(1)_$(level)_OUT) --design $(level) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) \
 	  --supply-layer $(HANDOFF_SUPPLY_$(level));)
 	{ $(foreach level,$(HANDOFF_LEVELS),$$(call handoff_sources,$(1),$(level))) \
+	  $(foreach file,$(HANDOFF_$(1)_FILES),echo "$(1)/$(notdir $(file)) $(file)";) $$(handoff_$(1)_checked_sources) \
 	  echo "$(1)/clock_latency.rpt clock tree paths of the Liberty views at $(HANDOFF_LATENCY_SLEW) ns of clock slew"; } > $$@.new
 	mv $$@.new $$@
+endef
+
+# $(call handoff_file,VERSION,FILE)
+define handoff_file
+$(HANDOFF)/$(1)/$(notdir $(2)): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 # $(call handoff_sources,VERSION,LEVEL)
@@ -266,7 +299,50 @@ handoff_top_sources = echo "$(1)/vbf_top/vbf_top.lef written from $($(1)_vbf_top
 $(foreach version,$(HANDOFF_VERSIONS),\
 	$(eval $(call handoff_slice_views,$(version)))\
 	$(eval $(call handoff_top_views,$(version)))\
-	$(eval $(call handoff_version,$(version))))
+	$(eval $(call handoff_version,$(version)))\
+	$(foreach file,$(HANDOFF_$(version)_FILES),$(eval $(call handoff_file,$(version),$(file)))))
+
+# patches
+# The patches are applied to a fresh copy of the released sources, as make
+# eco2-source does, and the result must equal the copy in the ECO's build
+# folder that the layout was made from. Every file of that copy that the
+# top's sign-off run lists must be unchanged since that run. The patches are
+# taken once into the work folder, so that the hand-off gets the very files
+# that were checked even while someone edits eco/.
+HANDOFF_PATCHES := $(HANDOFF_WORK)/eco2/patches
+HANDOFF_PATCHED := $(HANDOFF_WORK)/eco2/patched
+HANDOFF_PATCH_INPUTS := $(ECO2_PATCHES) $(ECO2_BASE) $(addprefix $(ECO2_SRC)/,$(ECO2_BASE)) $(HANDOFF_eco2_vbf_top_SIGNOFF)/report.json
+
+$(HANDOFF_WORK)/eco2/stamps/patches: FORCE
+	@$(call handoff_need,$(HANDOFF_PATCH_INPUTS))
+	$(call stamp,$(HANDOFF_PATCH_INPUTS),$(ECO2_PATCHES) $(call handoff_partial,eco2))
+$(HANDOFF_WORK)/eco2/patched.txt $(addprefix $(HANDOFF)/eco2/,$(notdir $(ECO2_PATCHES))) &: \
+	  $(HANDOFF_WORK)/eco2/stamps/patches scripts/handoff.py
+	rm -rf $(HANDOFF_PATCHES) $(HANDOFF_PATCHED)
+	mkdir -p $(HANDOFF_PATCHES) $(HANDOFF_PATCHED) $(HANDOFF)/eco2
+	cp $(ECO2_PATCHES) $(HANDOFF_PATCHES)/
+	cp --parents $(ECO2_BASE) $(HANDOFF_PATCHED)/
+	for patch_file in $(notdir $(ECO2_PATCHES)); do \
+	  patch -d $(HANDOFF_PATCHED) -p1 -N -F 0 --no-backup-if-mismatch --quiet < $(HANDOFF_PATCHES)/$$patch_file || exit 1; done
+	$(HANDOFF_RUN) patched $(call handoff_partial,eco2) --copy $(HANDOFF_PATCHED) --build $(ECO2_SRC) \
+	  --report $(HANDOFF_eco2_vbf_top_SIGNOFF)/report.json > $(HANDOFF_WORK)/eco2/patched.txt.new
+	cp $(addprefix $(HANDOFF_PATCHES)/,$(notdir $(ECO2_PATCHES))) $(HANDOFF)/eco2/
+	mv $(HANDOFF_WORK)/eco2/patched.txt.new $(HANDOFF_WORK)/eco2/patched.txt
+	cat $(HANDOFF_WORK)/eco2/patched.txt
+
+# changed masks
+# Every GDS layer of the functional ECO's top that differs from the
+# kit-update ECO's top, taken once both have passed the sign-off checks
+# above. The cells are compared by their content, not by name only.
+handoff_masks = python3 scripts/changed_masks.py --before $(1) --after $(2) \
+	$(foreach table,$(HANDOFF_LAYER_TABLE),--layer-table $(table)) --out $(3)
+
+$(HANDOFF)/eco2/changed_masks.rpt: $(eco_vbf_top_STAMPS)/layout $(eco2_vbf_top_STAMPS)/layout scripts/changed_masks.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)/eco2
+	$(call handoff_masks,$(HANDOFF_eco_vbf_top)/final.gds,$(HANDOFF_eco2_vbf_top)/final.gds,$(HANDOFF_WORK)/eco2/changed_masks.rpt) \
+	  > $(HANDOFF_WORK)/eco2/changed_masks.log
+	mv $(HANDOFF_WORK)/eco2/changed_masks.rpt $@
+	tail -n 1 $@
 
 $(HANDOFF)/kit_update.py: scripts/kit_update.py
 	@mkdir -p $(@D)
@@ -279,10 +355,12 @@ define handoff_manifest
 	$(HANDOFF_RUN) manifest --root $(HANDOFF) --file kit_update.py --sources $(HANDOFF_WORK)/kit.sources \
 	  $(foreach version,$(1),--folder $(version) --sources $(HANDOFF_WORK)/$(version)/sources) \
 	  --header '# Mothallah-VBF hand-off, $(1): path, bytes, sha256, source' \
-	  --header "# written by make $@ at commit $$(git rev-parse --short HEAD)" --out $(HANDOFF)/MANIFEST
+	  --header "# written by make $@ at commit $$(git rev-parse --short HEAD)" \
+	  $(if $(filter $(1),$(HANDOFF_PARTIAL)),--header '# not for delivery: $(filter $(1),$(HANDOFF_PARTIAL)) signed off by a partial run') \
+	  --out $(HANDOFF)/MANIFEST
 endef
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-eco2
 handoff: $(foreach version,$(HANDOFF_VERSIONS),$(HANDOFF_WORK)/$(version)/sources) $(HANDOFF)/kit_update.py
 	$(call handoff_manifest,$(HANDOFF_VERSIONS))
 
@@ -291,6 +369,9 @@ handoff-frozen: $(HANDOFF_WORK)/frozen/sources $(HANDOFF)/kit_update.py
 
 handoff-eco: $(HANDOFF_WORK)/eco/sources $(HANDOFF)/kit_update.py
 	$(call handoff_manifest,eco)
+
+handoff-eco2: $(HANDOFF_WORK)/eco2/sources $(HANDOFF)/kit_update.py
+	$(call handoff_manifest,eco2)
 
 # The hand-off on bad inputs: a slice layout that is not there, a DEF that
 # changed after its sign-off run, the report of a partial run, the corners of
@@ -342,3 +423,65 @@ handoff-bad:
 	  && ! grep -q -i -E '^(warning|error)' $(HANDOFF_BAD)/readback.log; then \
 	  echo "the read-back passed a register that the netlist lacks"; exit 1; fi
 	@grep -m 1 -i -E '^(warning|error)' $(HANDOFF_BAD)/readback.log | sed 's/^/fails as expected: /'
+
+# The masks list on bad inputs: a GDS that is not there, one cut short and a
+# DEF in its place must each fail. The functional ECO's top against itself
+# must show no changed layer, and against a copy with one more Metal1 shape in
+# a standard cell it must show that cell and only Metal1.
+HANDOFF_MASKS_BAD := $(HANDOFF_WORK)/masks_bad
+HANDOFF_MASKS_BAD_CELL := sg13g2_inv_2
+HANDOFF_MASKS_GDS := $(HANDOFF_eco2_vbf_top)/final.gds
+
+# $(call handoff_masks_fail,NAME,AFTER)
+define handoff_masks_fail
+	@if $(call handoff_masks,$(HANDOFF_MASKS_GDS),$(2),$(HANDOFF_MASKS_BAD)/$(1).rpt) > $(HANDOFF_MASKS_BAD)/$(1).log 2>&1; then \
+	  echo "the masks list passed on $(2)"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_MASKS_BAD)/$(1).log | sed 's/^/fails as expected: /'
+endef
+
+.PHONY: changed-masks changed-masks-bad
+changed-masks: $(HANDOFF)/eco2/changed_masks.rpt
+
+changed-masks-bad:
+	@$(call handoff_need,$(HANDOFF_MASKS_GDS) $(HANDOFF_eco2_vbf_top)/final.def)
+	rm -rf $(HANDOFF_MASKS_BAD)
+	mkdir -p $(HANDOFF_MASKS_BAD)
+	$(call handoff_masks_fail,missing,$(HANDOFF_MASKS_BAD)/no_layout.gds)
+	head -c 1000000 $(HANDOFF_MASKS_GDS) > $(HANDOFF_MASKS_BAD)/short.gds
+	$(call handoff_masks_fail,short,$(HANDOFF_MASKS_BAD)/short.gds)
+	$(call handoff_masks_fail,def,$(HANDOFF_eco2_vbf_top)/final.def)
+	$(call handoff_masks,$(HANDOFF_MASKS_GDS),$(HANDOFF_MASKS_GDS),$(HANDOFF_MASKS_BAD)/same.rpt) > $(HANDOFF_MASKS_BAD)/same.log
+	@grep -q '^changed layers: 0 of [1-9][0-9]*: none$$' $(HANDOFF_MASKS_BAD)/same.rpt \
+	  || { echo "the masks list found a change between a GDS and itself"; exit 1; }
+	@echo "passes as expected: $$(tail -n 1 $(HANDOFF_MASKS_BAD)/same.rpt)"
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell(sys.argv[2]).shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 160, 160)); layout.write(sys.argv[3])' \
+	  $(HANDOFF_MASKS_GDS) $(HANDOFF_MASKS_BAD_CELL) $(HANDOFF_MASKS_BAD)/cell.gds
+	$(call handoff_masks,$(HANDOFF_MASKS_GDS),$(HANDOFF_MASKS_BAD)/cell.gds,$(HANDOFF_MASKS_BAD)/cell.rpt) > $(HANDOFF_MASKS_BAD)/cell.log
+	@grep -q '^cell definitions that differ: $(HANDOFF_MASKS_BAD_CELL) ' $(HANDOFF_MASKS_BAD)/cell.rpt \
+	  && grep -q '^changed layers: 1 of [0-9]*: Metal1.drawing$$' $(HANDOFF_MASKS_BAD)/cell.rpt \
+	  || { echo "the masks list missed a shape added to $(HANDOFF_MASKS_BAD_CELL)"; exit 1; }
+	@echo "finds as expected: $$(tail -n 1 $(HANDOFF_MASKS_BAD)/cell.rpt) in $(HANDOFF_MASKS_BAD_CELL)"
+	rm -f $(HANDOFF_MASKS_BAD)/short.gds $(HANDOFF_MASKS_BAD)/cell.gds
+
+# The functional ECO's hand-off on bad inputs: a source in the build folder
+# that the patches do not make, and a sign-off run that read none of the
+# patched sources, must each fail, and so must the masks list's bad inputs.
+HANDOFF_ECO2_BAD := $(HANDOFF_WORK)/eco2_bad
+HANDOFF_ECO2_BAD_SOURCE := $(lastword $(TOP_RTL))
+
+.PHONY: handoff-eco2-bad
+handoff-eco2-bad: changed-masks-bad
+	@$(call handoff_need,$(HANDOFF_WORK)/eco2/patched.txt $(ECO2_SRC)/$(HANDOFF_ECO2_BAD_SOURCE) $(HANDOFF_eco_vbf_top_SIGNOFF)/report.json)
+	rm -rf $(HANDOFF_ECO2_BAD)
+	mkdir -p $(HANDOFF_ECO2_BAD)
+	cp -r $(ECO2_SRC) $(HANDOFF_ECO2_BAD)/src
+	echo '// not made by the patches' >> $(HANDOFF_ECO2_BAD)/src/$(HANDOFF_ECO2_BAD_SOURCE)
+	@if $(HANDOFF_RUN) patched --copy $(HANDOFF_PATCHED) --build $(HANDOFF_ECO2_BAD)/src \
+	  --report $(HANDOFF_eco2_vbf_top_SIGNOFF)/report.json > $(HANDOFF_ECO2_BAD)/source.log 2>&1; then \
+	  echo "the patch check passed a source that the patches do not make"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_ECO2_BAD)/source.log | sed 's/^/fails as expected: /'
+	@if $(HANDOFF_RUN) patched --copy $(HANDOFF_PATCHED) --build $(ECO2_SRC) \
+	  --report $(HANDOFF_eco_vbf_top_SIGNOFF)/report.json > $(HANDOFF_ECO2_BAD)/report.log 2>&1; then \
+	  echo "the patch check passed a sign-off run that read no patched source"; exit 1; fi
+	@grep -m 1 '^FAIL' $(HANDOFF_ECO2_BAD)/report.log | sed 's/^/fails as expected: /'
