@@ -8,7 +8,9 @@ that review's findings. Rows 17 to 21 come from a second list of cases that
 arrived later. Rows 22 to 25 come from a review of the design as it stood at
 RTL freeze, of the top's port buffers and of the kit-update ECO. Rows 26 to
 29 come from a review of the area recovery planned for the ECO after
-release 1.0, and rows 30 to 33 from a review of release 1.0 itself. The plan was
+release 1.0, and rows 30 to 33 from a review of release 1.0 itself. Rows 34
+to 37 come from a review of the functional ECO planned for release 1.2
+(convergent rounding), and rows 38 and 39 from a review of release 1.1. The plan was
 fixed as stated in the Fix column, and the specification carries every fix
 (section names in parentheses).
 
@@ -394,3 +396,74 @@ commit, and other figures name their run in the run records.
      - The routed-stage repair takes the same don't-use list.
      - the frozen top's netlist, hold-buffer area
      - passes: no delay cell in the rebuilt frozen top; hold cells 0.15% of its cell area
+   * - 34
+     - A define in the RTL and a new output rule in the locked testbench
+       would break release 1.1. The workload runs at ``OUT_SHIFT`` 3, where
+       A = 20 (2.5) gives 2 under the new rule while the testbench and the
+       locked expected file give 3, so about one voxel in 16 fails. Editing
+       the testbench fails the lock, and a define in the design description
+       would compare release 1.1's netlists with half-even RTL.
+     - serious
+     - ``rtl/``, ``tb/``, ``tests/cases/`` and ``design.json`` stay as in
+       release 1.1. The RTL change, the testbench's new rule with its
+       rounding run, and the case files that the model writes for the new
+       rule are patches in ``eco/`` that make applies to a copy, and
+       ``vbf_top_eco2`` has its own design description (Functional ECO).
+     - sign-off's lock and release 1.1's four configurations at the new
+       head; the patched testbench run on release 1.1's RTL
+     - passes: the patched testbench fails on release 1.1's RTL (rounding run 19,200 errors, workload 400, ``make check-eco2-bench-release11``) and passes on the patched RTL; sign-off's lock passes at the head (landing checks)
+   * - 35
+     - The patch might not fit the area left after the kit-update ECO. The
+       top is at 56.93%, 521 to 602 um2 under the window's 57%, a cone with
+       its own 16-way selects costs 420 to 450 um2, and buffers on the
+       loaded accumulator bits add up to 145 um2. The kit-update ECO's
+       recovery has already taken what its guards allow.
+     - serious
+     - The patch is sized from both revisions' synthesis on the updated
+       kit before any layout. The cone reuses the routed nets of the same
+       function, the shifter's bit 0 and the existing select of bit S-1
+       among them, and keeps every tapped net within the fanout limit.
+     - the sizing in the run record, ``make check-utilization-eco`` on
+       ``vbf_top_eco2``
+     - passes: the cone adds 30 cells (290.2 um2) and removes 2 (21.8 um2), +268.5 um2 net against 577.6 um2 of headroom; ECO utilization 56.96% (run record "Functional ECO: convergent rounding")
+   * - 36
+     - The frozen comparison as first written fails on layers and
+       placement. The router moves neighbouring wires and trunk legs, so
+       Metal5 and TopMetal1 cannot be listed, and a start cell that repair
+       resizes or legalization moves counts against placement.
+     - serious
+     - TopMetal2 alone is kept under layers. Unchanged cells are locked
+       while the new ones are legalized, and the except list is written
+       from the ECO script's record of removed, resized and moved cells and
+       the changed register, each with its reason.
+     - sign-off's frozen check of ``vbf_top_eco2``, ``make
+       check-eco2-except``
+     - passes: SIGNOFF PASS of ``vbf_top_eco2`` with placement and logic kept, 2 removed cells and 1 register under except, no start cell moved or resized
+   * - 37
+     - Clamp edges above SHIFT 8 cannot be reached. The largest sum of 16
+       transmits is 16,769,024, and clamping at SHIFT 9 needs 16,776,960.
+     - minor
+     - The rounding run checks the clamp edges at SHIFT 1 to 8 (compounds
+       of 1, 1, 1, 1, 2, 3, 5 and 9 transmits) and full-scale values at
+       SHIFT 9 to 15, and the specification states that the clamp cannot
+       act above SHIFT 8 (Arithmetic).
+     - the patched testbench's rounding run
+     - passes: the rounding run checks 32 cases a shift at every shift from 1 to 15 and passes on the patched RTL; the full scale of 16 transmits is checked at shift 9 only, at 10 to 15 that of one transmit (bench time)
+   * - 38
+     - Release 1.1's release run did not judge sign-off's lock item,
+       because its clean checkout lay away from the locked files, where the
+       item is not applicable.
+     - minor
+     - The release run is made from a clean checkout placed where the lock
+       is found, so that the lock is judged in the same run.
+     - the release run of release 1.2
+     - open: the release 1.2 run
+   * - 39
+     - Neither level holds spare cells, so no later fix can be made in
+       metal alone, and the top after both ECOs has little area left for
+       them.
+     - minor
+     - None in this revision. The integration notes (Hand-off) and the
+       README list it as a known limitation.
+     - none
+     - open: known limitation

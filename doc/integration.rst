@@ -15,10 +15,14 @@ Deliverables
 
 Both levels are delivered twice: as frozen at the first sign-off, and after
 the ECO that applies the kit update (configurations ``vbf_slice_eco`` and
-``vbf_top_eco``). The chip uses the ECO views. The frozen views stay as the
-reference that the ECO netlist is proved equal to. One kit-update script
-serves both levels. The Makefile builds every view from a clean checkout, and
-none is kept in the repository.
+``vbf_top_eco``). Release 1.2 adds the top after a functional ECO that
+rounds the output word half to even (``vbf_top_eco2``), built on the kit
+update's top with the same slice. The chip uses the release 1.2 top with
+the kit update's slice. The frozen views stay as the reference that the ECO
+netlist is proved equal to, and the kit update's top as the start of the
+functional ECO. One kit-update script serves both levels. The Makefile
+builds every view from a clean checkout, and none is kept in the
+repository.
 
 =============================== ================ ================ ===================================
 View                            ``vbf_slice``    ``vbf_top``      Notes
@@ -41,13 +45,19 @@ at the fast corner (1.32 V, -40 C).
 Hand-off
 --------
 
-``make handoff`` collects both versions of both levels under
+``make handoff`` collects three versions of both levels under
 ``build/handoff``, one folder a version and level
 (``frozen/vbf_slice``, ``frozen/vbf_top``, ``eco/vbf_slice``,
-``eco/vbf_top``), with a copy of the kit-update script
-(``kit_update.py``) and a ``MANIFEST`` that lists every file with its size,
-sha256 and source. ``make handoff-frozen`` and ``make handoff-eco`` build one
-version each. The target packs what the layout, the slice views and the
+``eco/vbf_top``, ``eco2/vbf_slice``, ``eco2/vbf_top``), with a copy of the
+kit-update script (``kit_update.py``) and a ``MANIFEST`` that lists every
+file with its size, sha256 and source. The ``eco2`` version is release 1.2.
+Its slice views are those of the kit-update ECO, and its folder also holds
+the patches of ``eco/``, the functional ECO's layout script
+(``top_eco2.tcl``) and ``changed_masks.rpt``, the GDS layers in which the
+release 1.2 top differs from the kit-update ECO's. The patches are applied
+afresh to the released sources, and the result must equal the copy that the
+layout was made from. ``make handoff-frozen``, ``make handoff-eco`` and
+``make handoff-eco2`` build one version each. The target packs what the layout, the slice views and the
 whole sign-off runs have left in the build folder and starts none of them,
 so it runs after ``make signoff``, which signs off the ECO levels as well. A
 missing input stops it with the file's name. In the names below, ``LEVEL`` is
@@ -128,6 +138,12 @@ Before release 1.1 the frozen levels were signed off on the OpenROAD
 platform's Liberty (revision 0.1.3), which gave more slack, and on the
 kit's the frozen top missed setup by 0.017 ns on ``scan_en`` into
 ``u_slice0`` (run record "Clock slew limit and the kit's Liberty").
+
+Known limitation. Neither level holds spare cells, so a later fix cannot be
+made in metal alone, and the top after both ECOs has about 300 um2 of
+placement area left inside its utilization window, too little for a useful
+set of them. A further change of function needs a new ECO on the base
+layers, as release 1.2 did.
 
 Budgets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,6 +390,19 @@ held, the chip floorplan is the same for both versions.
 
 The chip's own logic must follow the same update: no banned cell anywhere,
 and the block's ECO views timed with the updated RC rules.
+
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 changes one register's logic in the top's output format, so
+that a voxel whose accumulator value lies exactly halfway between two
+output words goes to the even one (Mothallah-VBF specification,
+Arithmetic). No port, pin, register, latency or throughput changes, and
+the slices are untouched. The layout is the kit update's top with 30 cells
+added beside the output format and 2 removed, and the nets of those cells
+routed again. Every start cell stays where it was. The chip's view of the
+block changes in the netlist, the GDS and the parasitics of the top only,
+and its LEF keeps the same outline, pins and supply pins.
 
 Figures
 -------

@@ -124,6 +124,11 @@ slab              ``0x50`` in bits 15 to 8, slab count  8,192 words: O of voxels
                   cut slab has used its number)
 ================= ===================================== ==================================
 
+O is the output word of the specification (Arithmetic), rounded to nearest
+with ties to even from release 1.2 on. Release 1.1 rounds ties up, so the two
+releases send different words for a voxel whose low SHIFT bits of A are
+exactly 2^(SHIFT-1), and the same words for every other voxel.
+
 Registers
 ---------
 

@@ -120,10 +120,45 @@ sent to the host as
 
 ::
 
-   O = clamp((A + r) >>> SHIFT, -32768, 32767),   r = SHIFT > 0 ? 2^(SHIFT-1) : 0
+   O = clamp(round_half_even(A / 2^SHIFT), -32768, 32767)
 
-where >>> is an arithmetic shift and SHIFT is ``OUT_SHIFT``. A compound of
-length 1 therefore sends the sums of its single transmit.
+where SHIFT is ``OUT_SHIFT``. The quotient is rounded to the nearest integer,
+and a tie, where the SHIFT low bits of A equal 2^(SHIFT-1), goes to the even
+neighbour (convergent rounding). With SHIFT = 0 the word is clamp(A). A
+compound of length 1 therefore sends the sums of its single transmit. Some
+cases:
+
+====== ======== ============= ====
+SHIFT  A        A / 2^SHIFT   O
+====== ======== ============= ====
+3      20       2.5           2
+3      28       3.5           4
+3      -12      -1.5          -2
+3      21       2.625         3
+3      19       2.375         2
+1      -1       -0.5          0
+1      -3       -1.5          -2
+====== ======== ============= ====
+
+Half-up rounding would add a quarter of an output LSB to the mean at
+SHIFT = 1, and frames that are averaged or compounded downstream would
+carry that bias as an offset. Convergent rounding has no bias on ties.
+
+Release 1.1 and the layouts before the functional ECO round half up, as
+O = clamp((A + r) >>> SHIFT, -32768, 32767) with r = 2^(SHIFT-1) for
+SHIFT > 0 and r = 0 otherwise. The two rules differ on ties only.
+
+The largest sum of a compound of 16 transmits is 16 x 64 x 2,047 x 8 =
+16,769,024 in magnitude, so the clamp can act only for SHIFT up to 8. At
+SHIFT 9 the word would need 32,767.5 x 512 = 16,776,960. The clamp edges at
+SHIFT 1 to 8 are first reached by compounds of 1, 1, 1, 1, 2, 3, 5 and 9
+transmits.
+
+In the output format the round bit that the 17-bit increment adds after the
+shift is bit SHIFT-1 of A AND (bit SHIFT of A OR any of bits SHIFT-2 to 0).
+Bit SHIFT of A is bit 0 of the shifter's output, which the same cycle
+computes. No register, port or stage changes, and the latency stays 23
+cycles.
 
 Example (F = 2). A voxel at x = 0, z = 400 (100 samples deep) seen by an
 element at e = -120 (30 samples to the side) has
@@ -769,3 +804,51 @@ the slice-boundary budgets stay as they were. The setup repair that follows
 changes only the cells of failing paths, since a repair that resizes every
 cell would give the area back. A change that misses a guard after the final
 route is excluded by name in the next run (``make recovery-exclusions``).
+
+Functional ECO
+--------------
+
+Release 1.2 changes the output word's rounding to ties-to-even (Arithmetic)
+by a functional ECO on the final top of the kit-update ECO, as the
+configuration ``vbf_top_eco2``. The slices are untouched. The released
+sources stay as they are, so that make rebuilds the frozen and kit-update
+layouts from them and release 1.1's four configurations still sign off. The
+change is a set of patches in ``eco/`` (the output format's RTL, the
+testbench's new output rule with its rounding run, and the case files that
+the model writes for the new rule), which make applies to a copy in the
+build folder. ``designs/vbf_top_eco2.json`` names that copy.
+
+No tool computes the patch. The patched RTL is synthesized on the updated
+kit with the settings of the kit-update ECO's synthesis, and the
+equivalence tool compares it with release 1.1's synthesis register by
+register, which names the registers whose next state differs. Only
+``u_accumulator.u_format.round_bit`` does. Its fan-in cone is traced in the
+patched netlist back to nets that the routed top already holds: register
+pins by register name, and nets of the same function in the cones of the
+output format's registers, which a random simulation of both netlists
+finds (1,024 patterns on shared register outputs). A routed net is tapped
+only while its loads stay within the fanout limit of 8. The cone's cells are
+copied into the routed database, the register's D pin moves to the new
+cone, and the gates of the old cone that drive nothing afterwards are
+removed.
+
+The new cells start at the mean of the pins they connect to. Fill is taken
+out within 6 um and one row of each such point, and every other cell is
+locked while the new ones are legalized, so no start cell moves. Only the
+nets of new cells and nets whose pins changed are routed again. The stage
+stops on a router marker, an antenna violation or a tapped net over the
+fanout limit, and reports the guards of the kit-update ECO on the flow's
+extraction: 0.5 ns of setup at slow and 0.05 ns of hold at fast through
+every new cell, and the bank hold budget of 0.3 ns at slow and fast. The
+gaps are filled again under names of their own.
+
+Sign-off compares the final layout with the kit-update ECO's and keeps the
+ports, pins, pin order, outline, clock trees, placement and logic, with the
+changed register and the removed cells as exceptions, and TopMetal2, which
+holds the grid alone, under layers. The router moves neighbouring wires, so
+no other layer is kept. The except list is written from the ECO's own
+record of added, removed, resized and moved cells, each with its reason,
+and a check fails when the two differ. Equivalence compares the final
+netlist with the patched synthesis, and the RTL comparison takes the patched
+RTL. Every target of the kit-update ECO still holds, with ECO utilization
+taken as the frozen placed area plus the net cell area that both ECOs add.

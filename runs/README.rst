@@ -30,6 +30,7 @@ top ECO, recovery       93c1857  sign-off, PASS        +0.230     0.000      +0.
 top, trunk and reset    14cdacc  sign-off, PASS        +0.235     0.000      +0.064     5 adjusted 0          493,662
 top ECO, slice edges    9f53bcd  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,630
 release 1.1, all four   4d8e67c  sign-off, PASS four   +0.146     0.000      +0.064     as above   0          as above
+top, functional ECO     8b61a32  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,899
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -90,6 +91,12 @@ Records
   stage, the attempts taken back, the ECO route kept off the ECO slice's
   edge shapes, the whole runs and checks of the rebuilt top, and the
   release 1.1 run.
+- Functional ECO: convergent rounding (``functional-eco.rst``): the patch
+  sized from both revisions' synthesis on the updated kit, the cone copied
+  into the kit-update ECO's routed top with reuse of routed nets, the
+  fanout miss of the first layout, the testbench's failure on release 1.1's
+  RTL, the whole run and checks of ``vbf_top_eco2``, and the release 1.2
+  run.
 
 The routed rows give sign-off's own slack (worst of every mode, slow for
 setup and fast for hold); overflow is the global router's and DRC the

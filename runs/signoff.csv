@@ -63,3 +63,19 @@ vbf_top_eco,setup_slack_ns,0.145539
 vbf_top_eco,synth_cells,20507
 vbf_top_eco,timed_endpoints,46087
 vbf_top_eco,wire_length_um,2.63042e+06
+vbf_top_eco2,bench_idle_end_ns,63327
+vbf_top_eco2,bench_idle_start_ns,3335
+vbf_top_eco2,bench_pass_cycles,32804
+vbf_top_eco2,cell_area_um2,505898
+vbf_top_eco2,core_area_um2,9.2412e+06
+vbf_top_eco2,die_area_um2,9.34987e+06
+vbf_top_eco2,excepted_endpoints,5684
+vbf_top_eco2,exceptions,9
+vbf_top_eco2,hold_slack_ns,0.083926
+vbf_top_eco2,max_delays_ns,70
+vbf_top_eco2,period_ns,10
+vbf_top_eco2,power_mw,237.106
+vbf_top_eco2,setup_slack_ns,0.145556
+vbf_top_eco2,synth_cells,20694
+vbf_top_eco2,timed_endpoints,46087
+vbf_top_eco2,wire_length_um,2.63875e+06
