@@ -96,4 +96,107 @@ bank hold, slow                           0.3 ns     1.065 ns
 bank hold, fast                           0.3 ns     0.476 ns
 setup through the new cells, slow         0.5 ns     3.360 ns
 hold through the new cells, fast          0.05 ns    0.202 ns
-========================================= ==========================
+========================================= ========== ==========
+
+Sign-off's frozen comparison counts 30 cells added, 2 removed, none resized
+or moved, and 116 nets rerouted: the ECO destroyed the wires of 65 nets,
+and the router moved neighbours of those as well. The fill taken out is not
+counted by the placement comparison, so the except list holds the two
+removed gates and the changed register (``make eco2-except``). The list of
+changed masks from the hand-off (``scripts/changed_masks.py``, 14 s) gives
+19 of 38 GDS layers. The base layers change with the new cells (Activ,
+GatPoly, Cont, pSD, NWell), and the routing layers up to TopMetal1 with the
+rerouted nets. TopVia2 and TopMetal2 are unchanged.
+
+The testbench on release 1.1's RTL
+----------------------------------
+
+The patched testbench was written from the specification's new rule by an
+author other than the RTL change's. Its ``rounding`` run drives one
+compound at every shift from 1 to 15 (45 transmits). All elements and
+voxels sit so that column ix of the slab gathers two samples of each
+channel with weight 1, and the testbench sets those samples so that each of
+the 32 columns sums to a chosen A. Each shift has ties with the values one
+above and below them, at small and at the largest quotients, the ties of
+0.5 and -0.5, the clamp edges at shifts 1 to 8 with compounds of 1, 1, 1, 1,
+2, 3, 5 and 9 transmits, and full scale. ``make check-eco2-bench-release11``
+applies the bench and case patches without the RTL patch and runs
+sign-off's bench there:
+
+::
+
+   ERROR at 42613.137 ns (core cycle 4261): slab 0 voxel 1 (ix 1, iy 0, iz 0): got 3, expected 2
+   ERROR at 42853.137 ns (core cycle 4285): slab 0 voxel 7 (ix 7, iy 0, iz 0): got -1, expected -2
+   ERROR at 43533.137 ns (core cycle 4353): slab 0 voxel 24 (ix 24, iy 0, iz 0): got 1, expected 0
+   slab 0 received at 370213.1 ns: 1280 of 8192 voxels differ
+   BENCH FAIL 19200 errors in run rounding
+   ERROR at 438433.137 ns (core cycle 43843): slab 0 voxel 9 (ix 9, iy 0, iz 0): got 1603, expected 1602
+   BENCH FAIL 400 errors in run workload
+
+Every slab fails in exactly the five columns whose ties have an even
+quotient, which shows that the accumulator values are made exactly. The
+workload run, still at ``OUT_SHIFT`` 3, has 492 voxels on even ties.
+
+Sign-off and checks
+-------------------
+
+``make signoff-top-eco2 SIGNOFF_FLAGS=--record`` at commit ``8b61a32`` gave
+SIGNOFF PASS (31 passed, rebuilt, faults and record not applicable) in
+about 36 minutes:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       9 of 9 items passed
+           note: placement: frozen.except allows 2 changes
+           note: logic: frozen.except allows 1 changes
+   PASS  gatesim      20 of 20 items passed, 1679 s
+   SIGNOFF PASS vbf_top_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+``make checks-eco2`` (6 min 17 s, results in ``build/checks_eco2``) passed
+every check on the same layout.
+
+=================================== ================= ================= =================
+Figure                              Limit             Kit-update ECO    Functional ECO
+=================================== ================= ================= =================
+setup, slow (sign-off)              0                 +0.146 ns         +0.146 ns
+hold, fast (sign-off)               0                 +0.084 ns         +0.084 ns
+cell area (sign-off)                                  505,630 um2       505,898 um2
+ECO utilization                     52% +- 5 points   56.93%            56.96%
+flat setup, slow                    0                 +0.286 ns         +0.287 ns
+flat ``fe_`` hold, fast             0.05 ns           +0.074 ns         +0.073 ns
+flat ``sum_`` hold, fast            0.05 ns           +0.225 ns         +0.224 ns
+top's share, broadcast              5.6 ns            4.334 ns          4.333 ns
+top's share, reset                  5.6 ns            2.700 ns          2.700 ns
+top's share, ``sum_`` returns       5.6 ns            2.897 ns          2.895 ns
+bank hold, fast (flow)              0.3 ns            0.406 ns          0.476 ns
+idle power                          15%               11.8%             11.8% (10.468 of 88.849 mW)
+hold cells                          4% frozen, 10%    0.78%             0.78%
+clock-pin slew                      0.2 ns            0.173 ns          0.173 ns
+IR drop, summed VDD and VSS         1.5% each level   0.503%, 0.506%    0.503%, 0.506%
+latency                             24 cycles         23                23
+scan chains flushed                 all               42 and 8          42 and 8
+reset check, unknown samples        0                 0                 0
+banned cells                        0                 0                 0
+=================================== ================= ================= =================
+
+The idle power comes from the patched testbench's idle and workload runs
+on the final netlists (the check's own runs must pass, and the released
+testbench fails on the patched netlist). The bank hold of the kit-update
+ECO is its recovery report's figure after the final route.
+
+What went unchecked
+-------------------
+
+- The rounding run checks the full scale of a 16-transmit compound at shift
+  9 only. At shifts 10 to 15 it checks the full scale of one transmit, since
+  every pass takes about 37,000 cycles and seven more 16-transmit compounds
+  would add about 33 s to a testbench that has 40 s. The datapath above the
+  shift is the same at every shift, which the clamp and tie cases exercise.
+- The ten bench runs took 34 s together on an idle machine. On a loaded one
+  they took 40.4 s once, and sign-off printed a note, not a failure.
+- The rounding run has no shift 0 compound (the compound run covers it) and
+  uses phase 0 and weight 1 only.
+- The cone's reuse of routed nets rests on random simulation (1,024
+  patterns). A wrong match would be a wrong netlist, which sign-off's
+  equivalence of the final netlist with the patched synthesis would fail.

@@ -10,6 +10,9 @@ ANTENNA := $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STAND := 220
 ANTENNA_LEVELS := vbf_slice vbf_top
+# The ECO layouts' GDS keep the top cell of their level.
+ANTENNA_ECO_LEVELS := vbf_slice_eco vbf_top_eco vbf_top_eco2
+antenna_cell = $(if $(findstring slice,$(1)),vbf_slice,vbf_top)
 ANTENNA_TIMEOUT := 4h
 
 $(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
@@ -46,10 +49,10 @@ define antenna_run
 	$(call antenna_deck,$(ANTENNA)/$(3).gds,$(2),$(3))
 endef
 
-$(ANTENNA_LEVELS:%=$(ANTENNA)/stamps/%): $(ANTENNA)/stamps/%: $(ANTENNA)/strict.drc FORCE
+$(ANTENNA_LEVELS:%=$(ANTENNA)/stamps/%) $(ANTENNA_ECO_LEVELS:%=$(ANTENNA)/stamps/%): $(ANTENNA)/stamps/%: $(ANTENNA)/strict.drc FORCE
 	$(call stamp,$(BUILD)/$*/final.gds $(ANTENNA)/strict.drc,$(THREADS))
-$(ANTENNA_LEVELS:%=$(ANTENNA)/%.lyrdb): $(ANTENNA)/%.lyrdb: $(ANTENNA)/stamps/%
-	$(call antenna_run,$(BUILD)/$*/final.gds,$*,$*)
+$(ANTENNA_LEVELS:%=$(ANTENNA)/%.lyrdb) $(ANTENNA_ECO_LEVELS:%=$(ANTENNA)/%.lyrdb): $(ANTENNA)/%.lyrdb: $(ANTENNA)/stamps/%
+	$(call antenna_run,$(BUILD)/$*/final.gds,$(call antenna_cell,$*),$*)
 
 ANTENNA_REPORT = python3 scripts/antenna_report.py --stand $(ANTENNA_STAND)
 
@@ -57,6 +60,15 @@ ANTENNA_REPORT = python3 scripts/antenna_report.py --stand $(ANTENNA_STAND)
 check-antenna-strict: $(ANTENNA_LEVELS:%=$(ANTENNA)/%.lyrdb)
 	status=0; \
 	for level in $(ANTENNA_LEVELS); do \
+	  $(ANTENNA_REPORT) --level $$level --report $(ANTENNA)/$$level.lyrdb --source $(ANTENNA)/$$level.source || status=1; \
+	done; \
+	exit $$status
+
+# the ECO slice and the top-level ECO layout that the ECO checks read
+.PHONY: check-antenna-strict-eco
+check-antenna-strict-eco: $(ANTENNA)/vbf_slice_eco.lyrdb $(ANTENNA)/$(ECO_TOP).lyrdb
+	status=0; \
+	for level in vbf_slice_eco $(ECO_TOP); do \
 	  $(ANTENNA_REPORT) --level $$level --report $(ANTENNA)/$$level.lyrdb --source $(ANTENNA)/$$level.source || status=1; \
 	done; \
 	exit $$status

@@ -51,7 +51,7 @@ ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
 	check-latency-eco-bad check-ir-sum-eco-bad check-utilization-eco-bad ir-sources-eco ir-slice-eco eco-own-checks eco-own-checks-bad
 
 checks-eco: check-scan-eco check-reset-eco check-latency-eco check-utilization-eco check-channels-eco \
-	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco eco-own-checks
+	check-power-eco check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco check-antenna-strict-eco eco-own-checks
 
 # The scan, reset, channel, power and clock-slew rules read the ECO layouts
 # with the same scripts as the frozen ones, whose bad inputs their own *-bad
