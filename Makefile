@@ -736,9 +736,9 @@ drc-extra-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(SLICE_ECO)/final.
 	$(call drc_extra,vbf_top_eco)
 
 # Every layout is built first, both ECOs included. The five whole sign-off
-# runs go one at a time; the frozen levels' checks run beside the ECO runs,
-# into build/checks.log, which is printed when they end, and the checks of
-# each ECO follow its runs.
+# runs go one at a time; the frozen levels' checks and the strict antenna
+# decks of the ECO layouts run beside the ECO runs, into build/checks.log
+# and build/antenna_eco.log, and the checks of each ECO follow its runs.
 SIGNOFF_ECO_LAYOUTS := $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v \
 	$(SLICE_ECO_VIEWS) $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v \
 	$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES) \
@@ -751,11 +751,13 @@ signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS)
 	$(SIGNOFF_RUN) signoff/vbf_top.toml || status=1; \
 	{ $(MAKE) --no-print-directory check-routed-parasitics && $(MAKE) --no-print-directory -k checks; } \
 	  > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory antenna-decks-eco > $(BUILD)/antenna_eco.log 2>&1 & decks=$$!; \
 	$(MAKE) --no-print-directory signoff-slice-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco2 || status=1; \
 	wait $$checks || { status=1; echo "frozen checks FAILED"; }; \
 	echo "frozen checks, from $(BUILD)/checks.log:"; grep -E '^(FIGURE|FAIL|RESULT|PASS|fails)|Error' $(BUILD)/checks.log || true; \
+	wait $$decks || { status=1; echo "antenna decks of the ECO layouts FAILED, see $(BUILD)/antenna_eco.log"; }; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks-eco2 || status=1; \
 	exit $$status

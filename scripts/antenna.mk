@@ -64,6 +64,11 @@ check-antenna-strict: $(ANTENNA_LEVELS:%=$(ANTENNA)/%.lyrdb)
 	done; \
 	exit $$status
 
+# the decks of every ECO layout, which make signoff runs beside the sign-off
+# runs so that the ECO checks find them done
+.PHONY: antenna-decks-eco
+antenna-decks-eco: $(ANTENNA_ECO_LEVELS:%=$(ANTENNA)/%.lyrdb)
+
 # the ECO slice and the top-level ECO layout that the ECO checks read
 .PHONY: check-antenna-strict-eco
 check-antenna-strict-eco: $(ANTENNA)/vbf_slice_eco.lyrdb $(ANTENNA)/$(ECO_TOP).lyrdb
