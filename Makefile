@@ -6,6 +6,10 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS := 4
+# The top-level ECO layout that the ECO checks read: vbf_top_eco, or the
+# functional ECO built on it, vbf_top_eco2. Set before the includes, whose
+# prerequisite lists name it.
+ECO_TOP ?= vbf_top_eco
 BUILD := build
 
 include tools/tools.mk

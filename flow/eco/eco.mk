@@ -170,9 +170,6 @@ equiv-slice-eco-bad: $(SLICE)/final.v $(SLICE_ECO)/final.v
 # Metal1, Metal5 and TopMetal1 as in the frozen layout. A level whose ECO
 # layout is missing fails.
 ECO_LEVELS := vbf_slice vbf_top
-# The top-level ECO layout that the ECO checks read: vbf_top_eco, or the
-# functional ECO built on it, vbf_top_eco2.
-ECO_TOP ?= vbf_top_eco
 ECO_SUPPLY_LAYERS := Metal1 Metal5 TopMetal1
 eco_dir = $(BUILD)/$(1)_eco
 eco_frozen_lefs = $(TECH_LEF) $(CELL_LEF) $(BANK_LEF) $(if $(filter vbf_top,$(1)),$(TOP)/abstract/vbf_slice.lef)
