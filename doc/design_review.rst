@@ -385,10 +385,11 @@ commit, and other figures name their run in the run records.
      - The kit's extra DRC rules had never run at the top, because both top
        configurations leave them out for run time.
      - minor
-     - They run once on the frozen and the ECO top GDS, each in a run of
-       its own (``make drc-extra-top``, ``make drc-extra-top-eco``).
+     - They run once on each top GDS, each in a run of its own
+       (``make drc-extra-top``, ``make drc-extra-top-eco``,
+       ``make drc-extra-top-eco2``).
      - sign-off's drc check with the extra rules on
-     - passes: 862 rules and no marker on the rebuilt frozen top's GDS (3,700 s) and on the rebuilt ECO top's (4,152 s), one rule group at a time (run record "Trunk repeaters and the slices' reset branch")
+     - passes: 862 rules and no marker on the rebuilt frozen top's GDS (3,700 s) and on the rebuilt ECO top's (4,152 s), one rule group at a time (run record "Trunk repeaters and the slices' reset branch"), and on the functional ECO's top (3,012 s, ``make drc-extra-top-eco2``, run record "Functional ECO: convergent rounding")
    * - 33
      - The frozen top's routed-stage repair set no don't-use list, so it
        left 51 delay cells that the other stages keep out.

@@ -98,6 +98,12 @@ setup through the new cells, slow         0.5 ns     3.360 ns
 hold through the new cells, fast          0.05 ns    0.202 ns
 ========================================= ========== ==========
 
+No repair was needed. The guards hold with margin, no tapped net exceeds
+the fanout limit, and the route left no antenna violation, so the stage's
+antenna repair, which acts only on violating nets, did not run. The stage
+has no setup, hold or slew repair of its own; a patch that needed one would
+show as a failed guard or a sign-off miss.
+
 Sign-off's frozen comparison counts 30 cells added, 2 removed, none resized
 or moved, and 116 nets rerouted: the ECO destroyed the wires of 65 nets,
 and the router moved neighbours of those as well. The fill taken out is not
@@ -184,6 +190,40 @@ The idle power comes from the patched testbench's idle and workload runs
 on the final netlists (the check's own runs must pass, and the released
 testbench fails on the patched netlist). The bank hold of the kit-update
 ECO is its recovery report's figure after the final route.
+
+Extra DRC rules and the strict antenna deck
+-------------------------------------------
+
+``make drc-extra-top-eco2`` ran the kit's deck with its extra rules on the
+functional ECO's top GDS (the same file as signed off, by sha256) in a run
+of its own, with two threads, in 3,012 s:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3012 s
+   ran 862 KLayout rules; markers in .../build/drc_extra/vbf_top_eco2/drc
+
+The deck's own report of the extra group lists 25 Metal2 density windows
+(``M2.d``), which sign-off does not count, since it checks no density. The
+kit-update ECO's GDS gives the same 25 and the frozen top's 43.
+
+The strict antenna deck (integration notes, the kit's antenna deck made
+stricter) had run only on the frozen layouts. It now runs on the ECO layouts
+too (``make check-antenna-strict-eco``, part of ``checks-eco`` and
+``checks-eco2``), and ``make signoff`` starts those decks beside the sign-off
+runs. On the current layouts:
+
+::
+
+   RESULT pass vbf_slice_eco: 0 gate shapes fail, 0 stand with a metal ratio up to 220
+   RESULT pass vbf_top_eco: 0 gate shapes fail, 0 stand with a metal ratio up to 220
+   RESULT pass vbf_top_eco2: 0 gate shapes fail, 0 stand with a metal ratio up to 220
+
+The first version of that check named the top's layout through a variable
+that the project Makefile set only after the antenna rules were read, so
+``make check-antenna-strict-eco`` without ``ECO_TOP`` on the command line
+had no top layout to check and stopped. The first release run was stopped
+seven minutes in for that fix and started again from a fresh checkout.
 
 What went unchecked
 -------------------
