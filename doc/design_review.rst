@@ -412,7 +412,7 @@ commit, and other figures name their run in the run records.
        ``vbf_top_eco2`` has its own design description (Functional ECO).
      - sign-off's lock and release 1.1's four configurations at the new
        head; the patched testbench run on release 1.1's RTL
-     - passes: the patched testbench fails on release 1.1's RTL (rounding run 19,200 errors, workload 400, ``make check-eco2-bench-release11``) and passes on the patched RTL; sign-off's lock passes at the head (landing checks)
+     - passes: the patched testbench fails on release 1.1's RTL (rounding run 19,200 errors, workload 400, ``make check-eco2-bench-release11``) and passes on the patched RTL; in the release 1.2 run (commit ``83f91f8``) the lock passes and release 1.1's four configurations give SIGNOFF PASS on layouts byte-equal to release 1.1's
    * - 35
      - The patch might not fit the area left after the kit-update ECO. The
        top is at 56.93%, 521 to 602 um2 under the window's 57%, a cone with
@@ -458,7 +458,7 @@ commit, and other figures name their run in the run records.
      - The release run is made from a clean checkout placed where the lock
        is found, so that the lock is judged in the same run.
      - the release run of release 1.2
-     - open: the release 1.2 run
+     - passes: the release 1.2 run from a clean checkout of ``83f91f8`` beside the locked files judged the lock in all five configurations, and it passed (run record "Functional ECO: convergent rounding", Release 1.2 run)
    * - 39
      - Neither level holds spare cells, so no later fix can be made in
        metal alone, and the top after both ECOs has little area left for

@@ -130,10 +130,12 @@ netlist lacks.
 
 The views and the resolved constraints use the kit's Liberty (revision
 0.1.4), as the flow and the frozen levels' sign-off do, and the ECO levels
-use the updated kit made from it. Read back by ``make handoff``, every
-level gives its sign-off's worst slack in ``func``: frozen slice +1.371 ns
-of setup and +0.085 ns of hold, frozen top +0.241 and +0.077 ns, ECO slice
-+0.748 and +0.094 ns (sign-off +0.096 ns), ECO top +0.230 and +0.088 ns.
+use the updated kit made from it. Read back by ``make handoff`` in the
+release 1.2 run, every level gives its sign-off's worst slack in ``func``:
+frozen slice +1.371 ns of setup and +0.085 ns of hold, frozen top +0.235 and
++0.064 ns, ECO slice +0.748 and +0.094 ns (sign-off +0.096 ns), ECO top
++0.146 and +0.085 ns (sign-off +0.084 ns), and the release 1.2 top the same
+as the ECO top.
 Before release 1.1 the frozen levels were signed off on the OpenROAD
 platform's Liberty (revision 0.1.3), which gave more slack, and on the
 kit's the frozen top missed setup by 0.017 ns on ``scan_en`` into

@@ -31,6 +31,7 @@ top, trunk and reset    14cdacc  sign-off, PASS        +0.235     0.000      +0.
 top ECO, slice edges    9f53bcd  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,630
 release 1.1, all four   4d8e67c  sign-off, PASS four   +0.146     0.000      +0.064     as above   0          as above
 top, functional ECO     8b61a32  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,899
+release 1.2, all five   83f91f8  sign-off, PASS five   +0.146     0.000      +0.064     as above   0          as above
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records

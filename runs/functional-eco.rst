@@ -240,3 +240,39 @@ What went unchecked
 - The cone's reuse of routed nets rests on random simulation (1,024
   patterns). A wrong match would be a wrong netlist, which sign-off's
   equivalence of the final netlist with the patched synthesis would fail.
+
+Release 1.2 run
+---------------
+
+Release 1.2 is commit ``83f91f8``. A clean checkout was placed beside the
+locked files, so that sign-off found them and judged its ``lock`` item, and
+``make signoff SIGNOFF_FLAGS=--release`` ran there with an empty build
+folder and an empty HOME, from 10:02 to 12:47 UTC (9,894 s), exit 0. The
+strict antenna decks of the three ECO layouts ran beside the sign-off runs
+and were done before the ECO checks needed them.
+
+====================== ======== ============ ============ ===== =========
+Configuration          Verdict  Setup (ns)   Hold (ns)    Lock  Release
+====================== ======== ============ ============ ===== =========
+``vbf_slice``          PASS     +1.371       +0.085       PASS  true
+``vbf_top``            PASS     +0.235       +0.064       PASS  true
+``vbf_slice_eco``      PASS     +0.748       +0.096       PASS  true
+``vbf_top_eco``        PASS     +0.146       +0.084       PASS  true
+``vbf_top_eco2``       PASS     +0.146       +0.084       PASS  true
+====================== ======== ============ ============ ===== =========
+
+Every project check passed on the frozen layouts, after the kit update and
+after the functional ECO, with the figures of the working build (for
+example ECO utilization 56.58%, 56.93% and 56.96%, idle power 11.9%, 11.8%
+and 11.8%, clock-pin slew 158.2, 172.9 and 172.9 ps, and no failing
+antenna gate in any of the five layouts). The final DEFs of all five
+configurations equal the working build's byte for byte, and those of the
+four earlier configurations equal release 1.1's, so release 1.1's layouts
+are unchanged at the new head. The functional ECO's GDS equals the working
+build's by ``strmcmp``.
+
+``make handoff`` in the same checkout then wrote all 81 files in 723 s (51
+of release 1.1 and 30 of the ``eco2`` version), and its MANIFEST names
+``83f91f8``. Read back onto the delivered netlist and SPEF, the functional
+ECO's top gives +0.146 ns of setup and +0.085 ns of hold in ``func``, as the
+kit-update ECO's does. Its ``changed_masks.rpt`` lists the 19 layers above.
