@@ -17,7 +17,7 @@ banks on the north edge and its logic in the band between](doc/images/vbf_top_ro
 "Release 1.2 run"). It rounds the output word half to even (convergent
 rounding) instead of half up, as a functional ECO on the kit-update ECO's
 final top, configuration `vbf_top_eco2`. The released `rtl/`, `tb/`,
-`tests/cases/` and `design.json` are unchanged; the RTL change, the
+`tests/cases/` and `design.json` are unchanged. The RTL change, the
 testbench's new rule with its rounding run and the new case files are
 patches in `eco/` that make applies to a copy. The patch adds 30 cells and
 removes 2 (+268.5 um2), and no start cell moves. `make signoff
@@ -28,8 +28,7 @@ the release bars on all five configurations, `lock` passing in each, and
 every project check passing on the frozen, the kit-update ECO and the
 functional ECO layouts. `make handoff` then wrote all 81 files, with
 the views of the functional ECO, its patches and its changed masks, and the
-MANIFEST names `83f91f8`.
-Release 1.1 was commit `4d8e67c` (`runs/top-trunk-reset.rst`) and release
+MANIFEST names `83f91f8`. Release 1.1 was commit `4d8e67c` (`runs/top-trunk-reset.rst`) and release
 1.0 commit `a401ef8` (`runs/eco-signoff.rst`).
 
 ## Targets and results
