@@ -20,6 +20,9 @@ EQ_RUN = tools/eqcheck/run.sh
 EQ_BUDGET_S := 900
 # two netlists of one level, registers paired by name
 EQ_NETLISTS_RUN = tools/eqcheck/netlists.sh
+# registers that such a run found different: $(call EQ_DIFFERENCES,FOLDER)
+EQ_DIFFERENCES_SCRIPT := tools/eqcheck/differences.py
+EQ_DIFFERENCES = python3 $(EQ_DIFFERENCES_SCRIPT) $(1)/eqcheck_netlists/report.json
 
 TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL); do \
 	printf '%s: ' $$tool; $$tool --version 2>&1 | head -n 1; done

@@ -54,12 +54,12 @@ ECO2_REUSE_CONES := u_accumulator.u_format.*
 ECO2_MAX_FANOUT := 8
 ECO2_LIBERTY := $(call eco_liberty,slow_1p08V_125C)
 
-$(ECO2)/differences.txt: $(ECO2)/1_synth.v $(TOP_ECO)/1_synth.v tools/eqcheck/differences.py
+$(ECO2)/differences.txt: $(ECO2)/1_synth.v $(TOP_ECO)/1_synth.v $(EQ_DIFFERENCES_SCRIPT)
 	@mkdir -p $(ECO2)/compare
 	$(EQ_NETLISTS_RUN) vbf_top $(ECO2)/compare $(TOP_ECO)/1_synth.v $(ECO2)/1_synth.v \
 	  '$(ECO_EQ_LIBS) $(SLICE_ECO_ABSTRACT)/vbf_slice_slow.lib' 'core_clk host_clk' $(THREADS) $(EQ_BUDGET_S) \
 	  > $(ECO2)/compare/run.log 2>&1 || true
-	python3 tools/eqcheck/differences.py $(ECO2)/compare/eqcheck_netlists/report.json > $@.new
+	$(call EQ_DIFFERENCES,$(ECO2)/compare) > $@.new
 	mv $@.new $@
 	@echo "changed registers:"; cat $@
 
