@@ -33,7 +33,11 @@ foreach module $blackboxes {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 
-synthesize -stages $stages
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set options $::env(SYNTH_OPTIONS)
+}
+synthesize -stages $stages {*}$options
 
 write_netlist $netlist
 

@@ -8,6 +8,8 @@ SIM_TOOL := poppy
 # synthesis: tools/synth.tcl reads its settings from the environment
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_DONT_USE := sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# The search of high effort, for a level that needs its area back
+SYNTH_HIGH_EFFORT := -effort high
 
 # place and route: one Tcl script a stage, OpenROAD commands
 PNR_RUN = $(PNR_TOOL) -exit
