@@ -852,3 +852,85 @@ and a check fails when the two differ. Equivalence compares the final
 netlist with the patched synthesis, and the RTL comparison takes the patched
 RTL. Every target of the kit-update ECO still holds, with ECO utilization
 taken as the frozen placed area plus the net cell area that both ECOs add.
+
+Verification
+------------
+
+The testbench drives the block through its ports alone and checks every read
+response and voxel word against the bit-exact model. Sign-off's mutant check
+runs that bench on mutants drawn from the RTL of each level. In the slice
+configuration every slice carries the mutant, and in the top configuration
+it sits in the one instance where it was drawn. On the sources of release
+1.2 the slice draws catch 27 of 30 and 18 of 20 mutants, and the top draws
+28 of 30 and 17 of 20, after the check itself proved three more of the top's
+equivalent and drew others in their place.
+
+Every survivor of those draws is equivalent at the block's ports, so none of
+them has a test. The numbers below are those of the check's own list, and
+the reasons rest on the sections Pipeline schedule and Acquisition.
+
+Five survivors only change when a slice bank is enabled or when its read port
+is loaded. The lanes capture the read port on every lane clock, but a voxel
+uses only the four words captured in the cycles after its own four reads,
+and those reads are the same with or without the mutant. A word read in any
+other cycle reaches only the slice sum of an empty slot, and the top
+captures ``sum_data`` only for issued voxels. The bank's ``write`` is never
+high outside acquisition, so no mutant here writes a word that the design
+does not.
+
+=========== =================================== ====================================================
+Survivor    Mutation                            Why no port shows it
+=========== =================================== ====================================================
+slice 1     bank 3 enabled in every cycle of    The extra cycles are reads, which leave the bank's
+            acquisition (``write`` stuck at 1   contents alone. The lane clock overlaps acquisition
+            in ``collecting ? write :           only in the few cycles before the first issue, so
+            read_enable``)                      these words reach empty slots alone.
+slice 6     ``A_REN`` of bank 1 stuck at 1      Each write also loads the written word onto the read
+                                                port, which the voxel's own read loads again before
+                                                use.
+slice 104   bank 0 enable stuck at 1            The bank reads in every cycle that it does not write.
+                                                This costs power and nothing else.
+top 12      ``A_REN`` of bank 0 in              As slice 6.
+            ``u_slice3`` stuck at 1
+top 106     bank 2 enable in ``u_slice0``       As slice 104.
+            stuck at 1
+slice 17    sample counter bit 5 stuck at 0 in  The count wraps from 32 to 1 and never reaches 1,025,
+            its increment                       so the slice still takes strobes in the three cycles
+                                                after the 1,025th, until its last write ends. The
+                                                front end may not strobe there (Acquisition).
+                                                ``tests/acquisition_rest_proof.sv`` proves the
+                                                outputs of the acquisition equal under that rule
+                                                alone.
+slice 107   ``vox_valid`` inverted as the load  ``z_q`` then loads in the three cycles of a slot
+            enable of ``z_q``                   without ``vox_valid`` instead of the one with it.
+                                                The square takes ``z_q`` only two cycles after
+                                                ``vox_valid``. The top raises ``vox_valid`` at most
+                                                once a slot and holds ``vox_z`` for the whole slot,
+                                                so by then both have loaded the same value.
+top 109     ``valid_q[13]`` of ``u_slice3``     The gather base reloads in every cycle instead of
+            stuck at 1 as the gather base's     once a voxel. ``vox_delay`` holds one voxel for a
+            load enable                         whole slot and the slice's delay register follows it
+                                                one cycle later, while the strobe phase is fixed for
+                                                the pass. All four gather cycles of a voxel therefore
+                                                see the same base.
+top 15      ``stage1`` of the link's core       ``core_rst_sync_n`` leaves reset one ``core_clk``
+            reset synchronizer never reset      edge early. It releases only the slices, the register
+                                                file and the slab count, which can change through
+                                                the decoder, the sequencer or the root gates alone.
+                                                Those stay in reset on ``core_link_rst_n``, whose
+                                                synchronizer is untouched and releases at the same
+                                                edge as the unmutated ``core_rst_sync_n`` or later.
+top 97      ``strobe_q`` of ``u_slice2`` never  The acquisition reads ``strobe_q`` only while
+            reset                               ``open_q`` or ``collecting`` is high, and the reset
+                                                clears both. They rise only after ``acq_open``, many
+                                                cycles after the root gates open again, and by then
+                                                ``strobe_q`` holds ``fe_strobe``.
+=========== =================================== ====================================================
+
+Beside the reasons, we simulated each survivor next to the unmutated block on
+all nine runs of the bench, from a start of zeros and from a start of ones,
+and again with seeds 2 and 3 on the packets, window, compound, resets, phases
+and stall runs. We compared every output at every edge of both clocks, and no
+output differed in any run. Slice 17 also gave the unmutated block's outputs
+in the window run with the rest rule broken (``+strobe_rest`` set to 0, 1 and
+2), where both versions write the same wrong voxels.
