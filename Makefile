@@ -10,6 +10,8 @@ THREADS := 4
 # functional ECO built on it, vbf_top_eco2. Set before the includes, whose
 # prerequisite lists name it.
 ECO_TOP ?= vbf_top_eco
+# the slice that the ECO checks read beside it
+ECO_SLICE_NAME ?= vbf_slice_eco
 BUILD := build
 
 include tools/tools.mk
@@ -63,7 +65,7 @@ FORCE:
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) \
 	SYNTH_STDCELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIB=$(BANK_LIB_SLOW) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(BANK_LEF) \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIR=/opt/signoff
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIR=/opt/signoff $(if $(SYNTH_OPTIONS),SYNTH_OPTIONS='$(SYNTH_OPTIONS)')
 
 # $(call synthesize,LEVEL,TOP,SOURCES,SDC,RESETS,BLACKBOXES)
 define synthesize
@@ -98,7 +100,7 @@ SLICE_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=vbf_slice \
 	MIN_ROUTING_LAYER=$(word 1,$(SLICE_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(SLICE_LAYERS)) \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' PLACE_DENSITY=$(SLICE_DENSITY) \
 	SCAN_CHAINS=$(SLICE_CHAINS) SCAN_CHAIN_LIMIT=$(SLICE_CHAIN_LIMIT) \
-	SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)'
+	SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' $(if $(SPARES),PLACE_INPUT=6_spares.odb) $(TIE_SHARE_ENV)
 
 # $(call slice_stage,NAME)
 define slice_stage
@@ -109,7 +111,7 @@ endef
 $(SLICE)/stamps/1_synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(PLATFORM_FILES) FORCE
 	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(KIT_FILES),$(SYNTH_ENV) $(SLICE_RTL) $(SLICE_RESETS))
 $(SLICE)/1_synth.v: $(SLICE)/stamps/1_synth
-	$(call synthesize,vbf_slice,vbf_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_RESETS),)
+	$(call synthesize,$(notdir $(SLICE)),vbf_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_RESETS),)
 
 # The slice's width and height come from the joint outline solver (the top's
 # outline report), which sizes both levels together from their netlists.
@@ -149,8 +151,34 @@ $(SLICE)/stamps/6_stitch: $(SLICE)/5_gpl.odb $(SLICE_COMMON) FORCE
 $(SLICE)/6_stitch.odb: $(SLICE)/stamps/6_stitch
 	$(call slice_stage,stitch)
 
-$(SLICE)/stamps/7_dpl: $(SLICE)/6_stitch.odb $(SLICE_COMMON) FORCE
-	$(call stamp,$(SLICE)/6_stitch.odb $(SLICE_COMMON) $(SLICE_FLOW)/dpl.tcl,$(SLICE_ENV))
+# shared tie cells, in a revision that sets TIE_SHARE_FANOUT
+TIE_SHARE_FANOUT ?=
+TIE_SHARE_REACH := 30
+TIE_SHARE_ENV = $(if $(TIE_SHARE_FANOUT),TIE_SHARE_FANOUT=$(TIE_SHARE_FANOUT) TIE_SHARE_REACH=$(TIE_SHARE_REACH))
+
+# spare cells, in a revision that asks for them with SPARES=1
+# They are added after global placement and stitching, so that they follow
+# the placed logic and stay out of every scan chain.
+SPARES ?=
+SPARE_FLOW := flow/spares
+SPARE_SCRIPTS := $(SPARE_FLOW)/clusters.tcl scripts/spare_sites.py
+SLICE_SPARE_GATES := u_lane_gate.u_gate u_staging_gate.u_gate
+SPARE_REACH := 150
+# Sites are chosen for a smaller reach, which leaves room for legalization.
+SPARE_SITE_REACH := 140
+SPARE_ENV = SPARE_REACH=$(SPARE_SITE_REACH) SPARE_FLOP_EVERY=2 SPARE_TIE_FANOUT=8 SPARE_SITES=scripts/spare_sites.py
+SLICE_PLACE_INPUT := $(if $(SPARES),6_spares,6_stitch)
+
+$(SLICE)/stamps/6_spares: $(SLICE)/6_stitch.odb $(SLICE_COMMON) $(SPARE_SCRIPTS) FORCE
+	$(call stamp,$(SLICE)/6_stitch.odb $(SLICE_COMMON) $(SPARE_SCRIPTS),$(SLICE_ENV) $(SPARE_ENV) $(SLICE_SPARE_GATES))
+$(SLICE)/6_spares.odb $(SLICE)/spares.tsv &: $(SLICE)/stamps/6_spares
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	env $(SLICE_ENV) $(SPARE_ENV) SPARE_CLOCK_GATES='$(SLICE_SPARE_GATES)' STAGE_INPUT=$(SLICE)/6_stitch.odb \
+	  STAGE_OUTPUT=$(SLICE)/6_spares.odb SPARE_RECORD=$(SLICE)/spares.tsv \
+	  $(PNR_RUN) $(SPARE_FLOW)/clusters.tcl 2>&1 | tee $(SLICE)/logs/spares.log
+
+$(SLICE)/stamps/7_dpl: $(SLICE)/$(SLICE_PLACE_INPUT).odb $(SLICE_COMMON) FORCE
+	$(call stamp,$(SLICE)/$(SLICE_PLACE_INPUT).odb $(SLICE_COMMON) $(SLICE_FLOW)/dpl.tcl $(if $(TIE_SHARE_FANOUT),flow/common/ties.tcl),$(SLICE_ENV))
 $(SLICE)/7_dpl.odb $(SLICE)/7_dpl.def $(SLICE)/7_dpl.v &: $(SLICE)/stamps/7_dpl
 	$(call slice_stage,dpl)
 	cat $(SLICE)/reports/7_timing.rpt
@@ -164,7 +192,7 @@ place-slice: $(SLICE)/7_dpl.def
 SLICE_LEFS := --lef $(CELL_LEF) --lef $(BANK_LEF)
 SLICE_CHECK := scripts/check_slice_floorplan.py $(SLICE_LEFS) --bank $(BANK_MASTER) \
 	--keep-out $(SLICE_KEEP_OUT) --top-layer $(word 2,$(SLICE_LAYERS)) \
-	--chains $(SLICE_CHAINS) --chain-limit $(SLICE_CHAIN_LIMIT)
+	--chains $(SLICE_CHAINS) --chain-limit $(SLICE_CHAIN_LIMIT) $(if $(SPARES),--exclude 'spare_*')
 SLICE_UTILIZATION_CHECK := scripts/utilization.py $(SLICE_LEFS) \
 	--target $(SLICE_UTILIZATION) --tolerance $(SLICE_UTILIZATION_TOLERANCE)
 
@@ -342,7 +370,7 @@ TOP_PARTITIONS := vbf_slice
 $(TOP)/stamps/1_synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PLATFORM_FILES) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_FILES),$(SYNTH_ENV) $(TOP_RTL) $(TOP_RESETS) $(TOP_PARTITIONS))
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
-	$(call synthesize,vbf_top,vbf_top,$(TOP_RTL),$(TOP_SDC),$(TOP_RESETS),$(TOP_PARTITIONS))
+	$(call synthesize,$(notdir $(TOP)),vbf_top,$(TOP_RTL),$(TOP_SDC),$(TOP_RESETS),$(TOP_PARTITIONS))
 
 .PHONY: synth-top versions
 synth-top: $(TOP)/1_synth.v
@@ -672,6 +700,7 @@ check-clock-slew-bad:
 	@grep -m 1 '^RESULT' $(CHECKS_BAD)/clock_slew/foreign.log | sed 's/^/fails as expected: /'
 
 include scripts/antenna.mk
+include scripts/spares.mk
 include tests/acquisition_proof.mk
 
 # sign-off of both levels, one at a time, then the checks above
@@ -725,6 +754,7 @@ doc-pictures: $(SLICE)/7_dpl.def $(TOP)/7_dpl.def $(SLICE)/final.def $(TOP)/fina
 # kit update and ECO
 include flow/eco/eco.mk
 include flow/eco/eco2.mk
+include flow/revb/revb.mk
 
 # flat timing and the capacitance preview
 include scripts/flat_timing.mk
@@ -734,6 +764,9 @@ include flow/handoff/handoff.mk
 
 # the project's checks on the ECO layouts
 include scripts/checks_eco.mk
+
+# the project's checks on revision B
+include scripts/checks_b.mk
 
 # the kit's extra DRC rules on the ECO top (see drc-extra-top)
 drc-extra-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(SLICE_ECO)/final.gds

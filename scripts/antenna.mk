@@ -11,7 +11,7 @@ ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STAND := 220
 ANTENNA_LEVELS := vbf_slice vbf_top
 # The ECO layouts' GDS keep the top cell of their level.
-ANTENNA_ECO_LEVELS := vbf_slice_eco vbf_top_eco vbf_top_eco2
+ANTENNA_ECO_LEVELS := vbf_slice_eco vbf_top_eco vbf_top_eco2 vbf_slice_b vbf_top_b
 antenna_cell = $(if $(findstring slice,$(1)),vbf_slice,vbf_top)
 ANTENNA_TIMEOUT := 4h
 
@@ -71,9 +71,9 @@ antenna-decks-eco: $(ANTENNA_ECO_LEVELS:%=$(ANTENNA)/%.lyrdb)
 
 # the ECO slice and the top-level ECO layout that the ECO checks read
 .PHONY: check-antenna-strict-eco
-check-antenna-strict-eco: $(ANTENNA)/vbf_slice_eco.lyrdb $(ANTENNA)/$(ECO_TOP).lyrdb
+check-antenna-strict-eco: $(ANTENNA)/$(ECO_SLICE_NAME).lyrdb $(ANTENNA)/$(ECO_TOP).lyrdb
 	status=0; \
-	for level in vbf_slice_eco $(ECO_TOP); do \
+	for level in $(ECO_SLICE_NAME) $(ECO_TOP); do \
 	  $(ANTENNA_REPORT) --level $$level --report $(ANTENNA)/$$level.lyrdb --source $(ANTENNA)/$$level.source || status=1; \
 	done; \
 	exit $$status

@@ -9,6 +9,7 @@ finding is printed, and the exit code is 1 if there is any.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -198,7 +199,7 @@ def reaches(net, port, loads, net_of, design):
     return False
 
 
-def check_scan(design, chains, chain_limit, first_stage_pattern, findings):
+def check_scan(design, chains, chain_limit, first_stage_pattern, findings, excluded=()):
     loads = {}
     for net, pins in design.nets.items():
         for inst, pin in pins:
@@ -208,8 +209,10 @@ def check_scan(design, chains, chain_limit, first_stage_pattern, findings):
         for inst, pin in pins:
             net_of[(inst, pin)] = net
 
-    scan_flops = {name for name, component in design.components.items() if component.master.startswith('sg13g2_sdf')}
-    plain = [name for name, component in design.components.items() if re.match(r'sg13g2_dfrbp', component.master)]
+    components = {name: component for name, component in design.components.items()
+                  if not any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)}
+    scan_flops = {name for name, component in components.items() if component.master.startswith('sg13g2_sdf')}
+    plain = [name for name, component in components.items() if re.match(r'sg13g2_dfrbp', component.master)]
     if plain:
         findings.append(f'scan: {len(plain)} flops were not swapped, such as {plain[0]}')
 
@@ -263,6 +266,8 @@ def main():
     parser.add_argument('--chain-limit', type=int, default=512)
     parser.add_argument('--first-stage', default=r'.*\.stage1(\[\d+\])?\$.*',
                         help='regular expression for the first stage of a synchronizer')
+    parser.add_argument('--exclude', action='append', default=[],
+                        help='instance names (glob) that the scan check leaves out, such as spare cells')
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -274,7 +279,7 @@ def main():
     if boxes:
         check_pins(design, boxes, findings)
     check_layers(design, args.layers, args.top_layer, findings)
-    check_scan(design, args.chains, args.chain_limit, args.first_stage, findings)
+    check_scan(design, args.chains, args.chain_limit, args.first_stage, findings, args.exclude)
 
     for finding in findings:
         print(f'FAIL {finding}')

@@ -10,7 +10,7 @@
 CHECKS_ECO ?= $(BUILD)/checks_$(patsubst vbf_top_%,%,$(ECO_TOP))
 ECO_LAYOUT_vbf_slice ?= $(SLICE_ECO)
 ECO_LAYOUT_vbf_top ?= $(BUILD)/$(ECO_TOP)
-ECO_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/vbf_slice_eco
+ECO_SIGNOFF_vbf_slice ?= $(BUILD)/signoff/$(ECO_SLICE_NAME)
 ECO_SIGNOFF_vbf_top ?= $(BUILD)/signoff/$(ECO_TOP)
 # what the functional ECO changes beside the layout: its except list, and
 # the testbench whose workload and idle runs give the power activity
@@ -18,6 +18,7 @@ ECO_EXCEPT_CHECK_vbf_top_eco := check-eco-except
 ECO_EXCEPT_CHECK_vbf_top_eco2 := check-eco2-except
 ECO_BENCH_vbf_top_eco := tb/vbf_tb_pkg.sv tb/vbf_tb.sv
 ECO_BENCH_vbf_top_eco2 := $(ECO2_SRC)/tb/vbf_tb_pkg.sv $(ECO2_SRC)/tb/vbf_tb.sv
+ECO_BENCH_vbf_top_b := $(ECO_BENCH_vbf_top_eco2)
 ECO_CORNER_slow := slow_1p08V_125C
 ECO_CORNER_typ := typ_1p20V_25C
 ECO_CORNER_fast := fast_1p32V_m40C
@@ -40,10 +41,10 @@ ECO_CHECK_SETTINGS = CHECKS=$(CHECKS_ECO) \
 	'LIBS_slow=$(eco_view_libs_slow)' 'LIBS_typ=$(eco_view_libs_typ)' 'LIBS_fast=$(eco_view_libs_fast)' \
 	POWER_DB_vbf_slice=$(call eco_layout,vbf_slice,odb) POWER_DB_vbf_top=$(call eco_layout,vbf_top,odb) \
 	POWER_RULES=$(ECO_RULES) \
-	IR_SLICE_NAME=vbf_slice_eco IR_SLICE_REPORT=$(ECO_SIGNOFF_vbf_slice)/report.json \
+	IR_SLICE_NAME=$(ECO_SLICE_NAME) IR_SLICE_REPORT=$(ECO_SIGNOFF_vbf_slice)/report.json \
 	IR_TOP_NAME=$(ECO_TOP) IR_TOP_REPORT=$(ECO_SIGNOFF_vbf_top)/report.json \
 	IR_SLICE_DEF=$(call eco_layout,vbf_slice,def) IR_TOP_DEF=$(call eco_layout,vbf_top,def) \
-	IR_SLICE_CONFIG=signoff/vbf_slice_eco.toml
+	IR_SLICE_CONFIG=signoff/$(ECO_SLICE_NAME).toml $(ECO_EXTRA_SETTINGS)
 ECO_CHECKS_RUN = $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS)
 
 .PHONY: checks-eco checks-eco-bad check-scan-eco check-reset-eco check-latency-eco check-utilization-eco \

@@ -129,20 +129,20 @@ check-top-share-bad:
 # The same runs on the ECO levels' sign-off netlists and parasitics, with the
 # updated kit's Liberty and, for the top alone, the ECO slice's views.
 FLAT_ECO := $(CHECKS)/flat_timing_eco
-FLAT_ECO_LEVELS := vbf_slice_eco $(ECO_TOP)
+FLAT_ECO_LEVELS := $(ECO_SLICE_NAME) $(ECO_TOP)
 FLAT_ECO_LIBS_slow := $(call eco_liberty,slow_1p08V_125C) $(BANK_LIB_SLOW)
 FLAT_ECO_LIBS_fast := $(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST)
 FLAT_ECO_SIGNOFF_FILES := $(foreach level,$(FLAT_ECO_LEVELS),$(FLAT_SIGNOFF)/$(level)/report.json $(call signoff_netlist,$(level)) \
 	$(foreach corner,$(FLAT_CORNERS),$(call signoff_spef,$(level),$(corner))))
 FLAT_ECO_VIEW_LIBS := $(foreach corner,$(FLAT_CORNERS),$(SLICE_ECO_ABSTRACT)/vbf_slice_$(corner).lib)
-FLAT_ECO_BASIS = sign-off netlists and parasitics (max RC slow, min RC fast) of $(FLAT_SIGNOFF)/vbf_slice_eco and \
+FLAT_ECO_BASIS = sign-off netlists and parasitics (max RC slow, min RC fast) of $(FLAT_SIGNOFF)/$(ECO_SLICE_NAME) and \
 	$(FLAT_SIGNOFF)/$(ECO_TOP), extracted with the updated rules, the Liberty of the updated kit, and the views of the \
 	ECO slice in $(SLICE_ECO_ABSTRACT) for the top alone
 
 $(FLAT_ECO_SIGNOFF_FILES):
 	@echo "missing input: $@ (make signoff-slice-eco signoff-top-eco runs the whole sign-off of both ECO levels)"; exit 1
 
-check-flat-timing-eco check-flat-timing-eco-bad: FLAT_SLICE_LEVEL := vbf_slice_eco
+check-flat-timing-eco check-flat-timing-eco-bad: FLAT_SLICE_LEVEL := $(ECO_SLICE_NAME)
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_TOP_LEVEL := $(ECO_TOP)
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_VIEW_DIR := $(SLICE_ECO_ABSTRACT)
 check-flat-timing-eco check-flat-timing-eco-bad: FLAT_LIBS_slow := $(FLAT_ECO_LIBS_slow)

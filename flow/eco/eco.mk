@@ -194,7 +194,7 @@ endef
 
 .PHONY: check-banned-cells check-banned-cells-bad check-eco-layout check-eco-layout-bad
 check-banned-cells:
-	@status=0; for level in vbf_slice_eco $(ECO_TOP); do \
+	@status=0; for level in $(ECO_SLICE_NAME) $(ECO_TOP); do \
 	  $(BANNED_CHECK) --level $$level --netlist $(BUILD)/$$level/final.v || status=1; \
 	done; exit $$status
 
@@ -299,8 +299,8 @@ ECO_HOLD_CHECK = python3 scripts/hold_area.py --lef $(ECO_CELL_LEF) --lef $(BANK
 
 .PHONY: check-hold-eco
 check-hold-eco:
-	@$(call need,$(SLICE_ECO)/final.def $(call eco_layout,vbf_top,def) $(SLICE_ECO_ABSTRACT)/vbf_slice.lef,3)
-	$(ECO_HOLD_CHECK) --level vbf_slice_eco --def $(SLICE_ECO)/final.def
+	@$(call need,$(call eco_layout,vbf_slice,def) $(call eco_layout,vbf_top,def) $(SLICE_ECO_ABSTRACT)/vbf_slice.lef,3)
+	$(ECO_HOLD_CHECK) --level $(ECO_SLICE_NAME) --def $(call eco_layout,vbf_slice,def)
 	$(ECO_HOLD_CHECK) --lef $(SLICE_ECO_ABSTRACT)/vbf_slice.lef --level $(ECO_TOP) --def $(call eco_layout,vbf_top,def)
 
 # whole sign-off of the ECO slice, with the flags and lock of make signoff

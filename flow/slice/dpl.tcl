@@ -1,6 +1,9 @@
 # Detailed placement and timing at placement
 
 set stage_input $::env(RESULTS_DIR)/6_stitch.odb
+if {[info exists ::env(PLACE_INPUT)]} {
+  set stage_input $::env(RESULTS_DIR)/$::env(PLACE_INPUT)
+}
 source $::env(FLOW_DIR)/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -9,6 +12,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair after stitching
 estimate_parasitics -placement
 repair_design
+if {[info exists ::env(TIE_SHARE_FANOUT)]} {
+  source $::env(FLOW_DIR)/../common/ties.tcl
+  puts "dpl: [share_ties $::env(TIE_SHARE_FANOUT) $::env(TIE_SHARE_REACH)] tie cells shared out"
+}
 detailed_placement
 check_placement -verbose
 

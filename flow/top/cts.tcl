@@ -75,8 +75,8 @@ foreach bterm [$block getBTerms] {
       error "cts: output [$bterm getName] is not driven by a lone buffer"
     }
     set name "port_buffer_$port_buffers"
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name ${name}_net
-    set lone [$block findInst $name]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name ${name}_net]
+    set lone [$block findInst [get_full_name $buffer]]
   }
   $lone setDoNotTouch 1
   $net setDoNotTouch 1
@@ -84,6 +84,9 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 puts "cts: $port_buffers port buffers kept"
+if {[info exists ::env(BAND_SPARE_PITCH)]} {
+  source $::env(FLOW_DIR)/../spares/band.tcl
+}
 
 # root gates
 # The six root gates are moved to the rows under the core_clk pin, so that

@@ -183,4 +183,9 @@ set_io_pin_constraint -pin_names [get_ports {host_* core_clk host_clk core_rst_n
 set_io_pin_constraint -pin_names [get_ports {scan_out[*]}] -region "top:$gap_2-$gap_east"
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
 
+# A revision that drops into an earlier floorplan takes every pin from it.
+if {[info exists ::env(KEPT_PINS)]} {
+  source $::env(KEPT_PINS)
+}
+
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

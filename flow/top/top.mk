@@ -19,7 +19,8 @@ TOP_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=vbf_top \
 	FLOW_DIR=$(TOP_FLOW) SLICE_FLOW_DIR=$(SLICE_FLOW) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
 	MIN_ROUTING_LAYER=$(word 1,$(TOP_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(TOP_LAYERS)) \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' PLACE_DENSITY=$(TOP_DENSITY) \
-	SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' OUTLINE_REPORT=$(TOP_OUTLINE)
+	SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' OUTLINE_REPORT=$(TOP_OUTLINE) $(if $(SPARES),PLACE_INPUT=6_spares.odb) $(TIE_SHARE_ENV) \
+	$(if $(TOP_KEPT_PINS),KEPT_PINS=$(TOP_KEPT_PINS)) $(if $(TOP_PLACE_WIRELENGTH_ONLY),PLACE_WIRELENGTH_ONLY=1) $(if $(TOP_PLACE_RECOVER_MARGIN),PLACE_RECOVER_MARGIN=$(TOP_PLACE_RECOVER_MARGIN))
 
 # $(call top_stage,SCRIPT)
 define top_stage
@@ -42,8 +43,13 @@ $(TOP_ABSTRACT)/vbf_slice.lef $(TOP_VIEWS) &: $(TOP)/stamps/abstract
 	done
 
 # stages
-$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_OUTLINE) $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP)/1_synth.v $(TOP_OUTLINE) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(SLICE_FLOW)/tracks.tcl $(KIT_FILES),$(TOP_ENV))
+# A revision that drops into an earlier floorplan names in TOP_KEPT_PINS the
+# place_pin commands that put every pin where that layout has it.
+TOP_KEPT_PINS ?=
+
+$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_OUTLINE) $(TOP_COMMON) $(TOP_KEPT_PINS) FORCE
+	$(call stamp,$(TOP)/1_synth.v $(TOP_OUTLINE) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(SLICE_FLOW)/tracks.tcl $(KIT_FILES) \
+	  $(TOP_KEPT_PINS),$(TOP_ENV))
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/2_floorplan
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl)
 
@@ -67,8 +73,27 @@ $(TOP)/stamps/6_stitch: $(TOP)/5_gpl.odb $(TOP_COMMON) FORCE
 $(TOP)/6_stitch.odb: $(TOP)/stamps/6_stitch
 	$(call top_stage,$(TOP_FLOW)/stitch.tcl)
 
-$(TOP)/stamps/7_dpl: $(TOP)/6_stitch.odb $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP)/6_stitch.odb $(TOP_COMMON) $(TOP_FLOW)/dpl.tcl,$(TOP_ENV))
+# spare clusters (see the slice's)
+TOP_SPARE_GATES := u_root_gates.u_accumulator_gate.u_gate u_root_gates.u_transmit_gate.u_gate
+TOP_PLACE_INPUT := $(if $(SPARES),6_spares,6_stitch)
+# The trunk repeaters are placed in the strip above the slices at the clock
+# tree stage, within about 45 um of the slices' top edge.
+TOP_SPARE_TRUNK := SPARE_TRUNK_BLOCK=vbf_slice SPARE_TRUNK_CLEAR=60 SPARE_SKIP_PORTS=fe_*
+# The count of clusters that the utilization window leaves room for, when it
+# binds before the reach does; empty for no limit.
+TOP_SPARE_CLUSTERS ?=
+TOP_SPARE_COUNT = $(if $(TOP_SPARE_CLUSTERS),SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS))
+
+$(TOP)/stamps/6_spares: $(TOP)/6_stitch.odb $(TOP_COMMON) $(SPARE_SCRIPTS) FORCE
+	$(call stamp,$(TOP)/6_stitch.odb $(TOP_COMMON) $(SPARE_SCRIPTS),$(TOP_ENV) $(SPARE_ENV) $(TOP_SPARE_GATES) $(TOP_SPARE_TRUNK) $(TOP_SPARE_COUNT))
+$(TOP)/6_spares.odb $(TOP)/spares.tsv &: $(TOP)/stamps/6_spares
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	env $(TOP_ENV) $(SPARE_ENV) SPARE_CLOCK_GATES='$(TOP_SPARE_GATES)' $(TOP_SPARE_TRUNK) $(TOP_SPARE_COUNT) STAGE_INPUT=$(TOP)/6_stitch.odb \
+	  STAGE_OUTPUT=$(TOP)/6_spares.odb SPARE_RECORD=$(TOP)/spares.tsv \
+	  $(PNR_RUN) $(SPARE_FLOW)/clusters.tcl 2>&1 | tee $(TOP)/logs/spares.log
+
+$(TOP)/stamps/7_dpl: $(TOP)/$(TOP_PLACE_INPUT).odb $(TOP_COMMON) FORCE
+	$(call stamp,$(TOP)/$(TOP_PLACE_INPUT).odb $(TOP_COMMON) $(TOP_FLOW)/dpl.tcl $(if $(TIE_SHARE_FANOUT),flow/common/ties.tcl),$(TOP_ENV))
 $(TOP)/7_dpl.odb $(TOP)/7_dpl.def $(TOP)/7_dpl.v &: $(TOP)/stamps/7_dpl
 	$(call top_stage,$(TOP_FLOW)/dpl.tcl)
 
@@ -99,6 +124,9 @@ TOP_RESET_BRANCH_REPEATER := sg13g2_buf_4
 TOP_TRUNK_REACH := 700
 TOP_TRUNK_REPEATER := sg13g2_buf_16
 
+# single spares in the fe_ band row, in a revision with spares
+TOP_BAND_SPARE_PITCH := 150
+
 # routing
 TOP_GRT_ADJUSTMENTS := Metal2 0.25 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0
 TOP_ANTENNA_MARGIN := 10
@@ -117,7 +145,8 @@ TOP_LATE_ENV = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' CLOCK_MIN_LAYER=$(TO
 	FILL_CELLS='$(TOP_FILL_CELLS)' ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) \
 	ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) RESET_BRANCH_PIN=$(TOP_RESET_BRANCH_PIN) \
 	RESET_BRANCH_BUFFER=$(TOP_RESET_BRANCH_BUFFER) \
-	RESET_BRANCH_REPEATER=$(TOP_RESET_BRANCH_REPEATER) TRUNK_REACH=$(TOP_TRUNK_REACH) TRUNK_REPEATER=$(TOP_TRUNK_REPEATER)
+	RESET_BRANCH_REPEATER=$(TOP_RESET_BRANCH_REPEATER) TRUNK_REACH=$(TOP_TRUNK_REACH) TRUNK_REPEATER=$(TOP_TRUNK_REPEATER) \
+	$(if $(SPARES),BAND_SPARE_PITCH=$(TOP_BAND_SPARE_PITCH))
 TOP_ROUTED_ENV = $(TOP_LATE_ENV) CLOCK_TREE_BUILT=1 ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_ABSTRACT)/vbf_slice_fast.lib $(TOP_FLOW)/figures.tcl
 
@@ -128,7 +157,7 @@ define top_late_stage
 endef
 
 $(TOP)/stamps/8_cts: $(TOP)/7_dpl.odb $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(TOP)/7_dpl.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/cts.tcl,$(TOP_LATE_ENV))
+	$(call stamp,$(TOP)/7_dpl.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/cts.tcl $(if $(SPARES),$(SPARE_FLOW)/band.tcl),$(TOP_LATE_ENV))
 $(TOP)/8_cts.odb: $(TOP)/stamps/8_cts
 	$(call top_late_stage,$(TOP_LATE_ENV),$(TOP_FLOW)/cts.tcl)
 
@@ -192,11 +221,20 @@ $(TOP)/vbf_top_placed.png: $(TOP)/7_dpl.def flow/common/picture.tcl
 	test -s $@
 
 # outline from both levels' synthesized areas
+# A revision that must drop into the same floorplan takes the released
+# outline instead, named by TOP_OUTLINE_KEPT.
+TOP_OUTLINE_KEPT ?=
+ifeq ($(TOP_OUTLINE_KEPT),)
 $(TOP_OUTLINE): $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/solve_outline.py $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(TOP)/reports
 	python3 scripts/solve_outline.py --slice-netlist $(SLICE)/1_synth.v --top-netlist $(TOP)/1_synth.v \
 	  --liberty $(CELL_LIB_SLOW) --bank-lef $(BANK_LEF) --bank $(BANK_MASTER) \
 	  --settings $(TOP_FLOW)/settings.tcl --slice-keep-out $(SLICE_KEEP_OUT) | tee $@
+else
+$(TOP_OUTLINE): $(TOP_OUTLINE_KEPT)
+	@mkdir -p $(TOP)/reports
+	cp $< $@
+endif
 
 # floorplan check, and its test: each damage named here must make it fail
 TOP_CHECK_DAMAGE := die slices banks channels pins utilization supply chains

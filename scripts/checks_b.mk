@@ -1,0 +1,30 @@
+# The project's checks on revision B, included by the project Makefile
+
+# Revision B is held to the frozen design's rules. The make of the ECO checks
+# is reused with the revision's layouts, sign-off runs and slice views and
+# with the frozen hold limit. Utilization is taken at the revision's own
+# placement, spares counted, and the spare check and the placement checks
+# of both levels come on top. Results go to build/checks_b.
+B_AS_ECO = ECO_TOP=vbf_top_b ECO_SLICE_NAME=vbf_slice_b ECO_LAYOUT_vbf_slice=$(SLICE_B) ECO_LAYOUT_vbf_top=$(TOP_B) \
+	CHECKS_ECO=$(CHECKS_B) SLICE_ECO_ABSTRACT=$(TOP_B)/abstract ECO_HOLD_LIMIT=$(HOLD_LIMIT) \
+	'ECO_EXTRA_SETTINGS=SLICE=$(SLICE_B) TOP=$(TOP_B)'
+B_CHECKS_RUN = $(MAKE) --no-print-directory $(B_AS_ECO)
+B_ECO_RULES := check-scan-eco check-reset-eco check-latency-eco check-channels-eco check-power-eco \
+	check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco check-antenna-strict-eco check-banned-cells \
+	check-hold-eco check-flat-timing-eco check-top-share-eco
+
+.PHONY: checks-b checks-b-bad check-utilization-b check-placement-b $(B_ECO_RULES:%=b-%)
+checks-b: $(B_ECO_RULES:%=b-%) check-utilization-b check-placement-b check-spares-b
+checks-b-bad: check-spares-b-bad
+
+$(B_ECO_RULES:%=b-%): b-%:
+	$(B_CHECKS_RUN) $*
+
+# utilization at placement, spares counted
+check-utilization-b:
+	$(MAKE) --no-print-directory CHECKS=$(CHECKS_B) PLATFORM_DIR=$(KIT_ECO) UTIL_SLICE_DEF=$(SLICE_B)/7_dpl.def \
+	  UTIL_TOP_DB=$(TOP_B)/7_dpl.odb check-utilization
+
+# the floorplan and scan checks of both placed levels, spares left out by name
+check-placement-b:
+	$(B_RUN) check-slice check-top
