@@ -772,17 +772,18 @@ include scripts/checks_b.mk
 drc-extra-top-eco: $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(SLICE_ECO)/final.gds
 	$(call drc_extra,vbf_top_eco)
 
-# Every layout is built first, both ECOs included. The five whole sign-off
-# runs go one at a time; the frozen levels' checks and the strict antenna
-# decks of the ECO layouts run beside the ECO runs, into build/checks.log
-# and build/antenna_eco.log, and the checks of each ECO follow its runs.
+# Every layout is built first, both ECOs and revision B included. The seven
+# whole sign-off runs go one at a time; the frozen levels' checks and the
+# strict antenna decks of the later layouts run beside the later runs, into
+# build/checks.log and build/antenna_eco.log, and the checks of each ECO and
+# of revision B follow their runs.
 SIGNOFF_ECO_LAYOUTS := $(SLICE_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO_START) $(SLICE_ECO)/1_synth.v \
 	$(SLICE_ECO_VIEWS) $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO_START) $(TOP_ECO)/1_synth.v \
 	$(KIT_ECO_FILES) $(KIT_ECO_REMOVED_FILES) \
 	$(ECO2)/final.def $(ECO2)/final.gds $(ECO2_START) $(ECO2)/1_synth.v $(ECO2_SRC)/.applied
 
 .PHONY: signoff
-signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS)
+signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS) $(SLICE_B_SIGNOFF_INPUTS) $(TOP_B_SIGNOFF_INPUTS)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vbf_slice.toml || status=1; \
 	$(SIGNOFF_RUN) signoff/vbf_top.toml || status=1; \
@@ -792,9 +793,12 @@ signoff: $(SIGNOFF_LAYOUTS) $(SIGNOFF_ECO_LAYOUTS)
 	$(MAKE) --no-print-directory signoff-slice-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-slice-b || status=1; \
+	$(MAKE) --no-print-directory signoff-top-b || status=1; \
 	wait $$checks || { status=1; echo "frozen checks FAILED"; }; \
 	echo "frozen checks, from $(BUILD)/checks.log:"; grep -E '^(FIGURE|FAIL|RESULT|PASS|fails)|Error' $(BUILD)/checks.log || true; \
 	wait $$decks || { status=1; echo "antenna decks of the ECO layouts FAILED, see $(BUILD)/antenna_eco.log"; }; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks-eco2 || status=1; \
+	$(MAKE) --no-print-directory -k checks-b check-b-pins || status=1; \
 	exit $$status

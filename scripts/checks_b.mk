@@ -28,3 +28,8 @@ check-utilization-b:
 # the floorplan and scan checks of both placed levels, spares left out by name
 check-placement-b:
 	$(B_RUN) check-slice check-top
+
+# the kit's extra DRC rules, once, on the top's GDS (see drc-extra-top)
+.PHONY: drc-extra-top-b
+drc-extra-top-b: $(TOP_B)/final.def $(TOP_B)/final.gds $(SLICE_B)/final.gds
+	$(call drc_extra,vbf_top_b)

@@ -6,7 +6,7 @@
 # at the first input that is missing or that changed after its sign-off run.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_VERSIONS := frozen eco eco2
+HANDOFF_VERSIONS := frozen eco eco2 b
 HANDOFF_LEVELS := vbf_slice vbf_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func idle shift
@@ -54,6 +54,18 @@ HANDOFF_eco2_CHECKED := $(addprefix $(HANDOFF)/eco2/,$(notdir $(ECO2_PATCHES))) 
 handoff_eco2_checked_sources = $(foreach patch,$(ECO2_PATCHES),echo "eco2/$(notdir $(patch)) $(patch)";) \
 	echo "eco2/changed_masks.rpt GDS layers of $(HANDOFF_eco2_vbf_top)/final.gds that differ from $(HANDOFF_eco_vbf_top)/final.gds";
 HANDOFF_LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(LAYER_MAP)
+
+# revision B, with the spare-cell map of each level
+HANDOFF_b_vbf_slice ?= $(SLICE_B)
+HANDOFF_b_vbf_top ?= $(TOP_B)
+HANDOFF_b_vbf_slice_SIGNOFF ?= $(BUILD)/signoff/vbf_slice_b
+HANDOFF_b_vbf_top_SIGNOFF ?= $(BUILD)/signoff/vbf_top_b
+HANDOFF_b_SLICE_VIEWS ?= $(HANDOFF_b_vbf_top)/abstract
+HANDOFF_b_LEFS := $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(BANK_LEF)
+handoff_b_cells = $(call eco_liberty,$(1))
+HANDOFF_b_CHECKED := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/b/$(level)_spares.tsv)
+handoff_b_checked_sources = $(foreach level,$(HANDOFF_LEVELS),\
+	echo "b/$(level)_spares.tsv spare cells of $(HANDOFF_b_$(level))/final.def, written by scripts/spare_map.py";)
 
 # Versions listed here may take the parasitics and views of a partial
 # sign-off run. This is for trial hand-offs only, and the MANIFEST says so.
@@ -344,6 +356,12 @@ $(HANDOFF)/eco2/changed_masks.rpt: $(eco_vbf_top_STAMPS)/layout $(eco2_vbf_top_S
 	mv $(HANDOFF_WORK)/eco2/changed_masks.rpt $@
 	tail -n 1 $@
 
+# the spare-cell maps, from the layouts that sign-off read
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/b/$(level)_spares.tsv): $(HANDOFF)/b/%_spares.tsv: \
+	  $(HANDOFF_WORK)/b/%/stamps/layout scripts/spare_map.py scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $(HANDOFF_b_$*)/final.def --level $*_b --out $@
+
 $(HANDOFF)/kit_update.py: scripts/kit_update.py
 	@mkdir -p $(@D)
 	cp $< $@
@@ -360,7 +378,7 @@ define handoff_manifest
 	  --out $(HANDOFF)/MANIFEST
 endef
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-eco2
+.PHONY: handoff handoff-frozen handoff-eco handoff-eco2 handoff-b
 handoff: $(foreach version,$(HANDOFF_VERSIONS),$(HANDOFF_WORK)/$(version)/sources) $(HANDOFF)/kit_update.py
 	$(call handoff_manifest,$(HANDOFF_VERSIONS))
 
@@ -372,6 +390,9 @@ handoff-eco: $(HANDOFF_WORK)/eco/sources $(HANDOFF)/kit_update.py
 
 handoff-eco2: $(HANDOFF_WORK)/eco2/sources $(HANDOFF)/kit_update.py
 	$(call handoff_manifest,eco2)
+
+handoff-b: $(HANDOFF_WORK)/b/sources $(HANDOFF)/kit_update.py
+	$(call handoff_manifest,b)
 
 # The hand-off on bad inputs: a slice layout that is not there, a DEF that
 # changed after its sign-off run, the report of a partial run, the corners of

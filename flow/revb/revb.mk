@@ -6,6 +6,7 @@
 # The released configurations never run these settings.
 SLICE_B := $(BUILD)/vbf_slice_b
 TOP_B := $(BUILD)/vbf_top_b
+CHECKS_B := $(BUILD)/checks_b
 B_SPARES ?= 1
 B_SYNTH_OPTIONS ?= $(SYNTH_HIGH_EFFORT)
 B_TIE_FANOUT ?= 8
@@ -24,7 +25,7 @@ B_RUN = $(MAKE) --no-print-directory $(B_SETTINGS)
 # revision sees only the stage rules.
 B_INSIDE ?=
 ifeq ($(B_INSIDE),)
-TOP_B_KEPT_PINS := $(TOP_B)/kept_pins.tcl
+TOP_B_KEPT_PINS := flow/revb/vbf_top_pins.tcl
 B_INPUTS := $(ECO2_SRC)/.applied $(KIT_ECO_FILES) $(TOP)/reports/outline.rpt $(TOP_B_KEPT_PINS)
 
 .PHONY: place-slice-b route-slice-b gds-slice-b place-top-b route-top-b gds-top-b check-slice-b
@@ -50,9 +51,17 @@ b/%: $(B_INPUTS)
 	$(B_RUN) $*
 
 # release 1.2's pins, which the top's floorplan puts back in place
-$(TOP_B_KEPT_PINS): $(ECO2)/final.def scripts/pins_from_def.py
-	@mkdir -p $(@D)
-	python3 scripts/pins_from_def.py --def $< --out $@
+# The place_pin commands are generated from release 1.2's final top and
+# committed, so that revision B builds without that layout; make b-pins
+# writes them again and make check-b-pins compares.
+.PHONY: b-pins check-b-pins
+b-pins: $(ECO2)/final.def scripts/pins_from_def.py
+	python3 scripts/pins_from_def.py --def $< --out $(TOP_B_KEPT_PINS)
+
+check-b-pins: $(ECO2)/final.def scripts/pins_from_def.py
+	@mkdir -p $(CHECKS_B)
+	python3 scripts/pins_from_def.py --def $< --out $(CHECKS_B)/vbf_top_pins.tcl
+	cmp $(CHECKS_B)/vbf_top_pins.tcl $(TOP_B_KEPT_PINS) && echo "the committed pins are release 1.2's"
 
 # starts of the drop-in comparison
 # Release 1.2's final layouts of both levels, read with the LEFs they were
@@ -91,20 +100,21 @@ signoff-top-b: $(TOP_B_SIGNOFF_INPUTS)
 
 
 # the spare check on both levels, the top's band spares with its clusters
-CHECKS_B := $(BUILD)/checks_b
 SPARES_B_SLICE = SPARES_LEVEL=vbf_slice_b SPARES_DEF=$(SLICE_B)/final.def SPARES_RECORD=$(SLICE_B)/spares.tsv \
 	'SPARES_LEFS=$(ECO_CELL_LEF) $(BANK_LEF)' SPARES_OUT=$(CHECKS_B)/spares
 SPARES_B_TOP = SPARES_LEVEL=vbf_top_b SPARES_DEF=$(TOP_B)/final.def SPARES_RECORD=$(CHECKS_B)/spares/vbf_top_b_record.tsv \
 	'SPARES_LEFS=$(ECO_CELL_LEF) $(BANK_LEF) $(TOP_B)/abstract/vbf_slice.lef' SPARES_OUT=$(CHECKS_B)/spares
 
-.PHONY: check-spares-b check-spares-b-bad spares-b-record
+.PHONY: check-spares-b check-spares-slice-b check-spares-top-b check-spares-b-bad spares-b-record
 spares-b-record:
 	@$(call need,$(TOP_B)/spares.tsv $(TOP_B)/spares_band.tsv,2)
 	@mkdir -p $(CHECKS_B)/spares
 	{ cat $(TOP_B)/spares.tsv; tail -n +2 $(TOP_B)/spares_band.tsv; } > $(CHECKS_B)/spares/vbf_top_b_record.tsv
 
-check-spares-b: spares-b-record
+check-spares-b: check-spares-slice-b check-spares-top-b
+check-spares-slice-b:
 	$(MAKE) --no-print-directory check-spares $(SPARES_B_SLICE)
+check-spares-top-b: spares-b-record
 	$(MAKE) --no-print-directory check-spares $(SPARES_B_TOP)
 
 check-spares-b-bad: spares-b-record
