@@ -246,10 +246,13 @@ Outline and pins
 ----------------
 
 The block is an exact 2:1 rectangle on the site grid, with a height that is a
-multiple of 15.12 um. The first floorplan is about 4,260 x 2,130 um. The
-outline is solved again at RTL freeze from the synthesized areas, so this
-figure is not final. The outline, the pins, the banks and the power grid do
-not change in the ECO.
+multiple of 15.12 um. The first floorplan was about 4,260 x 2,130 um. The
+outline was solved again at RTL freeze (commit ``6221480``) from the
+synthesized areas, so that standard cells fill 52% of the area left to them
+in the slice and in the top alike. The block and slice outlines under
+Figures below are that solution (Mothallah-VBF specification, Floorplan).
+The outline, the pins, the banks and the power grid do not change in the
+ECO.
 
 =================================== ======= ====== ==================================================
 Ports                               Pins    Edge   Placement
@@ -393,6 +396,15 @@ held, the chip floorplan is the same for both versions.
 The chip's own logic must follow the same update: no banned cell anywhere,
 and the block's ECO views timed with the updated RC rules.
 
+In the build, ``make kit-eco`` writes the updated kit, and ``make eco-slice``
+and ``make eco-top`` apply it to the frozen layouts with area recovery.
+``make signoff-eco`` signs off both ECO levels and then runs the project's
+checks on them. Neither level holds a banned cell, and sign-off's comparison
+with the frozen layout passes at both levels (run record "ECO sign-off
+against the frozen start"). ``make eco-except`` writes the points behind the
+splits into the configurations' except lists, and ``make check-eco-except``
+fails when a list no longer equals the trace.
+
 Functional ECO (release 1.2)
 ----------------------------
 
@@ -401,10 +413,20 @@ that a voxel whose accumulator value lies exactly halfway between two
 output words goes to the even one (Mothallah-VBF specification,
 Arithmetic). No port, pin, register, latency or throughput changes, and
 the slices are untouched. The layout is the kit update's top with 30 cells
-added beside the output format and 2 removed, and the nets of those cells
-routed again. Every start cell stays where it was. The chip's view of the
-block changes in the netlist, the GDS and the parasitics of the top only,
-and its LEF keeps the same outline, pins and supply pins.
+added beside the output format (290.2 um2) and 2 removed (21.8 um2), and the
+nets of those cells routed again. Every start cell stays where it was. The
+chip's view of the block changes in the netlist, the GDS and the parasitics
+of the top only, and its LEF keeps the same outline, pins and supply pins.
+
+The released ``rtl/``, ``tb/``, ``tests/cases/`` and ``design.json`` stay as
+in release 1.1. The RTL change, the testbench's new output rule with its
+rounding run, and the case files for the new rule are patches in ``eco/``,
+which ``make eco2-source`` applies to a copy. ``make eco2-top`` builds the
+patched top on the kit-update ECO's routed database
+(``flow/eco/top_eco2.tcl``), and ``make signoff-top-eco2`` and ``make
+checks-eco2`` sign it off and check it. The patched testbench fails on
+release 1.1's RTL (``make check-eco2-bench-release11``), and CI runs the
+patched revision's function checks beside release 1.1's.
 
 Figures
 -------

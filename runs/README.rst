@@ -49,19 +49,23 @@ Records
 - Receive slice, first routed pass (``slice-first-pass.rst``): clock tree
   with the banks' early branch, routing, GDS and four whole sign-off runs,
   the last one SIGNOFF PASS.
-- Top level, first routed pass (``top-first-pass.rst``): clock tree with the
-  slices' pins delivered early, routing, GDS and two whole sign-off runs, the
-  last one SIGNOFF OPEN on the ``fe_`` port-buffer item alone.
+- Top level, first pass to GDS and sign-off (``top-first-pass.rst``): clock
+  tree with the slices' pins delivered early, routing, GDS and two whole
+  sign-off runs, the last one SIGNOFF OPEN on the ``fe_`` port-buffer item
+  alone.
 - Static IR drop across the two levels (``ir-drop.rst``): the slice fed at
   the top's vias onto its pins, and the drops of both levels added up.
 - Flat timing on sign-off's parasitics (``flat-timing.rst``): the boundary
   classes of the slices and the top in every mode, flat and each level
   alone, and why the ``fe_`` hold is the thinnest.
-- Capacitance preview (``cap-preview.rst``): the frozen layouts timed once
-  under the kit update's wire capacitance.
+- Capacitance preview of the frozen layouts (``cap-preview.rst``): the
+  frozen layouts timed once under the kit update's wire capacitance.
 - Idle power on netlist activity (``idle-power.rst``): the idle and
   workload runs simulated on the routed netlists of both levels, and why
   the idle share rose from 8.6% to 12.3%.
+- Strict antenna check (``antenna.rst``): the kit's antenna deck made
+  strict about diodes joined only by a higher metal, run on the routed GDS
+  of both levels, where no gate was flagged.
 - Receive slice, kit-update ECO (``slice-eco.rst``): the banned cells
   swapped or split on the frozen slice, repair under the new capacitance,
   the slice's views for the top, and two whole sign-off runs on the updated
@@ -92,14 +96,93 @@ Records
   stage, the attempts taken back, the ECO route kept off the ECO slice's
   edge shapes, the whole runs and checks of the rebuilt top, and the
   release 1.1 run.
-- Functional ECO: convergent rounding (``functional-eco.rst``): the patch
-  sized from both revisions' synthesis on the updated kit, the cone copied
-  into the kit-update ECO's routed top with reuse of routed nets, the
-  fanout miss of the first layout, the testbench's failure on release 1.1's
-  RTL, the whole run and checks of ``vbf_top_eco2``, and the release 1.2
-  run.
+- Functional ECO: convergent rounding (release 1.2)
+  (``functional-eco.rst``): the patch sized from both revisions' synthesis
+  on the updated kit, the cone copied into the kit-update ECO's routed top
+  with reuse of routed nets, the fanout miss of the first layout, the
+  testbench's failure on release 1.1's RTL, the whole run and checks of
+  ``vbf_top_eco2``, and the release 1.2 run.
 
-The routed rows give sign-off's own slack (worst of every mode, slow for
-setup and fast for hold); overflow is the global router's and DRC the
-sign-off's drc check. ``signoff.csv`` holds every figure of the two recorded
-runs.
+The routed rows give sign-off's own slack, the worst of every mode, slow
+for setup and fast for hold. Overflow is the global router's and DRC is
+sign-off's drc check. ``signoff.csv`` holds every figure of the last
+recorded whole run of each of the five configurations. Those are the rows
+"slice, kit's Liberty", "slice ECO, recovery", "top, trunk and reset", "top
+ECO, slice edges" and "top, functional ECO" above.
+
+Release runs
+------------
+
+A release is signed off by ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of its commit with an empty build folder, and ``make
+handoff`` then runs in the same checkout. A release run cannot record, so
+the recorded figures come from whole runs of their own. In each release run
+every final DEF equalled the working build's byte for byte.
+
+======== ======== ================ ============================= ===================== ===========
+Release  Commit   Configurations   Verdict                       Sign-off's ``lock``   Hand-off
+======== ======== ================ ============================= ===================== ===========
+1.0      a401ef8  four             SIGNOFF PASS on all four      judged, PASS          51 files
+1.1      4d8e67c  four             SIGNOFF PASS on all four      not applicable, PASS  51 files
+                                                                 in a run of its own
+1.2      83f91f8  five             SIGNOFF PASS on all five      judged, PASS          81 files
+======== ======== ================ ============================= ===================== ===========
+
+Release 1.0 covered the frozen design and its kit-update ECO. Every project
+check passed on the frozen layouts, and every ECO check but the ECO top's
+utilization (57.4% against 52% +- 5 points), so ``make signoff`` ended with
+an error on that item alone. The area recovery of release 1.1 brought that
+figure back inside its window. The record is "ECO sign-off against the
+frozen start", section Release run.
+
+In release 1.1 the frozen levels are signed off on the kit's own Liberty,
+and the constraints of both levels state the 0.2 ns clock-path slew limit.
+The top's trunk has repeaters that keep every clock pin inside that limit,
+the slices' synchronized reset has a branch of its own at the top, and the
+kit-update ECO recovers area. The release run had an empty HOME as well as
+an empty build folder, and it exited 0 with every project check passing,
+frozen and after the ECO. Its checkout lay away from the locked files,
+where sign-off's ``lock`` item is not applicable, and ``signoff run --only
+lock`` on a clean checkout of the same commit beside them passed for all
+four configurations. The record is "Trunk repeaters and the slices' reset
+branch", section Release 1.1 run.
+
+Release 1.2 adds ``vbf_top_eco2``, the functional ECO that rounds the output
+word half to even. Its clean checkout was placed beside the locked files, so
+that sign-off judged ``lock``, and it ran with an empty build folder and an
+empty HOME. ``make signoff`` exited 0 after 2 h 45 min with the release
+bars applied to all five configurations, ``lock`` passing in each, and
+every project check passing on the frozen, the kit-update ECO and the
+functional ECO layouts. The final DEFs of the four earlier configurations
+also equal release 1.1's. The 81 files of ``make handoff`` include the
+functional ECO's views, its patches and its changed masks, and the MANIFEST
+names ``83f91f8``. The record is "Functional ECO: convergent rounding
+(release 1.2)", section Release 1.2 run.
+
+Commands of single runs
+-----------------------
+
+The first four targets are also steps of ``make signoff`` and can be run
+alone. The others are run only on their own.
+
+=============================== ===================================================== ========================================
+Command                         What it does                                          Record
+=============================== ===================================================== ========================================
+``make checks-eco``             the project's checks, the IR sum and the ECO's own    Project checks on the ECO layouts
+                                checks on the ECO layouts of both levels, with the
+                                updated kit
+``make eco2-top``               the functional ECO of release 1.2 on the kit-update   Functional ECO: convergent rounding
+                                ECO's top                                             (release 1.2)
+``make signoff-top-eco2``       the whole sign-off of ``vbf_top_eco2``                the same
+``make checks-eco2``            the project's checks on ``vbf_top_eco2``              the same
+``make recovery-candidates``    the area-recovery candidates of both ECO levels by    Area recovery after the kit update
+                                class, on sign-off's parasitics
+``make drc-extra-top``          the kit's extra DRC rules on the frozen top's GDS,    Trunk repeaters and the slices' reset
+                                in a run of its own (over an hour)                    branch
+``make drc-extra-top-eco``      the same on the kit-update ECO's top GDS              the same
+``make drc-extra-top-eco2``     the same on the functional ECO's top GDS              Functional ECO: convergent rounding
+                                                                                      (release 1.2)
+``make cap-preview``            the frozen layouts timed flat and alone under the     Capacitance preview of the frozen
+                                kit update's wire capacitance, after ``make           layouts
+                                check-flat-timing``
+=============================== ===================================================== ========================================
