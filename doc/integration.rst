@@ -45,10 +45,11 @@ at the fast corner (1.32 V, -40 C).
 Hand-off
 --------
 
-``make handoff`` collects three versions of both levels under
+``make handoff`` collects four versions of both levels under
 ``build/handoff``, one folder a version and level
 (``frozen/vbf_slice``, ``frozen/vbf_top``, ``eco/vbf_slice``,
-``eco/vbf_top``, ``eco2/vbf_slice``, ``eco2/vbf_top``), with a copy of the
+``eco/vbf_top``, ``eco2/vbf_slice``, ``eco2/vbf_top``, ``b/vbf_slice``,
+``b/vbf_top``), with a copy of the
 kit-update script (``kit_update.py``) and a ``MANIFEST`` that lists every
 file with its size, sha256 and source. The ``eco2`` version is release 1.2.
 Its slice views are those of the kit-update ECO, and its folder also holds
@@ -56,8 +57,14 @@ the patches of ``eco/``, the functional ECO's layout script
 (``top_eco2.tcl``) and ``changed_masks.rpt``, the GDS layers in which the
 release 1.2 top differs from the kit-update ECO's. The patches are applied
 afresh to the released sources, and the result must equal the copy that the
-layout was made from. ``make handoff-frozen``, ``make handoff-eco`` and
-``make handoff-eco2`` build one version each. The target packs what the layout, the slice views and the
+layout was made from. The ``b`` version is revision B (release 1.3), a
+drop-in for ``eco2`` with the same outline, pins and grid, and its folder
+also holds a spare-cell map of each level (``vbf_slice_spares.tsv``,
+``vbf_top_spares.tsv``): every spare's cluster, cell, place and
+orientation, and the nets on its pins (tie nets, and a spare flop's clock
+net), for the metal-only changes to come. ``make handoff-frozen``, ``make
+handoff-eco``, ``make handoff-eco2`` and ``make handoff-b`` build one
+version each. The target packs what the layout, the slice views and the
 whole sign-off runs have left in the build folder and starts none of them,
 so it runs after ``make signoff``, which signs off the ECO levels as well. A
 missing input stops it with the file's name. In the names below, ``LEVEL`` is
@@ -141,11 +148,13 @@ platform's Liberty (revision 0.1.3), which gave more slack, and on the
 kit's the frozen top missed setup by 0.017 ns on ``scan_en`` into
 ``u_slice0`` (run record "Clock slew limit and the kit's Liberty").
 
-Known limitation. Neither level holds spare cells, so a later fix cannot be
-made in metal alone, and the top after both ECOs has about 300 um2 of
-placement area left inside its utilization window, too little for a useful
-set of them. A further change of function needs a new ECO on the base
-layers, as release 1.2 did.
+Known limitation of releases 1.0 to 1.2. Neither of their levels holds
+spare cells, so a later fix of those releases cannot be made in metal alone.
+Revision B (the ``b`` version) holds them: 34 clusters in the slice, every
+logic cell within 136.5 um of one, and 25 clusters and 29 band spares at
+the top, where the utilization window leaves no room for more and the
+farthest logic cell is 255.1 um from a cluster (run record "Revision B",
+Spare cells).
 
 Budgets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -853,6 +853,38 @@ netlist with the patched synthesis, and the RTL comparison takes the patched
 RTL. Every target of the kit-update ECO still holds, with ECO utilization
 taken as the frozen placed area plus the net cell area that both ECOs add.
 
+Revision B
+----------
+
+Revision B is the same function as the functional ECO, built again from
+synthesis on the updated kit with spare cells at both levels, so that a
+later fix can be made in metal alone. It drops into the chip in place of
+release 1.2. The outline, the slice's size and positions, the channels,
+every pin and the pin order, the banks' places and orientations, and the
+power grid and its supply pins are those of release 1.2, and sign-off's
+frozen comparison with release 1.2's layouts holds them.
+
+Spares come in clusters of tied-off cells. A cluster holds two
+``nand2_1``, two ``nor2_1``, two ``inv_2``, one ``xor2_1``, one ``mux2_1``,
+two ``a21oi_1``, one ``o21ai_1`` and one ``buf_4``, and every other cluster
+also a ``dfrbpq_1``. Every input is tied low through the cluster's own
+``tielo`` cells, eight inputs at most on each, and every output is open.
+A spare flop is clocked as an ordinary sink of the nearest gated clock
+branch (the slice's lane or write-path gate, the top's accumulator or
+transmit-delay gate), with D low and its reset held asserted, so it never
+changes state. Spares are in no scan chain, never in a bank's keep-out, a
+channel or the strip of the top's trunk repeaters, and nothing after
+placement moves or changes them. The ``fe_`` band row of the top holds
+single ``buf_2`` or ``inv_2`` spares in its gaps, about every 150 um, each
+with its tie cell in the next gap.
+
+Every logic cell outside the band should have a cluster within 150 um
+(Manhattan distance between cell centres). Utilization at placement, with
+the spares counted, stays within 52% +- 5 points, and where the window and
+the reach conflict the window holds. Every other target of the frozen
+design holds for revision B as it stands in this specification, with the
+patched testbench.
+
 Verification
 ------------
 

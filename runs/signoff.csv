@@ -15,6 +15,22 @@ vbf_slice,setup_slack_ns,1.37053
 vbf_slice,synth_cells,13858
 vbf_slice,timed_endpoints,29051
 vbf_slice,wire_length_um,1.02798e+06
+vbf_slice_b,bench_idle_end_ns,63327
+vbf_slice_b,bench_idle_start_ns,3335
+vbf_slice_b,bench_pass_cycles,32804
+vbf_slice_b,cell_area_um2,364660
+vbf_slice_b,core_area_um2,1.72397e+06
+vbf_slice_b,die_area_um2,1.73174e+06
+vbf_slice_b,excepted_endpoints,96
+vbf_slice_b,exceptions,5
+vbf_slice_b,hold_slack_ns,0.056237
+vbf_slice_b,max_delays_ns,40
+vbf_slice_b,period_ns,10
+vbf_slice_b,power_mw,52.0689
+vbf_slice_b,setup_slack_ns,1.04022
+vbf_slice_b,synth_cells,13749
+vbf_slice_b,timed_endpoints,29051
+vbf_slice_b,wire_length_um,1.05821e+06
 vbf_slice_eco,bench_idle_end_ns,63327
 vbf_slice_eco,bench_idle_start_ns,3335
 vbf_slice_eco,bench_pass_cycles,32804

@@ -33,3 +33,13 @@ check-placement-b:
 .PHONY: drc-extra-top-b
 drc-extra-top-b: $(TOP_B)/final.def $(TOP_B)/final.gds $(SLICE_B)/final.gds
 	$(call drc_extra,vbf_top_b)
+
+# the routed top with its spares marked, for the documents; generated, and
+# committed under doc/images
+.PHONY: picture-top-b
+picture-top-b: $(TOP_B)/final.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	env TECH_LEF=$(ECO_TECH_LEF) SC_LEF=$(ECO_CELL_LEF) ADDITIONAL_LEFS='$(BANK_LEF) $(TOP_B)/abstract/vbf_slice.lef' \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/vbf_top_b_spares.png PICTURE_RESOLUTION=3.0 \
+	  PICTURE_MARK='spare_*' openroad -exit flow/common/picture.tcl > $(TOP_B)/logs/picture_spares.log 2>&1
+	test -s doc/images/vbf_top_b_spares.png
