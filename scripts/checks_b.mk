@@ -5,7 +5,7 @@
 # with the frozen hold limit. Utilization is taken at the revision's own
 # placement, spares counted, and the spare check and the placement checks
 # of both levels come on top. Results go to build/checks_b.
-B_AS_ECO = ECO_TOP=vbf_top_b ECO_SLICE_NAME=vbf_slice_b ECO_LAYOUT_vbf_slice=$(SLICE_B) ECO_LAYOUT_vbf_top=$(TOP_B) \
+B_AS_ECO = CHECKS=$(CHECKS_B) ECO_TOP=vbf_top_b ECO_SLICE_NAME=vbf_slice_b ECO_LAYOUT_vbf_slice=$(SLICE_B) ECO_LAYOUT_vbf_top=$(TOP_B) \
 	CHECKS_ECO=$(CHECKS_B) SLICE_ECO_ABSTRACT=$(TOP_B)/abstract ECO_HOLD_LIMIT=$(HOLD_LIMIT) \
 	'ECO_EXTRA_SETTINGS=SLICE=$(SLICE_B) TOP=$(TOP_B)'
 B_CHECKS_RUN = $(MAKE) --no-print-directory $(B_AS_ECO)

@@ -156,6 +156,12 @@ set ::clock_tree_built 1
 # count as sinks, since the wire into a far one broke the limit as well.
 set repeaters 0
 set reach [expr {round($::env(TRUNK_REACH) * $dbu)}]
+# A layout whose root gates stand far apart along the trunk counts them as
+# sinks too (TRUNK_GATES).
+set trunk_sinks {sg13g2_buf_*}
+if {[info exists ::env(TRUNK_GATES)]} {
+  lappend trunk_sinks sg13g2_slgcp_*
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -176,7 +182,11 @@ foreach net [$block getNets] {
       continue
     }
     set sink [$term getInst]
-    if {[[$sink getMaster] isBlock] || ![string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+    set counted 0
+    foreach pattern $trunk_sinks {
+      set counted [expr {$counted || [string match $pattern [[$sink getMaster] getName]]}]
+    }
+    if {[[$sink getMaster] isBlock] || !$counted} {
       continue
     }
     lassign [$sink getLocation] x y
