@@ -24,12 +24,24 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 read_saif -scope dut $::env(CHECK_SAIF)
 
 # Every pin must take its activity from the file, or from a clock definition
-# or a constant, whose rates are then compared with the file.
+# or a constant, whose rates are then compared with the file. A pin on no
+# net, such as a spare cell's open output, drives nothing that a file could
+# describe; it is listed as unconnected and keeps the activity propagated
+# from its inputs.
 set listing [open $::env(CHECK_ORIGINS) w]
 set others 0
-foreach object [concat [get_ports *] [get_pins -hierarchical *]] {
+set unconnected 0
+set index 0
+set ports [get_ports *]
+foreach object [concat $ports [get_pins -hierarchical *]] {
+  set is_pin [expr {[incr index] > [llength $ports]}]
   lassign [get_property $object activity] density duty origin
   if {$origin eq "saif"} {
+    continue
+  }
+  if {$is_pin && [llength [get_nets -quiet -of_objects $object]] == 0} {
+    puts $listing "unconnected [get_full_name $object] $density $duty"
+    incr unconnected
     continue
   }
   puts $listing "$origin [get_full_name $object] $density $duty"
@@ -37,6 +49,8 @@ foreach object [concat [get_ports *] [get_pins -hierarchical *]] {
     incr others
   }
 }
+puts "$unconnected pins on no net"
+
 close $listing
 if {$others} {
   puts "ERROR $others pins of the design took no activity from $::env(CHECK_SAIF) (see $::env(CHECK_ORIGINS))"
