@@ -315,8 +315,9 @@ $(SLICE)/vbf_slice_routed.png: $(SLICE)/final.def flow/common/picture.tcl
 	test -s $@
 
 # The bank lead and bank paths on the last sign-off run's parasitics
-$(SLICE)/reports/bank_paths.rpt: $(BUILD)/signoff/vbf_slice/report.json $(SLICE_FLOW)/bank_paths.tcl $(SLICE_FLOW)/clock_report.tcl
-	env $(SLICE_ROUTE_ENV) SIGNOFF_DIR=$(BUILD)/signoff/vbf_slice \
+SLICE_SIGNOFF_DIR ?= $(BUILD)/signoff/vbf_slice
+$(SLICE)/reports/bank_paths.rpt: $(SLICE_SIGNOFF_DIR)/report.json $(SLICE_FLOW)/bank_paths.tcl $(SLICE_FLOW)/clock_report.tcl
+	env $(SLICE_ROUTE_ENV) SIGNOFF_DIR=$(SLICE_SIGNOFF_DIR) \
 	  $(PNR_RUN) $(SLICE_FLOW)/bank_paths.tcl > $(SLICE)/logs/bank_paths.log 2>&1 \
 	  || { tail -n 5 $(SLICE)/logs/bank_paths.log; exit 1; }
 	cat $@

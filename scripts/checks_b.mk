@@ -43,3 +43,8 @@ picture-top-b: $(TOP_B)/final.def flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/vbf_top_b_spares.png PICTURE_RESOLUTION=3.0 \
 	  PICTURE_MARK='spare_*' openroad -exit flow/common/picture.tcl > $(TOP_B)/logs/picture_spares.log 2>&1
 	test -s doc/images/vbf_top_b_spares.png
+
+# the slice's bank lead and bank paths on its sign-off parasitics
+.PHONY: bank-paths-b
+bank-paths-b:
+	$(B_RUN) bank-paths-slice
