@@ -10,7 +10,10 @@ RTL freeze, of the top's port buffers and of the kit-update ECO. Rows 26 to
 29 come from a review of the area recovery planned for the ECO after
 release 1.0, and rows 30 to 33 from a review of release 1.0 itself. Rows 34
 to 37 come from a review of the functional ECO planned for release 1.2
-(convergent rounding), and rows 38 and 39 from a review of release 1.1. The plan was
+(convergent rounding), and rows 38 and 39 from a review of release 1.1.
+Rows 40 to 45 come from a review of the plan for revision B (release 1.3),
+which also tried a spare flop with its clock tied on the installed timer.
+The plan was
 fixed as stated in the Fix column, and the specification carries every fix
 (section names in parentheses).
 
@@ -464,7 +467,77 @@ commit, and other figures name their run in the run records.
        metal alone, and the top after both ECOs has little area left for
        them.
      - minor
-     - None in this revision. The integration notes (Hand-off) and the
-       README list it as a known limitation.
-     - none
-     - open: known limitation
+     - None in releases 1.0 to 1.2. Revision B implements both levels
+       again with spares (rows 40 to 45).
+     - rows 40 to 45
+     - closed by revision B for the chip's next revision; releases 1.0 to 1.2 keep the limitation
+   * - 40
+     - A spare flop with its clock tied is an unclocked register. A
+       ``dfrbpq_1`` with its clock on a ``tielo`` gives one unclocked
+       register pin in ``check_setup``, which no constant or case analysis
+       clears. The slice's placement stage stops on any such finding, and
+       sign-off's ``constrained`` item fails in every mode at both levels.
+     - serious
+     - Each spare flop is an ordinary sink of the nearest gated clock
+       branch, with D tied low and its reset held asserted, in every other
+       cluster. The spare check accepts a flop's clock pin on a clock net
+       and nothing else of a spare (Revision B).
+     - the placement stage's ``check_setup`` after the spares, sign-off's
+       ``constrained`` item of ``vbf_slice_b`` and ``vbf_top_b``, the spare
+       check
+     - passes: 17 spare flops in the slice and 13 at the top, each on a gated clock branch; the placement stage's ``check_setup`` found nothing and ``constrained`` passes in every mode of both B runs (SIGNOFF PASS, run record "Revision B")
+   * - 41
+     - The 150 um reach cannot be met for the ``fe_`` port buffers. The top
+       has no rows between the band row and the band above the slices, so
+       the 772 port buffers lie at least 1,701 um from any cluster, and
+       their flat hold is the thinnest margin of the design.
+     - serious
+     - Once the port buffers are fixed at the clock-tree stage, single
+       spares with their tie cells go into the band's gaps about every
+       150 um. The reach rule covers the logic outside the band.
+     - the spare check at the top, with the band's spares apart; flat
+       timing of revision B
+     - passes: 29 band spares at the top, ``buf_2`` and ``inv_2`` in turn, each with its tie cell in the next gap; flat ``fe_`` hold of revision B +0.090 ns against 0.05 ns (``make checks-b``)
+   * - 42
+     - The slice's reach and the area budget do not agree. A cluster with
+       its tie cells is about 190 um2, a reach of 100 um over the slice's
+       logic column needs about 42 of them (2.3% of its cell area), and the
+       revision may already be near the window's 57% without spares.
+     - serious
+     - A reach of 150 um at both levels and a flop in every other cluster.
+       Where they conflict the window holds, then the reach, and area is
+       recovered at its cause in three attempts before a reach miss is
+       listed with its figure.
+     - the spare check's reach and area, the utilization at placement of
+       both B levels
+     - slice passes: 34 clusters, reach 136.5 um, 1.60% of cell area, 56.48% at placement; top open (miss): after four recoveries the window leaves room for 25 clusters, reach 255.1 um, 56.97% at placement (run record "Revision B", Area recovery)
+   * - 43
+     - The floorplan and scan check rejects unscanned flops, so any spare
+       flop fails it as a flop not swapped and off every chain.
+     - minor
+     - The checks leave the spares out by name, and the spare check fails
+       on a spare in a chain.
+     - the floorplan and scan check of both B levels in CI, the spare
+       check's damaged inputs
+     - passes: ``make check-placement-b`` with the spares left out by name; ``make check-spares-b-bad`` fails a spare flop put on a scan net and one named in a chain at both levels
+   * - 44
+     - The slice's testbench runs on the released top. The slice
+       configuration's bench is the top-level testbench on ``rtl/top``,
+       which rounds half up, so the patched testbench fails there (400
+       workload errors, as on release 1.1's RTL).
+     - minor
+     - Both B design descriptions take the testbench and the top-level RTL
+       from release 1.2's patched copy.
+     - the function checks of ``vbf_slice_b``
+     - passes: the whole run of ``vbf_slice_b`` on the patched testbench passes ``design``, ``bench`` (13 items), ``coverage`` and ``mutants``, and CI runs these checks
+   * - 45
+     - Spare density against a fix of release 1.2's size. That patch added
+       30 cells, and within 150 um of a cell lie one or two clusters of
+       about 12 gates.
+     - minor
+     - None in this release beyond a second ``a21oi`` in each cluster, since
+       ``a21oi`` and ``a21o`` made a third of that patch. The next release's
+       metal-only ECO uses the spares of ``vbf_top_b`` and shows whether the
+       mix and density serve.
+     - the next release's metal-only ECO
+     - open

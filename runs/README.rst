@@ -102,13 +102,20 @@ Records
   with reuse of routed nets, the fanout miss of the first layout, the
   testbench's failure on release 1.1's RTL, the whole run and checks of
   ``vbf_top_eco2``, and the release 1.2 run.
+- Revision B: spare cells on the updated kit (release 1.3)
+  (``revision-b.rst``): both levels built again with spares, the first
+  placement without them, four area recoveries, the spare sizing and the
+  top's reach miss, the drop-in pins and LEF, the top's clock-slew and flat
+  hold mended, and the whole runs and checks of ``vbf_slice_b`` and
+  ``vbf_top_b``.
 
 The routed rows give sign-off's own slack, the worst of every mode, slow
 for setup and fast for hold. Overflow is the global router's and DRC is
 sign-off's drc check. ``signoff.csv`` holds every figure of the last
-recorded whole run of each of the five configurations. Those are the rows
-"slice, kit's Liberty", "slice ECO, recovery", "top, trunk and reset", "top
-ECO, slice edges" and "top, functional ECO" above.
+recorded whole run of each of the seven configurations. For the first
+five those are the rows "slice, kit's Liberty", "slice ECO, recovery", "top,
+trunk and reset", "top ECO, slice edges" and "top, functional ECO" above;
+revision B's two come from the runs of its record.
 
 Release runs
 ------------
@@ -126,6 +133,8 @@ Release  Commit   Configurations   Verdict                       Sign-off's ``lo
 1.1      4d8e67c  four             SIGNOFF PASS on all four      not applicable, PASS  51 files
                                                                  in a run of its own
 1.2      83f91f8  five             SIGNOFF PASS on all five      judged, PASS          81 files
+1.3      not yet  seven            not yet made                  not yet made          not yet
+                                                                                       made
 ======== ======== ================ ============================= ===================== ===========
 
 Release 1.0 covered the frozen design and its kit-update ECO. Every project

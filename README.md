@@ -17,7 +17,11 @@ banks on the north edge and its logic in the band between](doc/images/vbf_top_ro
 The current release is 1.2 (commit `83f91f8`). Its top, `vbf_top_eco2`,
 rounds the output word half to even instead of half up, by a functional ECO
 on the kit-update ECO's top, and the chip uses it with the kit-update ECO's
-slice. The specification, interface, design review and integration notes
+slice. Release 1.3 is revision B (`vbf_slice_b`, `vbf_top_b`), the same
+function built again from synthesis on the updated kit with spare cells at
+both levels, as a drop-in for release 1.2 in the chip's next revision. Both
+of its levels give SIGNOFF PASS in the working build; its release run is
+still to be made. The specification, interface, design review and integration notes
 are in `doc/`, and the run records in `runs/`.
 
 ## Targets and results
@@ -28,50 +32,66 @@ sign-off runs were recorded on the working build, with the slices at commits
 (frozen), `9f53bcd` (kit-update ECO) and `8b61a32` (functional ECO), and the
 project's checks ran on the same layouts.
 [`runs/signoff.csv`](runs/signoff.csv) holds the recorded sign-off figures
-of all five configurations, and the [index of run records](runs/README.rst)
+of all seven configurations, and the [index of run records](runs/README.rst)
 names the record of each run. The release 1.2 run rebuilt every layout byte
 for byte and gave the same figures. Its final DEFs equal the working build's
 and, for the four earlier configurations, release 1.1's.
 
-Release 1.3 is to add revision B, a re-implementation with spare cells
-(configurations `vbf_slice_b` and `vbf_top_b`). Its column stays pending
-until its runs are made.
+The revision B column comes from the whole sign-off runs of `vbf_slice_b`
+and `vbf_top_b` (recorded with `--record`) and `make checks-b` on the
+working build, the layouts and runs at commit `a51bf81` and the checks at
+`9839479`, before any release run (run record "Revision B").
 
 | Target | Limit | Frozen | After the kit-update ECO | After the functional ECO (top) | Revision B | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | slice PASS, top PASS | slice PASS, top PASS | PASS | pending | recorded whole runs at the commits above |
-| Core clock, slow corner, 5% OCV, kit's Liberty | 10 ns | setup slack slice +1.371 ns, top +0.235 ns; hold +0.085 and +0.064 ns | setup +0.748 and +0.146 ns; hold +0.096 and +0.084 ns | setup +0.146 ns, hold +0.084 ns | pending | whole sign-off |
-| Flat timing across the hierarchy | slack not negative, 0.05 ns of hold at every slice boundary class | setup +0.368 ns slow; `fe_` hold +0.079 ns, broadcast +0.358 ns, `sum_` +0.066 ns fast | setup +0.286 ns slow; `fe_` hold +0.074 ns, broadcast +0.349 ns, `sum_` +0.225 ns fast | setup +0.287 ns slow; `fe_` hold +0.073 ns, broadcast +0.349 ns, `sum_` +0.224 ns fast | pending | `make check-flat-timing`, `make check-flat-timing-eco`, `make checks-eco2` |
-| Standard-cell utilization | 52% +- 5 points, at placement | slice 55.33%, top 55.4% after placement | frozen placement plus the cell area that the ECO adds: slice 56.58%, top 56.93% (routed 59.17% and 63.0%, no limit) | frozen placement plus the cell area that both ECOs add: 56.96% (routed 63.1%, no limit) | pending | `make check-utilization`, `make check-utilization-eco`, `make checks-eco2` |
-| Clock-pin slew | 0.2 ns on every clock path | 0.158 ns worst (slice 0.158 ns, top 0.158 ns), every corner and mode | 0.173 ns worst (slice; top 0.167 ns) | 0.173 ns worst (the ECO slice) | pending | `make check-clock-slew`, `make check-clock-slew-eco`, `make checks-eco2` |
-| The top's share of the slice boundary budgets | 5.6 ns (6.0 ns less 0.4 ns of reserve), slow | broadcast 4.132 ns, synchronized reset 2.606 ns, `sum_` returns 2.838 ns | 4.334, 2.700 and 2.897 ns | 4.333, 2.700 and 2.895 ns | pending | `make check-top-share`, `make check-top-share-eco`, `make checks-eco2` |
-| Plain channels between slices | at most 50 um | 40.32 um | 40.32 um | 40.32 um | pending | `make check-channels` |
-| Issue to slice adder register | at most 24 cycles | 23 cycles | 23 cycles (ECO netlists) | 23 cycles (netlists) | pending | `make check-latency` |
-| Slab pass | at most 32,832 cycles | 32,804 cycles | 32,804 cycles | 32,804 cycles | pending | testbench workload run in sign-off |
-| Idle standard-cell power | at most 15% of full load | 11.9% (10.322 of 86.616 mW) | 11.8% (10.467 of 88.834 mW) | 11.8% (10.468 of 88.849 mW, patched testbench) | pending | `make check-power`, `make checks-eco2` |
-| Hold buffers | under 10% of cell area (4% frozen) | slice 1.86%, top 0.40% | 2.30% and 0.78% | 0.78% | pending | `make check-hold`, `make check-hold-eco` |
-| Static IR drop | 3% per rail, 1.5% each level | summed 0.499% and 0.502% | summed 0.503% and 0.506% | summed 0.503% and 0.506% | pending | sign-off `ir`, `make check-ir-sum` |
-| Banned cells after the kit update | none | present in both levels | 0 and 0 | 0 | pending | `make check-banned-cells` |
-| Strict antenna deck | ratio 220 may stand | no gate fails, none stands between 200 and 220, both levels | the same, both levels | the same | pending | `make check-antenna-strict`, `make check-antenna-strict-eco` |
-| Cells at synthesis | slice about 15,000, top about 16,000 | 13,858 and 20,350 | 14,345 and 20,507 on the updated kit | 20,694 (patched RTL, updated kit) | pending | sign-off `size` |
+| Sign-off | SIGNOFF PASS | slice PASS, top PASS | slice PASS, top PASS | PASS | slice PASS, top PASS | recorded whole runs at the commits above |
+| Core clock, slow corner, 5% OCV, kit's Liberty | 10 ns | setup slack slice +1.371 ns, top +0.235 ns; hold +0.085 and +0.064 ns | setup +0.748 and +0.146 ns; hold +0.096 and +0.084 ns | setup +0.146 ns, hold +0.084 ns | setup +1.040 and +0.055 ns; hold +0.056 and +0.090 ns | whole sign-off |
+| Flat timing across the hierarchy | slack not negative, 0.05 ns of hold at every slice boundary class | setup +0.368 ns slow; `fe_` hold +0.079 ns, broadcast +0.358 ns, `sum_` +0.066 ns fast | setup +0.286 ns slow; `fe_` hold +0.074 ns, broadcast +0.349 ns, `sum_` +0.225 ns fast | setup +0.287 ns slow; `fe_` hold +0.073 ns, broadcast +0.349 ns, `sum_` +0.224 ns fast | setup +0.240 ns slow; `fe_` hold +0.090 ns, broadcast +0.351 ns, `sum_` +0.166 ns fast | `make check-flat-timing`, `make check-flat-timing-eco`, `make checks-eco2` |
+| Standard-cell utilization | 52% +- 5 points, at placement | slice 55.33%, top 55.4% after placement | frozen placement plus the cell area that the ECO adds: slice 56.58%, top 56.93% (routed 59.17% and 63.0%, no limit) | frozen placement plus the cell area that both ECOs add: 56.96% (routed 63.1%, no limit) | at placement with the spares: slice 56.48%, top 56.97% | `make check-utilization`, `make check-utilization-eco`, `make checks-eco2` |
+| Clock-pin slew | 0.2 ns on every clock path | 0.158 ns worst (slice 0.158 ns, top 0.158 ns), every corner and mode | 0.173 ns worst (slice; top 0.167 ns) | 0.173 ns worst (the ECO slice) | 0.180 ns worst (top; slice 0.162 ns) | `make check-clock-slew`, `make check-clock-slew-eco`, `make checks-eco2` |
+| The top's share of the slice boundary budgets | 5.6 ns (6.0 ns less 0.4 ns of reserve), slow | broadcast 4.132 ns, synchronized reset 2.606 ns, `sum_` returns 2.838 ns | 4.334, 2.700 and 2.897 ns | 4.333, 2.700 and 2.895 ns | 3.332, 2.518 and 3.353 ns | `make check-top-share`, `make check-top-share-eco`, `make checks-eco2` |
+| Plain channels between slices | at most 50 um | 40.32 um | 40.32 um | 40.32 um | 40.32 um | `make check-channels` |
+| Issue to slice adder register | at most 24 cycles | 23 cycles | 23 cycles (ECO netlists) | 23 cycles (netlists) | 23 cycles (netlists) | `make check-latency` |
+| Slab pass | at most 32,832 cycles | 32,804 cycles | 32,804 cycles | 32,804 cycles | 32,804 cycles | testbench workload run in sign-off |
+| Idle standard-cell power | at most 15% of full load | 11.9% (10.322 of 86.616 mW) | 11.8% (10.467 of 88.834 mW) | 11.8% (10.468 of 88.849 mW, patched testbench) | 12.6% (11.328 of 89.758 mW, patched testbench) | `make check-power`, `make checks-eco2` |
+| Hold buffers | under 10% of cell area (4% frozen) | slice 1.86%, top 0.40% | 2.30% and 0.78% | 0.78% | 2.24% and 0.24% | `make check-hold`, `make check-hold-eco` |
+| Static IR drop | 3% per rail, 1.5% each level | summed 0.499% and 0.502% | summed 0.503% and 0.506% | summed 0.503% and 0.506% | summed 0.510% and 0.508% | sign-off `ir`, `make check-ir-sum` |
+| Banned cells after the kit update | none | present in both levels | 0 and 0 | 0 | 0 and 0 | `make check-banned-cells` |
+| Strict antenna deck | ratio 220 may stand | no gate fails, none stands between 200 and 220, both levels | the same, both levels | the same | the same, both levels | `make check-antenna-strict`, `make check-antenna-strict-eco` |
+| Cells at synthesis | slice about 15,000, top about 16,000 | 13,858 and 20,350 | 14,345 and 20,507 on the updated kit | 20,694 (patched RTL, updated kit) | 13,749 and 20,640 (high effort, updated kit) | sign-off `size` |
+| Spare cells | every logic cell within 150 um of a cluster | none | none | none | slice 34 clusters, reach 136.5 um, 1.60% of cell area; top 25 clusters and 29 band spares, reach 255.1 um (miss), 0.93% | `make check-spares-b` |
 
 ## Status
 
-All five configurations give SIGNOFF PASS, and the project's checks pass on
-the frozen layouts, after the kit update and after the functional ECO. The
+All seven configurations give SIGNOFF PASS, the five released ones in the
+release 1.2 run and revision B's two in the working build. The project's
+checks pass on the frozen layouts, after the kit update, after the
+functional ECO and on revision B, but for revision B's spare reach at the
+top (below). The
 RTL, frozen at commit `6221480`, passes every testbench run, as do the
 netlists of both levels (sign-off `gatesim`), and coverage and mutants pass
 at both levels. Both levels go from synthesis through scan, clock trees,
 routing and fill to GDS with no routing or DRC violation. The kit's extra
-DRC rules (862) leave no marker that sign-off counts on any of the three top
-GDS files.
+DRC rules (862) leave no marker that sign-off counts on any of the four top
+GDS files, revision B's included.
 
 These items are open or known limitations, and the design review lists
 every finding with its status:
 
-- As a known limitation, neither level holds spare cells, so no later fix
-  can be made in metal alone, and the top after both ECOs has about 300 um2
-  left inside its utilization window (integration notes, Hand-off).
+- Release 1.3 has no release run yet: its two configurations are signed
+  off in the working build, and the clean-checkout run of all seven
+  configurations and the hand-off from it are still to be made.
+- Revision B's top misses the spare reach: its farthest logic cell is
+  255.1 um from a cluster against 150 um. After four area recoveries the
+  utilization window (57.0% at placement, spares counted) leaves room for 25
+  clusters, where about 55 would reach everywhere. `make check-spares-b`
+  fails on it, so `make checks-b` and `make signoff` do too, and CI runs
+  only the slice's spare check with the damaged inputs of both levels (run
+  record "Revision B", Area recovery).
+- Releases 1.0 to 1.2 hold no spare cells, so a fix of those releases
+  cannot be made in metal alone (integration notes, Hand-off).
+- Whether revision B's spare mix and density serve a fix of release 1.2's
+  size is left to the next release's metal-only ECO (design review).
 - The rounding run checks the full scale of a 16-transmit compound at shift
   9 only and that of one transmit at shifts 10 to 15, since seven more
   16-transmit compounds would take the testbench far past its 40 s (run
@@ -87,6 +107,7 @@ every finding with its status:
 | 1.0 | `a401ef8` | The frozen design and its kit-update ECO. SIGNOFF PASS on all four configurations, and every project check passed but the ECO top's utilization (57.4%). | [ECO sign-off against the frozen start](runs/eco-signoff.rst), Release run |
 | 1.1 | `4d8e67c` | Every layout rebuilt under the 0.2 ns clock-path slew limit and the frozen levels signed off on the kit's own Liberty, with repeaters on the top's trunk, a reset branch into the slices and area recovery in the kit-update ECO. SIGNOFF PASS on all four configurations and every project check passing. | [Trunk repeaters and the slices' reset branch](runs/top-trunk-reset.rst), Release 1.1 run |
 | 1.2 | `83f91f8` | The functional ECO that rounds half to even (`vbf_top_eco2`). SIGNOFF PASS on all five configurations with the lock judged and passing, and every project check passing. | [Functional ECO: convergent rounding (release 1.2)](runs/functional-eco.rst), Release 1.2 run |
+| 1.3 | not yet released | Revision B (`vbf_slice_b`, `vbf_top_b`) with spare cells on the updated kit; signed off in the working build, release run pending. | [Revision B](runs/revision-b.rst) |
 
 How each release run was made is given in the index of run records
 (Release runs).
@@ -107,9 +128,11 @@ layout scripts in `flow/` and the constraints in `constraints/`.
 | `make place-top` | top to detailed placement, with the slice's abstract |
 | `make route-slice gds-slice` | slice through routing and GDS |
 | `make route-top gds-top` | top through routing and GDS |
+| `make b-layouts` | both levels of revision B, from synthesis to GDS, with their spares |
+| `make checks-b` | the project's checks on revision B, with the spare check |
 | `make checks` | the project's own checks on the frozen layouts (scan, reset, latency, utilization, channels, hold cells, idle power, clock slew, flat timing, the top's share, supply feeds, IR sum, strict antenna deck) |
-| `make signoff` | every layout, both ECOs' included, then the whole sign-off of all five configurations, one at a time, with the project's checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and cannot record) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen, after the kit-update ECO and after the functional ECO, with the patches and the changed masks, under `build/handoff` (integration notes, Hand-off) |
+| `make signoff` | every layout, both ECOs' and revision B's included, then the whole sign-off of all seven configurations, one at a time, with the project's checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and cannot record) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen, after the kit-update ECO, after the functional ECO and of revision B, with the patches, the changed masks and the spare-cell maps, under `build/handoff` (integration notes, Hand-off) |
 | `bash .ci/run` | the landing checks |
 
 Each flow stage writes a database under `build/` and is redone only when
