@@ -461,7 +461,7 @@ commit, and other figures name their run in the run records.
      - The release run is made from a clean checkout placed where the lock
        is found, so that the lock is judged in the same run.
      - the release run of release 1.2
-     - passes: the release 1.2 run from a clean checkout of ``83f91f8`` beside the locked files judged the lock in all five configurations, and it passed (run record "Functional ECO: convergent rounding", Release 1.2 run)
+     - passes: the release 1.2 run from a clean checkout of ``83f91f8`` beside the locked files judged the lock in all five configurations, and it passed (run record "Functional ECO: convergent rounding", Release 1.2 run); the release 1.3 run of ``6c69a48`` judged it in all seven, passing (run record "Revision B", Release 1.3 run)
    * - 39
      - Neither level holds spare cells, so no later fix can be made in
        metal alone, and the top after both ECOs has little area left for

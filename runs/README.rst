@@ -32,6 +32,9 @@ top ECO, slice edges    9f53bcd  sign-off, PASS        +0.146     0.000      +0.
 release 1.1, all four   4d8e67c  sign-off, PASS four   +0.146     0.000      +0.064     as above   0          as above
 top, functional ECO     8b61a32  sign-off, PASS        +0.146     0.000      +0.084     unknown    0          505,899
 release 1.2, all five   83f91f8  sign-off, PASS five   +0.146     0.000      +0.064     as above   0          as above
+slice B, spares         a51bf81  sign-off, PASS        +1.040     0.000      +0.056     unknown    0          364,660
+top B, spares           a51bf81  sign-off, PASS        +0.055     0.000      +0.090     unknown    0          516,538
+release 1.3, all seven  6c69a48  sign-off, PASS seven  +0.055     0.000      +0.056     as above   0          as above
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -133,8 +136,7 @@ Release  Commit   Configurations   Verdict                       Sign-off's ``lo
 1.1      4d8e67c  four             SIGNOFF PASS on all four      not applicable, PASS  51 files
                                                                  in a run of its own
 1.2      83f91f8  five             SIGNOFF PASS on all five      judged, PASS          81 files
-1.3      not yet  seven            not yet made                  not yet made          not yet
-                                                                                       made
+1.3      6c69a48  seven            SIGNOFF PASS on all seven     judged, PASS          109 files
 ======== ======== ================ ============================= ===================== ===========
 
 Release 1.0 covered the frozen design and its kit-update ECO. Every project
@@ -167,6 +169,18 @@ also equal release 1.1's. The 81 files of ``make handoff`` include the
 functional ECO's views, its patches and its changed masks, and the MANIFEST
 names ``83f91f8``. The record is "Functional ECO: convergent rounding
 (release 1.2)", section Release 1.2 run.
+
+Release 1.3 adds revision B (``vbf_slice_b``, ``vbf_top_b``), both levels
+built again on the updated kit with spare cells. Its clean checkout was
+placed beside the locked files and ran with an empty build folder and an
+empty HOME for 3 h 8 min. All seven configurations gave SIGNOFF PASS with
+the release bars and ``lock`` passing. Every project check passed but the
+spare reach of revision B's top (255.1 um against 150 um, a listed miss),
+so ``make signoff`` ended with an error on that item alone, as release 1.0
+did on its utilization. The final DEFs of the five earlier configurations
+equal release 1.2's. ``make handoff`` then wrote 109 files, version
+``b`` and the spare-cell maps included. The record is "Revision B: spare
+cells on the updated kit (release 1.3)", section Release 1.3 run.
 
 Commands of single runs
 -----------------------

@@ -15,7 +15,9 @@ The figures below come from the working build: the layouts and the whole
 sign-off runs of both levels (recorded with ``--record``) at commit
 ``a51bf81``, and the project's checks (``make checks-b``) at commit
 ``9839479``, which changed a check script alone. Each figure names its
-run. No release run of revision B has been made yet.
+run. The release 1.3 run (section Release 1.3 run) rebuilt both levels
+from a clean checkout of commit ``6c69a48`` with the same final DEFs and
+gave the same figures.
 
 How the revision enters the flow
 --------------------------------
@@ -243,10 +245,60 @@ The kit's extra DRC rules on the top's final GDS (``make
 drc-extra-top-b``, a copy of the configuration with the extra rules on,
 sign-off's ``drc`` alone): 862 rules, PASS with no marker, 2,527 s.
 
+The top was placed and routed on the B slice's timing views, each written
+in a session of its own with one corner's Liberty loaded, so that the fast
+view keeps the fast corner's delays. Read from the working build's views,
+the slice's 54 clock-to-output arcs start at 2.218 ns in the slow view,
+1.415 ns in the typical and 0.951 ns in the fast one (release 1.2's ECO
+slice: 2.150, 1.367 and 0.921 ns), so no slow delay hides a hold miss at
+the top. The flat timing check, which times both netlists together on
+sign-off's parasitics, does not rest on these views at all.
+
 Hand-off version ``b`` (``make handoff-b``) wrote 28 files, the views of
 both levels and the two spare-cell maps, with the sign-off verdict of each
 run in its manifest.
 
+
+Release 1.3 run
+---------------
+
+Release 1.3 is commit ``6c69a48``. A clean checkout was placed beside the
+locked files, so that sign-off judged its ``lock`` item, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran there with an empty build folder and an
+empty HOME, from 21:36 to 00:44 UTC (11,279 s). It built every layout from
+the committed files, ran the whole sign-off of all seven configurations
+with the release bars, and then the project's checks.
+
+====================== ======== ============ ============ ===== =========
+Configuration          Verdict  Setup (ns)   Hold (ns)    Lock  Release
+====================== ======== ============ ============ ===== =========
+``vbf_slice``          PASS     +1.371       +0.085       PASS  true
+``vbf_top``            PASS     +0.235       +0.064       PASS  true
+``vbf_slice_eco``      PASS     +0.748       +0.096       PASS  true
+``vbf_top_eco``        PASS     +0.146       +0.084       PASS  true
+``vbf_top_eco2``       PASS     +0.146       +0.084       PASS  true
+``vbf_slice_b``        PASS     +1.040       +0.056       PASS  true
+``vbf_top_b``          PASS     +0.055       +0.090       PASS  true
+====================== ======== ============ ============ ===== =========
+
+Every project check passed on the frozen layouts, after the kit update,
+after the functional ECO and on revision B, but one: the spare check fails
+the top's reach at 255.1 um, as in the working build (above), so ``make
+signoff`` exited 2 on that item alone. Revision B's check figures equal the
+working build's (for example scan 8 and 42 chains, 0 unknown reset
+samples, 23 cycles, idle power 12.6%, clock-pin slew 180.4 ps, flat hold
++0.054 ns, utilization 56.48% and 57.0%, no failing antenna gate), and
+``check-b-pins`` found the committed pins equal to release 1.2's.
+
+The final DEFs of all seven configurations equal the working build's byte
+for byte, and those of the five released configurations equal release
+1.2's, so release 1.2's layouts are unchanged at the new head. The GDS
+files of both B levels equal the working build's by ``strmcmp``.
+
+``make handoff`` in the same checkout then wrote 109 files in 743 s: the
+MANIFEST, which names ``6c69a48`` and lists the other 108, the frozen,
+kit-update ECO and functional ECO versions as before, and version ``b``
+with 27 files, the views of both B levels and the two spare-cell maps.
 
 What failed on the way
 ----------------------
@@ -265,6 +317,7 @@ What failed on the way
 What went unchecked
 -------------------
 
-- The top's reach is a miss at 255.1 um, after four recoveries.
+- The top's reach is a miss at 255.1 um, after four recoveries; the
+  release 1.3 run ends with an error on it alone.
 - Whether the mix and density serve a fix of release 1.2's size is left to
   the next release's metal-only ECO (design review).

@@ -14,14 +14,15 @@ slice adder and a compound accumulator with four more banks.
 ![Routed top level: the four slices in a row along the south edge, the top's
 banks on the north edge and its logic in the band between](doc/images/vbf_top_routed.png)
 
-The current release is 1.2 (commit `83f91f8`). Its top, `vbf_top_eco2`,
-rounds the output word half to even instead of half up, by a functional ECO
-on the kit-update ECO's top, and the chip uses it with the kit-update ECO's
-slice. Release 1.3 is revision B (`vbf_slice_b`, `vbf_top_b`), the same
-function built again from synthesis on the updated kit with spare cells at
-both levels, as a drop-in for release 1.2 in the chip's next revision. Both
-of its levels give SIGNOFF PASS in the working build; its release run is
-still to be made. The specification, interface, design review and integration notes
+The current release is 1.3 (commit `6c69a48`). It adds revision B
+(`vbf_slice_b`, `vbf_top_b`): release 1.2's function built again from
+synthesis on the updated kit with spare cells at both levels, as a drop-in
+for release 1.2 in the chip's next revision. Release 1.2 (commit `83f91f8`)
+stays the chip's current revision: its top, `vbf_top_eco2`, rounds the
+output word half to even by a functional ECO on the kit-update ECO's top,
+with the kit-update ECO's slice. The release 1.3 run gave SIGNOFF PASS on
+all seven configurations; revision B's top misses the spare reach (Status).
+The specification, interface, design review and integration notes
 are in `doc/`, and the run records in `runs/`.
 
 ## Targets and results
@@ -33,14 +34,15 @@ sign-off runs were recorded on the working build, with the slices at commits
 project's checks ran on the same layouts.
 [`runs/signoff.csv`](runs/signoff.csv) holds the recorded sign-off figures
 of all seven configurations, and the [index of run records](runs/README.rst)
-names the record of each run. The release 1.2 run rebuilt every layout byte
+names the record of each run. The release 1.3 run rebuilt every layout byte
 for byte and gave the same figures. Its final DEFs equal the working build's
-and, for the four earlier configurations, release 1.1's.
+and, for the five earlier configurations, release 1.2's.
 
 The revision B column comes from the whole sign-off runs of `vbf_slice_b`
 and `vbf_top_b` (recorded with `--record`) and `make checks-b` on the
 working build, the layouts and runs at commit `a51bf81` and the checks at
-`9839479`, before any release run (run record "Revision B").
+`9839479`; the release 1.3 run at `6c69a48` repeated them (run record
+"Revision B", Release 1.3 run).
 
 | Target | Limit | Frozen | After the kit-update ECO | After the functional ECO (top) | Revision B | Run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -63,8 +65,8 @@ working build, the layouts and runs at commit `a51bf81` and the checks at
 
 ## Status
 
-All seven configurations give SIGNOFF PASS, the five released ones in the
-release 1.2 run and revision B's two in the working build. The project's
+All seven configurations give SIGNOFF PASS with the release bars in the
+release 1.3 run, `lock` passing in each. The project's
 checks pass on the frozen layouts, after the kit update, after the
 functional ECO and on revision B, but for revision B's spare reach at the
 top (below). The
@@ -78,14 +80,12 @@ GDS files, revision B's included.
 These items are open or known limitations, and the design review lists
 every finding with its status:
 
-- Release 1.3 has no release run yet: its two configurations are signed
-  off in the working build, and the clean-checkout run of all seven
-  configurations and the hand-off from it are still to be made.
 - Revision B's top misses the spare reach: its farthest logic cell is
   255.1 um from a cluster against 150 um. After four area recoveries the
   utilization window (57.0% at placement, spares counted) leaves room for 25
   clusters, where about 55 would reach everywhere. `make check-spares-b`
-  fails on it, so `make checks-b` and `make signoff` do too, and CI runs
+  fails on it, so `make checks-b` and `make signoff` do too (the release 1.3
+  run ended with an error on this item alone), and CI runs
   only the slice's spare check with the damaged inputs of both levels (run
   record "Revision B", Area recovery).
 - Releases 1.0 to 1.2 hold no spare cells, so a fix of those releases
@@ -107,7 +107,7 @@ every finding with its status:
 | 1.0 | `a401ef8` | The frozen design and its kit-update ECO. SIGNOFF PASS on all four configurations, and every project check passed but the ECO top's utilization (57.4%). | [ECO sign-off against the frozen start](runs/eco-signoff.rst), Release run |
 | 1.1 | `4d8e67c` | Every layout rebuilt under the 0.2 ns clock-path slew limit and the frozen levels signed off on the kit's own Liberty, with repeaters on the top's trunk, a reset branch into the slices and area recovery in the kit-update ECO. SIGNOFF PASS on all four configurations and every project check passing. | [Trunk repeaters and the slices' reset branch](runs/top-trunk-reset.rst), Release 1.1 run |
 | 1.2 | `83f91f8` | The functional ECO that rounds half to even (`vbf_top_eco2`). SIGNOFF PASS on all five configurations with the lock judged and passing, and every project check passing. | [Functional ECO: convergent rounding (release 1.2)](runs/functional-eco.rst), Release 1.2 run |
-| 1.3 | not yet released | Revision B (`vbf_slice_b`, `vbf_top_b`) with spare cells on the updated kit; signed off in the working build, release run pending. | [Revision B](runs/revision-b.rst) |
+| 1.3 | `6c69a48` | Revision B (`vbf_slice_b`, `vbf_top_b`) with spare cells on the updated kit. SIGNOFF PASS on all seven configurations with the lock judged and passing; every project check passing but the B top's spare reach (255.1 um, a listed miss). | [Revision B](runs/revision-b.rst), Release 1.3 run |
 
 How each release run was made is given in the index of run records
 (Release runs).
