@@ -420,6 +420,7 @@ def main():
     centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), cluster)
                for cluster, points in sorted(positions.items())]
     worst = (0.0, None, None, None)
+    distances = []
     for name, component in layout.components.items():
         macro = macros[component.master]
         if name in spares or component.x is None or component.y == band or not logic(macro):
@@ -427,8 +428,17 @@ def main():
         x, y = centre(component, macro, dbu)
         distance, cluster = min(((abs(x - cx) + abs(y - cy), cluster) for cx, cy, cluster in centres),
                                 default=(float('inf'), None))
+        distances.append(distance)
         if distance > worst[0]:
             worst = (distance, name, (x, y), cluster)
+    # how far the reach is missed: the logic cells beyond it, and the spread
+    beyond = sum(1 for distance in distances if distance > args.reach)
+    beyond_share = 100.0 * beyond / len(distances) if distances else 0.0
+    if centres and distances:
+        distances.sort()
+        lines.append(f'logic cells {len(distances)}, {beyond} beyond {args.reach:g} um ({beyond_share:.2f} %), '
+                     f'median distance {distances[len(distances) // 2]:.1f} um, '
+                     f'99th percentile {distances[int(0.99 * (len(distances) - 1))]:.1f} um')
     distance, cell, point, cluster = worst
     if not centres:
         findings.append('reach: no spare cluster in the layout')
@@ -443,6 +453,7 @@ def main():
     lines.append(f'FIGURE {args.level}_spare_area_pct {share:.2f}')
     if centres:
         lines.append(f'FIGURE {args.level}_spare_reach_um {distance:.1f}')
+        lines.append(f'FIGURE {args.level}_cells_beyond_reach_pct {beyond_share:.2f}')
     lines.append(f'FIGURE {args.level}_band_spares {band_spares}')
     lines += [f'FAIL {finding}' for finding in findings]
     if findings:
