@@ -149,7 +149,19 @@ around the top's banks, and the band spares along the south edge.
 
 The spare check (``make check-spares-b``, ``scripts/check_spares.py``)
 gives these figures and fails on the top's reach. The farthest cell is a
-tie cell beside the top's fourth bank at the east edge.
+tie cell beside the top's fourth bank at the east edge. Since commit
+``cdf502e`` the check also gives the extent of a miss; on the same final
+DEFs (working build, equal to the release 1.3 run's):
+
+============================== ==================== ====================
+Logic cells and their cluster   ``vbf_slice_b``      ``vbf_top_b``
+============================== ==================== ====================
+logic cells                     17,412               27,656 (band row
+                                                     apart)
+beyond 150 um                   0                    4,224 (15.27%)
+median distance                 76.1 um              101.6 um
+99th percentile                 128.3 um             210.0 um
+============================== ==================== ====================
 
 Drop-in
 -------

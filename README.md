@@ -81,7 +81,8 @@ These items are open or known limitations, and the design review lists
 every finding with its status:
 
 - Revision B's top misses the spare reach: its farthest logic cell is
-  255.1 um from a cluster against 150 um. After four area recoveries the
+  255.1 um from a cluster against 150 um, and 15.27% of its logic cells lie
+  beyond 150 um. After four area recoveries the
   utilization window (57.0% at placement, spares counted) leaves room for 25
   clusters, where about 55 would reach everywhere. `make check-spares-b`
   fails on it, so `make checks-b` and `make signoff` do too (the release 1.3
