@@ -510,7 +510,7 @@ commit, and other figures name their run in the run records.
        listed with its figure.
      - the spare check's reach and area, the utilization at placement of
        both B levels
-     - slice passes: 34 clusters, reach 136.5 um, 1.60% of cell area, 56.48% at placement; top open (miss): after four recoveries the window leaves room for 25 clusters, reach 255.1 um, 56.97% at placement (run record "Revision B", Area recovery)
+     - slice passes: 34 clusters, reach 136.5 um, 1.60% of cell area, 56.48% at placement; top open (miss): after four recoveries the window leaves room for 25 clusters, reach 255.1 um with 15.27% of its logic cells beyond 150 um, 56.97% at placement (run record "Revision B", Area recovery and Spare cells)
    * - 43
      - The floorplan and scan check rejects unscanned flops, so any spare
        flop fails it as a flop not swapped and off every chain.
