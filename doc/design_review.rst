@@ -444,8 +444,9 @@ commit, and other figures name their run in the run records.
        check-eco2-except``
      - passes: SIGNOFF PASS of ``vbf_top_eco2`` with placement and logic kept, 2 removed cells and 1 register under except, no start cell moved or resized
    * - 37
-     - Clamp edges above SHIFT 8 cannot be reached. The largest sum of 16
-       transmits is 16,769,024, and clamping at SHIFT 9 needs 16,776,960.
+     - Clamp edges above SHIFT 8 cannot be reached. The sums of 16
+       transmits lie between -16,777,216 and 16,769,024, and clamping at
+       SHIFT 9 needs a sum beyond -16,777,472 or 16,776,960.
      - minor
      - The rounding run checks the clamp edges at SHIFT 1 to 8 (compounds
        of 1, 1, 1, 1, 2, 3, 5 and 9 transmits) and full-scale values at

@@ -307,14 +307,18 @@ Clock           Period    Setup uncertainty      Notes
 =============== ========= ====================== ====================================
 ``core_clk``    10 ns     0.3 ns                 gated inside the block between
                                                  compounds
-``host_clk``    20 ns     0.6 ns                 asynchronous to ``core_clk``
+``host_clk``    20 ns     0.6 ns                 asynchronous to ``core_clk``,
+                                                 any rate up to 50 MHz
 both, shift     40 ns     as above               scan shift at 25 MHz
 =============== ========= ====================== ====================================
 
 Hold uncertainty is 50 ps on both clocks. The block crosses between the two
-clocks internally, so the chip needs no relation between them. The block also
-stops its own ``core_clk`` trees when it is idle, and the chip can leave both
-clocks running.
+clocks internally, so the chip needs no relation between them, and
+``host_clk`` may run at any rate up to 50 MHz. Only the last pass's time
+depends on that rate, and its limit of 32,832 cycles is stated for 50 MHz.
+The block stops its own ``core_clk`` trees when it is idle. The chip can
+leave both clocks running, and either clock can be stopped while the block
+is idle and no packet or word is in flight.
 
 ``core_rst_n`` and ``host_rst_n`` are active low. Both are asserted
 asynchronously and released through a two-flop synchronizer in the block, so
@@ -324,6 +328,11 @@ together, in any order. The Mothallah-VBF specification (Resets) says what
 each does. A release takes effect two edges of each domain's clock later, so
 both clocks must run for the block to leave reset. With ``test_mode`` high the
 synchronizers are bypassed and the reset pins act on the flops directly.
+
+A core reset alone ends a slab packet early with no mark on ``host_out``,
+while the host link carries on. The chip must tell the host of a core reset,
+and the host then takes the first ``host_out`` word after the port has
+fallen as a packet header.
 
 Test
 ----

@@ -119,9 +119,14 @@ Packet            Header                                Then
 ================= ===================================== ==================================
 read response     ``0xC0`` in bits 15 to 8, address     one word: the register value
 slab              ``0x50`` in bits 15 to 8, slab count  8,192 words: O of voxels 0 to
-                  (modulo 256, from 0 after a core      8,191 in order
-                  reset; a host reset keeps it, and a
-                  cut slab has used its number)
+                  (modulo 256), taken at edge           8,191 in order
+                  t_open + 4,096 of the last transmit
+                  and 0 after a core reset. A host
+                  reset keeps it. A slab has used its
+                  number once its header has entered
+                  the output FIFO, even if a reset
+                  cuts it before the header reaches
+                  ``host_out``.
 ================= ===================================== ==================================
 
 O is the output word of the specification (Arithmetic), rounded to nearest
@@ -143,11 +148,16 @@ Address      Name         Bits   Reset      Function
 ============ ============ ====== ========== ===========================================
 0x00         CONTROL      0      0          write 1 to bit 0 (ARM) to start a compound;
                                             reads 0
-0x01         STATUS       7:0    0          read only: bit 0 busy (a compound is in
-                                            progress), bit 1 ``seq_ready``, bit 2
-                                            acquiring, bit 3 pass running, bits 7:4
-                                            transmit number t (kept after the
-                                            compound ends, 0 after a reset)
+0x01         STATUS       7:0    0          read only: bit 0 busy (from the ARM until
+                                            ``seq_done``), bit 1 ``seq_ready``, bit 2
+                                            acquiring (from the accepted ``seq_start``
+                                            until the pass begins at t_open + 4,103),
+                                            bit 3 pass running (from then until
+                                            ``seq_ready`` rises or ``seq_done``
+                                            pulses), bits 7:4 transmit number t (steps
+                                            when ``seq_ready`` rises for the next
+                                            transmit, is kept after the compound ends
+                                            and is 0 after either reset)
 0x02         COMPOUND     3:0    0          compound length less one (L = 1 to 16)
 0x03         OUT_SHIFT    3:0    0          right shift of the output word
 0x04         WINDOW       9:0    1          window offset W in samples (0 acts as 1)
@@ -177,17 +187,22 @@ meet on one register or resource the outcome is as follows.
   packets are therefore seen in the order sent.
 - A write during a compound takes effect in the register at once and in the
   datapath at the next ARM.
-- An ARM during a compound is ignored. An ARM during a host or core reset is
-  not received.
+- An ARM during a compound is ignored. An ARM whose data word is decoded
+  before the edge that raises ``seq_done`` is ignored, and one decoded at or
+  after that edge starts the next compound. An ARM during a host or core
+  reset is not received.
 - Read responses leave in request order. The response queue holds 4. While it
   is full the decoder takes no further words, so the input FIFO fills and
   ``host_in_ready`` falls. Writes behind the waiting read wait too.
-- A read response and the slab packet never interleave. A response already
-  begun when the last pass starts is completed, then the slab header is sent.
-  Responses queued after that wait until the slab packet ends.
+- A read response and the slab packet never interleave. At edge
+  t_open + 4,096 of the last transmit (specification, Compound sequence) a
+  response already begun is completed, then the slab header is written into
+  the output FIFO, and every response not yet begun waits until the slab
+  packet ends.
 - The order of a read response against ``seq_ready`` and ``seq_done`` is free:
   STATUS shows the state at the cycle the read is decoded.
 - A write whose data word reached the core domain before a host reset may or
   may not take effect. The order is free, and a read settles it.
 - ``seq_done`` pulses when the last voxel word enters the output FIFO, so up to
-  32 words of the slab may still be on their way to the host.
+  33 words of the slab (32 in the output FIFO and the one on ``host_out``)
+  may still be on their way to the host.

@@ -148,9 +148,10 @@ Release 1.1 and the layouts before the functional ECO round half up, as
 O = clamp((A + r) >>> SHIFT, -32768, 32767) with r = 2^(SHIFT-1) for
 SHIFT > 0 and r = 0 otherwise. The two rules differ on ties only.
 
-The largest sum of a compound of 16 transmits is 16 x 64 x 2,047 x 8 =
-16,769,024 in magnitude, so the clamp can act only for SHIFT up to 8. At
-SHIFT 9 the word would need 32,767.5 x 512 = 16,776,960. The clamp edges at
+The sums of a compound of 16 transmits lie between -16 x 64 x 2,048 x 8 =
+-16,777,216 and 16 x 64 x 2,047 x 8 = 16,769,024, inside the SHIFT 9 edges
+of -32,768.5 x 512 = -16,777,472 and 32,767.5 x 512 = 16,776,960, so the
+clamp can act only for SHIFT up to 8. The clamp edges at
 SHIFT 1 to 8 are first reached by compounds of 1, 1, 1, 1, 2, 3, 5 and 9
 transmits.
 
@@ -183,8 +184,8 @@ The phase enters the gather index, so transmits whose strobe phase differs
 still line up to a quarter sample.
 
 The acquisition ends at the edge that samples the last strobe of the slowest
-slice. Acquisition and beamforming never overlap in a bank: the pass starts
-when all 1,025 samples of every slice are written.
+slice. Acquisition and beamforming never overlap in a bank: the first voxel
+of a pass is issued after all 1,025 samples of every slice are written.
 
 Bank layout. Bank b of a slice holds channels 4b to 4b+3 of that slice, 256
 words a channel. Word i of channel c (address c * 256 + i) holds samples 4i to
@@ -250,8 +251,9 @@ whose sums are added.
 2. The host writes ``CONTROL`` with ARM set. The block copies every datapath
    register into its shadow copy, opens the root clock gates and then raises
    ``seq_ready``, at most 32 core cycles after the ARM packet's data word was
-   transferred on ``host_in`` when no read ahead of it is waiting. An ARM while
-   a compound is in progress is ignored.
+   transferred on ``host_in`` when the decoder is not held by a full response
+   queue (interface, Ordering). An ARM while a compound is in progress is
+   ignored.
 3. The block accepts ``seq_start`` at an edge where ``seq_start`` is 1,
    ``seq_ready`` is 1 and no ``seq_start`` was accepted at the edge before.
    ``seq_source`` is sampled at the same edge. ``seq_ready`` is still high in
@@ -261,11 +263,15 @@ whose sums are added.
 5. The pass computes all 8,192 voxels in order, one each 4-cycle slot. For
    t < L-1 the accumulator is written. When the last voxel of a pass other
    than the last is written, ``seq_ready`` rises for the next transmit.
-6. The last pass sends a slab packet. Before its first voxel is issued the
-   block finishes a read response already begun, writes the slab header into
-   the output FIFO, and holds further responses until the slab packet ends.
-   The sequencer then issues a voxel only at a slot boundary at which the
-   output FIFO has room for it and every voxel in flight.
+6. The last pass sends a slab packet. At edge t_open + 4,096 of the last
+   transmit, up to 3 cycles before the acquisition ends, the block finishes
+   a response already begun, takes the slab number and writes the header
+   into the output FIFO, later only where that response or a full output
+   FIFO delays it. It holds every response not yet begun until the slab
+   packet ends. The first voxel is issued at t_open + 4,104, after every
+   slice's last write. The sequencer then issues a voxel only at a slot
+   boundary at which the output FIFO has room for it and every voxel in
+   flight.
 7. When the last voxel word is in the output FIFO, ``seq_done`` pulses for
    one cycle, the root clock gates close and the block is idle again.
 
@@ -273,7 +279,8 @@ Every issued voxel carries a valid bit down the pipeline beside the delayed
 issue counter, so a stalled slot writes and sends nothing.
 
 Throughput. A pass takes 8,192 slots of 4 cycles and the pipeline latency, and
-must end within 4 x 8,192 + 64 = 32,832 cycles of the end of acquisition. The
+must end within 4 x 8,192 + 64 = 32,832 cycles of the end of acquisition,
+with ``host_clk`` at 50 MHz. The
 pass that is not the last ends when ``seq_ready`` rises. The last pass ends
 when its last voxel word is transferred on ``host_out`` with
 ``host_out_ready`` held high. The testbench reports the longer of the two as
@@ -291,8 +298,8 @@ Clock           Period    Notes
 =============== ========= =================================================
 ``core_clk``    10 ns     four times the sample rate; setup uncertainty
                           0.3 ns
-``host_clk``    20 ns     asynchronous to ``core_clk``; setup uncertainty
-                          0.6 ns
+``host_clk``    20 ns     asynchronous to ``core_clk``, any rate up to
+                          50 MHz; setup uncertainty 0.6 ns
 both, shift     40 ns     scan shift at 25 MHz
 =============== ========= =================================================
 
