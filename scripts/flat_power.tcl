@@ -1,6 +1,11 @@
 # Power of the top with the slices linked in, for the activity of one window
 
+if {[llength $::env(CHECK_LIBS)] == 0} {
+  puts "ERROR no Liberty given"
+  exit 1
+}
 foreach lib $::env(CHECK_LIBS) {
+  puts "Liberty $lib"
   read_liberty $lib
 }
 read_verilog $::env(CHECK_SLICE_NETLIST)
@@ -16,6 +21,7 @@ if {$::env(CHECK_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
+puts "parasitics $::env(CHECK_TOP_SPEF), and $::env(CHECK_SLICE_SPEF) in each slice"
 read_spef $::env(CHECK_TOP_SPEF)
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   read_spef -path $slice $::env(CHECK_SLICE_SPEF)
