@@ -1,33 +1,33 @@
 {
   "top": "vbf_top",
   "files": [
-    "build/vbf_top_eco2/src/rtl/vbf_pkg.sv",
-    "build/vbf_top_eco2/src/rtl/common/vbf_clock_gate.sv",
-    "build/vbf_top_eco2/src/rtl/common/vbf_reset_sync.sv",
-    "build/vbf_top_eco2/src/rtl/common/vbf_sram.sv",
-    "build/vbf_top_eco2/src/rtl/common/vbf_sync.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_acquisition.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_channel_sum.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_isqrt.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_lane.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_lane_control.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_slice.sv",
-    "build/vbf_top_eco2/src/rtl/slice/vbf_write_staging.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_accumulator.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_async_fifo.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_host_link.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_output_arbiter.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_output_format.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_packet_decoder.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_packet_framer.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_register_file.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_response_queue.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_root_gates.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_sequencer.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_slice_adder.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_top.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_tx_delay.sv",
-    "build/vbf_top_eco2/src/rtl/top/vbf_tx_root.sv"
+    "build/revb/src/rtl/vbf_pkg.sv",
+    "build/revb/src/rtl/common/vbf_clock_gate.sv",
+    "build/revb/src/rtl/common/vbf_reset_sync.sv",
+    "build/revb/src/rtl/common/vbf_sram.sv",
+    "build/revb/src/rtl/common/vbf_sync.sv",
+    "build/revb/src/rtl/slice/vbf_acquisition.sv",
+    "build/revb/src/rtl/slice/vbf_channel_sum.sv",
+    "build/revb/src/rtl/slice/vbf_isqrt.sv",
+    "build/revb/src/rtl/slice/vbf_lane.sv",
+    "build/revb/src/rtl/slice/vbf_lane_control.sv",
+    "build/revb/src/rtl/slice/vbf_slice.sv",
+    "build/revb/src/rtl/slice/vbf_write_staging.sv",
+    "build/revb/src/rtl/top/vbf_accumulator.sv",
+    "build/revb/src/rtl/top/vbf_async_fifo.sv",
+    "build/revb/src/rtl/top/vbf_host_link.sv",
+    "build/revb/src/rtl/top/vbf_output_arbiter.sv",
+    "build/revb/src/rtl/top/vbf_output_format.sv",
+    "build/revb/src/rtl/top/vbf_packet_decoder.sv",
+    "build/revb/src/rtl/top/vbf_packet_framer.sv",
+    "build/revb/src/rtl/top/vbf_register_file.sv",
+    "build/revb/src/rtl/top/vbf_response_queue.sv",
+    "build/revb/src/rtl/top/vbf_root_gates.sv",
+    "build/revb/src/rtl/top/vbf_sequencer.sv",
+    "build/revb/src/rtl/top/vbf_slice_adder.sv",
+    "build/revb/src/rtl/top/vbf_top.sv",
+    "build/revb/src/rtl/top/vbf_tx_delay.sv",
+    "build/revb/src/rtl/top/vbf_tx_root.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,13 +57,13 @@
   "bench": {
     "top": "vbf_tb",
     "files": [
-      "build/vbf_top_eco2/src/tb/vbf_tb_pkg.sv",
-      "build/vbf_top_eco2/src/tb/vbf_tb.sv"
+      "build/revb/src/tb/vbf_tb_pkg.sv",
+      "build/revb/src/tb/vbf_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/vbf_top_eco2/src/tests/cases/workload_setup.hex",
-      "build/vbf_top_eco2/src/tests/cases/workload_expect.hex"
+      "build/revb/src/tests/cases/workload_setup.hex",
+      "build/revb/src/tests/cases/workload_expect.hex"
     ],
     "seconds": 60,
     "timescale": "1ns/1ps",
@@ -77,7 +77,8 @@
       "+test=phases",
       "+test=midwrite",
       "+test=stall",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=cutreset"
     ]
   },
   "spec": "doc/specification.rst",
@@ -90,7 +91,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vbf_top.sdc"
+      "constraints/vbf_top.sdc",
+      "constraints/vbf_top_b.sdc"
     ]
   },
   "goal": {

@@ -323,11 +323,17 @@ is idle and no packet or word is in flight.
 ``core_rst_n`` and ``host_rst_n`` are active low. Both are asserted
 asynchronously and released through a two-flop synchronizer in the block, so
 the chip needs no synchronizer of its own. Each must be held low for at least
-40 ns (two ``host_clk`` periods). Either reset can be asserted alone or both
-together, in any order. The Mothallah-VBF specification (Resets) says what
-each does. A release takes effect two edges of each domain's clock later, so
-both clocks must run for the block to leave reset. With ``test_mode`` high the
-synchronizers are bypassed and the reset pins act on the flops directly.
+three ``host_clk`` periods plus four ``core_clk`` periods (100 ns at 50 and
+100 MHz), and both clocks must run while either reset is low. Either reset
+can be asserted alone or both together, in any order. Each acts at once in
+its own domain. The other domain's ports follow at the second edge of their
+own clock: ``host_in_ready`` and ``host_out_valid`` after a core reset,
+``seq_ready`` and ``seq_done`` after a host reset. The Mothallah-VBF
+specification (Resets) says what each reset does and what becomes of a word
+that moves before its port falls. A release takes effect two edges of each
+domain's clock later. With ``test_mode`` high the synchronizers are bypassed
+and the reset pins act on the flops directly. Releases 1.0 to 1.3 need only
+40 ns of reset, and change those ports when the other domain's reset falls.
 
 A core reset alone ends a slab packet early with no mark on ``host_out``,
 while the host link carries on. The chip must tell the host of a core reset,

@@ -47,6 +47,16 @@ Transfers on ``host_in`` and ``host_out`` are valid/ready: a word moves at a
 it moves. The block raises ``host_out_valid`` without waiting for
 ``host_out_ready``, and the host may do the same on ``host_in``.
 
+Every port falls at once with its own domain's reset. After ``core_rst_n``
+falls alone, ``host_in_ready`` and ``host_out_valid`` fall at the second
+``host_clk`` edge (the third where the reset falls within a flop's setup
+time of the first). A word that moves at that edge or an earlier one has
+moved: an input word counts as a word of the packet that the reset cut and
+is dropped with it, and an output word reaches the host whole. After
+``host_rst_n`` falls alone, ``seq_ready`` and ``seq_done`` fall at the second
+``core_clk`` edge in the same way. The specification (Resets) gives each
+reset's minimum length and its effects.
+
 Timing budgets at the ports of ``vbf_top``, counted from the mean clock
 arrival at the registers:
 

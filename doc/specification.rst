@@ -335,9 +335,12 @@ Resets
 ------
 
 ``core_rst_n`` and ``host_rst_n`` are active low and asserted asynchronously.
-Each has a two-flop synchronizer (``vbf_reset_sync``) in its own domain, and
-each is also passed into the other domain through a synchronizer of that
-domain. ``test_mode`` bypasses the synchronizers.
+Each acts at once in its own domain and is released there through a two-flop
+synchronizer (``vbf_reset_sync``). Each is also passed into the other domain
+through a two-flop synchronizer of that domain, for its assertion as well as
+its release, so that when one domain's reset is asserted the other domain's
+ports change only at edges of their own clock. ``test_mode`` bypasses the
+synchronizers.
 
 At the top, the synchronized ``core_rst_n`` reaches the four slices on a
 branch of its own, apart from the buffer tree of the top's own reset pins: a
@@ -347,41 +350,69 @@ through every repair. As a leaf of the top's tree the farthest slice pin took
 6.065 ns of the 6.0 ns input budget; on the branch it takes well under the
 top's 5.6 ns share (Budgets).
 
-Each reset must be held low for at least 40 ns, two ``host_clk`` periods.
-Assertion acts at once in both domains. Release takes effect two edges of each
-domain's clock later, so ``host_in_ready`` rises at the third ``host_clk``
-edge after the later of the two resets ends (if the input FIFO has room).
+Each reset must be held low for at least three ``host_clk`` periods plus
+four ``core_clk`` periods (100 ns at 50 and 100 MHz), and both clocks must
+run while either reset is low. In that time the other domain's side of the
+link is cleared, within three periods of its clock, and each FIFO's read
+side is cleared no later than its write side and leaves reset only after its
+write side has been cleared, so no read side follows a pointer that returns
+to zero. Release takes effect two edges of each domain's clock later, so
+``host_in_ready`` rises at the third ``host_clk`` edge after the later of the
+two resets ends (if the input FIFO has room).
+
+Below, "the second edge" is the second edge of that clock after the reset
+falls, or the third where the reset falls within a flop's setup time of the
+first.
 
 ============================ =============================================================
 Event                        Effect
 ============================ =============================================================
-``core_rst_n`` low           Every core register returns to its reset value, and the
-                             register file to its defaults. A compound in progress is
-                             lost, and a slab packet being sent ends early. Both FIFOs
-                             are emptied on both sides. ``host_in_ready``,
-                             ``host_out_valid``, ``seq_ready`` and ``seq_done`` are low.
-                             The input packet framer (``host_clk``) keeps its state.
-``host_rst_n`` low           The host side of both FIFOs and the input packet framer are
-                             cleared. In the core domain the core side of both FIFOs,
-                             the packet decoder, the response queue and the output
-                             framer are cleared, and a compound in progress is aborted:
-                             the sequencer returns to idle and the root gates close. The
-                             register file keeps its values. ``host_in_ready`` and
-                             ``host_out_valid`` are low.
-both                         As a core reset, with the framer cleared too.
+``core_rst_n`` low           At once: every core register returns to its reset value,
+                             and the register file to its defaults; ``seq_ready`` and
+                             ``seq_done`` fall; a compound in progress is lost; the input
+                             FIFO's read side is cleared. At the second ``host_clk``
+                             edge the host side of both FIFOs is cleared, and
+                             ``host_in_ready`` and ``host_out_valid`` fall. A word that
+                             moves at that edge or an earlier one is a transfer: an input
+                             word enters the input FIFO, counts in the framer as a word of
+                             the packet that the reset cut, and is dropped with the FIFO;
+                             an output word reaches the host whole, and a slab packet
+                             being sent ends there. The output FIFO's write side is
+                             cleared two ``core_clk`` edges after its read side. The input
+                             packet framer (``host_clk``) keeps its state.
+``host_rst_n`` low           At once: the host side of both FIFOs and the input packet
+                             framer are cleared, and ``host_in_ready`` and
+                             ``host_out_valid`` fall; in the core domain the core side of
+                             both FIFOs, the packet decoder, the response queue and the
+                             output framer are cleared. At the second ``core_clk`` edge
+                             the sequencer, the transmit pipeline and the accumulator are
+                             cleared and ``seq_ready`` and ``seq_done`` fall: a compound
+                             in progress is aborted, the sequencer returns to idle and the
+                             root gates close. The register file keeps its values.
+both                         As a core reset, with the framer cleared too and every port
+                             falling at once.
 ============================ =============================================================
 
 No port accepts a transfer while the logic behind it is in reset:
-``host_in_ready`` is low while either domain is in reset, ``host_out_valid``
-is low likewise, and ``seq_ready`` is low while the core domain is in reset
-or a host reset is being passed into it.
+``host_in_ready`` and ``host_out_valid`` are low from the edges above until
+the release, since the host side of the link is then in reset, and
+``seq_ready`` is low while the sequencer is in reset.
 
 Packets cut by a reset. A write takes effect only when its data word has been
 decoded, so a packet cut by a reset writes nothing. The framer in the
-``host_clk`` domain marks the first word of every packet, and is cleared only
-by ``host_rst_n``. After a core reset the decoder discards words until it sees
-a marked first word, so the rest of a packet cut by that reset is dropped and
-the next packet is decoded from its header.
+``host_clk`` domain marks the first word of every packet, counts every word
+that moves on ``host_in``, and is cleared only by ``host_rst_n``. After a core
+reset the decoder discards words until it sees a marked first word, so the
+rest of a packet cut by that reset, and any word of it that moved before the
+host side was cleared, is dropped, and the next packet is decoded from its
+header.
+
+Releases 1.0 to 1.3 clear both sides of the link at once on either reset,
+so in them ``host_in_ready``, ``host_out_valid`` and ``host_out_data`` change
+when ``core_rst_n`` falls, and ``seq_ready`` and ``seq_done`` when
+``host_rst_n`` falls, between the edges of their own clock. A host whose
+capture of ``host_in_ready`` takes longer than the time from that fall to its
+next edge then counts a word that the block did not take.
 
 Test
 ----
@@ -717,8 +748,8 @@ each at 1.2 V.
 
 Throughput. A pass issues 8,192 voxels, one every 4 cycles, which takes
 4 x 8,192 = 32,768 cycles. The limit of 32,768 + 64 = 32,832 leaves 64 cycles
-for the rest: from the end of acquisition to the first issue (the last pass
-writes its slab header in that time), 22 cycles from the last issue to the
+for the rest: from the end of acquisition to the first issue, 22 cycles
+from the last issue to the
 slice adder register, and on the last pass the accumulator, the output word,
 the output FIFO with its crossing to ``host_clk`` and the transfer on
 ``host_out``. The readout does not hold the pass up. ``host_out`` moves a

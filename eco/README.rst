@@ -132,3 +132,92 @@ must equal what the script writes. The model takes the rule as an option as
 well::
 
    python3 model/vbf_model.py --rounding half_even expect tests/cases/workload_setup.hex build/model/workload_expect.hex
+
+Revision B patches
+==================
+
+Revision B mends how each domain's reset reaches the other domain's ports.
+In the released link both raw resets cleared both FIFOs on both sides at
+once, so ``host_in_ready``, ``host_out_valid`` and ``host_out_data`` changed
+when ``core_rst_n`` fell, and ``seq_ready`` and ``seq_done`` when
+``host_rst_n`` fell, between the edges of their own clock. A host that
+captured ``host_in_ready`` through its budgeted path could count a word that
+the block had not taken, and the framer and the host then disagreed on where
+the next packet began. The specification (Resets) gives the new rule.
+
+=============================== ==================================================
+File                            Contents
+=============================== ==================================================
+``reset_rtl.patch``             ``rtl/top/vbf_host_link.sv`` (see RTL below)
+``reset_bench.patch``           ``tb/vbf_tb.sv``: the new reset rule, the port-edge
+                                monitor and the ``cutreset`` run
+=============================== ==================================================
+
+``make b-source`` copies the functional ECO's patched sources to
+``build/revb/src`` and applies these two patches there, in the order of the
+table, each with ``patch -p1 -N -F 0``. ``designs/vbf_slice_b.json`` and
+``designs/vbf_top_b.json`` name that copy, and the revision's top is
+synthesized from it with its own constraints (``constraints/vbf_top_b.sdc``
+appended to the top's).
+
+RTL
+---
+
+Each domain's own reset still acts at once. The other domain's reset now
+reaches that domain's ports through a two-flop synchronizer of its clock,
+for its assertion as well as its release:
+
+======================== ============================ =============================================
+Reset                    Clears                       Asserted
+======================== ============================ =============================================
+``host_link_rst_n``      input FIFO write side,       at once on ``host_rst_n``, at the second
+                         output FIFO read side        ``host_clk`` edge on ``core_rst_n``
+``core_side_rst_n``      input FIFO read side,        at once on either reset
+                         decoder, register file's
+                         link state, response queue,
+                         output arbiter
+``core_link_rst_n``      sequencer, transmit          at once on ``core_rst_n``, at the second
+                         pipeline, accumulator        ``core_clk`` edge on ``host_rst_n``
+``out_write_rst_n``      output FIFO write side       at once on ``host_rst_n``, two ``core_clk``
+                                                      edges after ``host_link_rst_n`` on
+                                                      ``core_rst_n``
+======================== ============================ =============================================
+
+Each FIFO's read side is cleared no later than its write side, so no read
+side follows a pointer that returns to zero. A read side leaves reset after
+its write side has been cleared as long as the reset lasts the
+specification's minimum (three ``host_clk`` periods plus four ``core_clk``
+periods): the slowest case, the output FIFO on a core reset, needs two
+``host_clk`` and three ``core_clk`` periods. The framer stays on
+``host_rst_n`` alone and counts every word that moves, so words taken
+before the host side is cleared count in the packet that the reset cut.
+The new crossing, ``host_link_stage2`` into ``out_write_stage1``, has the
+FIFO pointers' bound in ``constraints/vbf_top_b.sdc``.
+
+Bench
+-----
+
+The bench checks each port's fall at the edge the specification gives, and
+treats a word that moves before it as moved. A monitor in every run
+reports a host port that changes away from a ``host_clk`` rising edge, or
+``seq_ready`` or ``seq_done`` away from a ``core_clk`` one, unless its own
+domain's reset is low. Every reset is at least the new minimum.
+
+The ``cutreset`` run samples ``host_in_ready``, ``host_out_valid`` and
+``host_out_data`` through a 4 ns capture path, as a host would within its
+10 ns output budget, and ``seq_ready`` and ``seq_done`` through 3 ns. Its
+first case is a write of X0 (``0x800C``) whose header moves at a
+``host_clk`` edge H1 with ``core_rst_n`` alone falling 2 ns before H1; the
+host then sends the data word, a read of STATUS and a read of X0. The cut
+write must write nothing, the reads must be answered in order with X0 at
+its reset value, and no compound may be armed. Sixty variants change the
+data word (``0x8000``, ``0x4064``, ``0x8001``), the reset's place from 3 ns
+after H1 to 7 ns before it, and whether the data word moves before the
+host side is cleared, and each is followed by a write of Z0 that must read
+back. Further cases put ``host_rst_n`` alone 1 to 7 ns before the core edge
+at which a ``seq_start`` is offered or a ``seq_done`` pulse ends.
+
+On release 1.2's RTL the run fails at once (``make
+check-b-bench-release12``): ``host_in_ready`` changes 18 ns after a
+``host_clk`` edge, the host counts a word that the block did not take, and
+the data word is decoded as a write to CONTROL, which arms a compound.

@@ -6,8 +6,8 @@
 # placement, spares counted, and the spare check and the placement checks
 # of both levels come on top. Results go to build/checks_b.
 B_AS_ECO = CHECKS=$(CHECKS_B) ECO_TOP=vbf_top_b ECO_SLICE_NAME=vbf_slice_b ECO_LAYOUT_vbf_slice=$(SLICE_B) ECO_LAYOUT_vbf_top=$(TOP_B) \
-	CHECKS_ECO=$(CHECKS_B) SLICE_ECO_ABSTRACT=$(TOP_B)/abstract ECO_HOLD_LIMIT=$(HOLD_LIMIT) \
-	'ECO_EXTRA_SETTINGS=SLICE=$(SLICE_B) TOP=$(TOP_B)'
+	CHECKS_ECO=$(CHECKS_B) SLICE_ECO_ABSTRACT=$(TOP_B)/abstract ECO_HOLD_LIMIT=$(HOLD_LIMIT) TOP_SDC=$(B_SDC) \
+	'ECO_EXTRA_SETTINGS=SLICE=$(SLICE_B) TOP=$(TOP_B) TOP_SDC=$(B_SDC)'
 B_CHECKS_RUN = $(MAKE) --no-print-directory $(B_AS_ECO)
 B_ECO_RULES := check-scan-eco check-reset-eco check-latency-eco check-channels-eco check-power-eco \
 	check-ir-sources-eco check-ir-sum-eco check-clock-slew-eco check-antenna-strict-eco check-banned-cells \
@@ -17,7 +17,7 @@ B_ECO_RULES := check-scan-eco check-reset-eco check-latency-eco check-channels-e
 checks-b: $(B_ECO_RULES:%=b-%) check-utilization-b check-placement-b check-spares-b
 checks-b-bad: check-spares-b-bad
 
-$(B_ECO_RULES:%=b-%): b-%:
+$(B_ECO_RULES:%=b-%): b-%: $(B_SDC) $(B_SRC)/.applied
 	$(B_CHECKS_RUN) $*
 
 # utilization at placement, spares counted

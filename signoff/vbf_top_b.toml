@@ -56,17 +56,17 @@ reason = "revision B is implemented again from synthesis with spare cells, so on
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vbf_top.sdc"]
+sdc = ["constraints/vbf_top.sdc", "constraints/vbf_top_b.sdc"]
 vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "idle"
-sdc = ["constraints/vbf_top.sdc"]
+sdc = ["constraints/vbf_top.sdc", "constraints/vbf_top_b.sdc"]
 vars = { SIGNOFF_MODE = "idle" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vbf_top.sdc"]
+sdc = ["constraints/vbf_top.sdc", "constraints/vbf_top_b.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # scan ports, and every port in shift mode, where the functional budgets keep
@@ -125,6 +125,11 @@ from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_o
 reason = "FIFO pointers in Gray code, one step per edge of their own clock, each into a two-flop vbf_sync of the other domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_link.host_link_stage2"]
+reason = "the host side's link reset, cleared at a host_clk edge on a core reset, into a two-flop synchronizer on core_clk that clears the output FIFO's write side after its read side"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_link.u_in_fifo.storage", "u_link.u_out_fifo.storage"]
 reason = "FIFO words, written before the write pointer that announces them and read only once that pointer has come through the read side's synchroniser"
@@ -133,7 +138,7 @@ reason = "FIFO words, written before the write pointer that announces them and r
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func", "idle"]
-reason = "asynchronous resets, asserted at once and released through a vbf_reset_sync in each domain, the other domain's reset passed the same way"
+reason = "asynchronous resets, each asserted at once and released through a vbf_reset_sync in its own domain, and passed into the other domain through a two-flop synchronizer for assertion and release"
 
 [[crossing]]
 scheme = "other"

@@ -14,6 +14,9 @@ HANDOFF_THREADS := 2
 HANDOFF_LATENCY_SLEW := 0.1
 HANDOFF_SDC_vbf_slice := $(SLICE_SDC)
 HANDOFF_SDC_vbf_top := $(TOP_SDC)
+# a version's own constraints, where it has them
+HANDOFF_SDC_b_vbf_top := $(B_SDC)
+handoff_sdc_source = $(or $(HANDOFF_SDC_$(1)_$(2)),$(HANDOFF_SDC_$(2)))
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 HANDOFF_SUPPLY_vbf_slice := TopMetal1
 HANDOFF_SUPPLY_vbf_top := TopMetal2
@@ -140,7 +143,7 @@ HANDOFF_HOLD_CORNER := fast_1p32V_m40C
 # $(call handoff_sdc,VERSION,LEVEL)
 define handoff_sdc
 $(1)_$(2)_SDC_INPUTS := $($(1)_$(2)_LAYOUT)/final.def $(call handoff_lefs,$(1),$(2)) $(call handoff_all_libs,$(1),$(2)) \
-	$(HANDOFF_SDC_$(2)) $(HANDOFF_SDC_HELPER)
+	$(call handoff_sdc_source,$(1),$(2)) $(HANDOFF_SDC_HELPER)
 
 $($(1)_$(2)_STAMPS)/sdc: $($(1)_$(2)_SPEF) FORCE
 	@$$(call handoff_need,$$($(1)_$(2)_SDC_INPUTS))
@@ -153,7 +156,7 @@ endef
 
 # $(call handoff_sdc_corner,VERSION,LEVEL,MODE,CORNER)
 define handoff_sdc_corner
-	env SDC_MODE=$(3) SDC_CORNER=$(4) SDC_SOURCE=$(HANDOFF_SDC_$(2)) SDC_DEF=$($(1)_$(2)_LAYOUT)/final.def \
+	env SDC_MODE=$(3) SDC_CORNER=$(4) SDC_SOURCE=$(call handoff_sdc_source,$(1),$(2)) SDC_DEF=$($(1)_$(2)_LAYOUT)/final.def \
 	  SDC_LEFS='$(call handoff_lefs,$(1),$(2))' SDC_LIBS='$(call handoff_libs,$(1),$(2),$(4))' \
 	  SDC_SPEF=$($(1)_$(2)_OUT)/$(2)_$(4).spef SDC_OUT=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(4).sdc \
 	  openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl > $($(1)_$(2)_LOGS)/sdc_$(3)_$(4).log 2>&1 \
@@ -168,7 +171,7 @@ $(call handoff_sdc_corner,$(1),$(2),$(3),$(HANDOFF_SETUP_CORNER))
 $(call handoff_sdc_corner,$(1),$(2),$(3),$(HANDOFF_HOLD_CORNER))
 	$(HANDOFF_RUN) merge-sdc --max $(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(HANDOFF_SETUP_CORNER).sdc \
 	  --min $(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(HANDOFF_HOLD_CORNER).sdc \
-	  --header '# $(2), mode $(3): $(HANDOFF_SDC_$(2)) resolved on the routed layout with its sign-off SPEF.' \
+	  --header '# $(2), mode $(3): $(call handoff_sdc_source,$(1),$(2)) resolved on the routed layout with its sign-off SPEF.' \
 	  --header '# Setup budgets (-max) count from the register that sign-off takes at $(HANDOFF_SETUP_CORNER),' \
 	  --header '# hold budgets (-min) from the one at $(HANDOFF_HOLD_CORNER). The reason for each exception is in the source.' \
 	  --out $($(1)_$(2)_OUT)/$(2)_$(3).sdc
@@ -240,7 +243,7 @@ endef
 # $(call handoff_top_views,VERSION)
 define handoff_top_views
 $(1)_TOP_VIEW_INPUTS := $($(1)_vbf_top_LAYOUT)/final.def $(call handoff_lefs,$(1),vbf_top) \
-	$(HANDOFF_SDC_vbf_top) $(HANDOFF_SDC_HELPER) $(call handoff_all_libs,$(1),vbf_top)
+	$(call handoff_sdc_source,$(1),vbf_top) $(HANDOFF_SDC_HELPER) $(call handoff_all_libs,$(1),vbf_top)
 
 $($(1)_vbf_top_STAMPS)/views: $($(1)_vbf_top_SPEF) FORCE
 	@$$(call handoff_need,$$($(1)_TOP_VIEW_INPUTS))
@@ -253,7 +256,7 @@ endef
 # $(call handoff_top_view,VERSION,CORNER)
 define handoff_top_view
 	env NUM_CORES=$(HANDOFF_THREADS) VIEW_DESIGN=vbf_top VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_WORK)/$(1)/vbf_top \
-	  VIEW_DEF=$($(1)_vbf_top_LAYOUT)/final.def VIEW_LEFS='$(call handoff_lefs,$(1),vbf_top)' VIEW_SDC=$(HANDOFF_SDC_vbf_top) \
+	  VIEW_DEF=$($(1)_vbf_top_LAYOUT)/final.def VIEW_LEFS='$(call handoff_lefs,$(1),vbf_top)' VIEW_SDC=$(call handoff_sdc_source,$(1),vbf_top) \
 	  VIEW_LIBS='$(call handoff_libs,$(1),vbf_top,$(2))' VIEW_SPEF=$($(1)_vbf_top_OUT)/vbf_top_$(2).spef \
 	  $(if $(filter slow%,$(2)),VIEW_LEF=$($(1)_vbf_top_OUT)/vbf_top.lef VIEW_LEF_OPTIONS='$(ABSTRACT_LEF_OPTIONS)') \
 	  $(PNR_RUN) flow/handoff/abstract.tcl > $($(1)_vbf_top_LOGS)/views_$(2).log 2>&1 \
@@ -301,7 +304,7 @@ handoff_sources = \
 	$(if $(filter vbf_slice,$(2)),$(call handoff_slice_sources,$(1)),$(call handoff_top_sources,$(1))) \
 	$(foreach corner,$(HANDOFF_CORNERS),echo "$(1)/$(2)/$(2)_$(corner).spef $($(1)_$(2)_SIGNOFF)/parasitics/$(corner).spef \
 	  of a sign-off run with verdict $$($(HANDOFF_RUN) verdict --report $($(1)_$(2)_SIGNOFF)/report.json)";) \
-	$(foreach mode,$(HANDOFF_MODES),echo "$(1)/$(2)/$(2)_$(mode).sdc $(HANDOFF_SDC_$(2)) resolved in mode $(mode)";)
+	$(foreach mode,$(HANDOFF_MODES),echo "$(1)/$(2)/$(2)_$(mode).sdc $(call handoff_sdc_source,$(1),$(2)) resolved in mode $(mode)";)
 handoff_slice_sources = echo "$(1)/vbf_slice/vbf_slice.lef $(HANDOFF_$(1)_SLICE_VIEWS)/vbf_slice.lef"; \
 	$(foreach corner,$(HANDOFF_CORNERS),echo "$(1)/vbf_slice/vbf_slice_$(corner).lib $(call handoff_slice_lib,$(1),$(corner))";)
 handoff_top_sources = echo "$(1)/vbf_top/vbf_top.lef written from $($(1)_vbf_top_LAYOUT)/final.def"; \
