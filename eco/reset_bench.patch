@@ -1,18 +1,22 @@
 --- a/tb/vbf_tb.sv
 +++ b/tb/vbf_tb.sv
-@@ -15,6 +15,11 @@
+@@ -15,6 +15,15 @@
    localparam int SLAB_REPORT_LIMIT = 8;
    localparam int ARM_READY_CYCLES = 32;
    localparam int REGION_TERMS_MIN = 1000;
 +  // Pins are read EDGE_LEAD before an edge for what the block's flops take.
 +  // The host and the pulser capture the outputs through longer paths.
 +  localparam real EDGE_LEAD = 0.05;
++  // An output counts as changed at an edge up to OUTPUT_SETTLE after it,
++  // since netlist runs give every flop's Q 0.1 ns. Resets that the bench
++  // places stay at least 0.2 ns from an edge.
++  localparam real OUTPUT_SETTLE = 0.2;
 +  localparam real PULSER_CAPTURE = 3.0;
 +  localparam real HOST_CAPTURE = 4.0;
  
    typedef enum int {PACKET_NONE, PACKET_READ, PACKET_WRITE} packet_kind_t;
    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH, READY_REACTIVE} ready_mode_t;
-@@ -47,6 +52,11 @@
+@@ -47,6 +56,11 @@
    } unconfirmed_write_t;
  
    typedef struct {
@@ -24,7 +28,7 @@
      int source;
      bit explicit_phase;
      int phase[SLICES];
-@@ -139,6 +149,8 @@
+@@ -139,6 +153,8 @@
    longint core_cycle;
    real core_edge_time;
    real host_edge_time;
@@ -33,7 +37,7 @@
  
    task automatic finish_run();
      if (error_count == 0) begin
-@@ -169,19 +181,29 @@
+@@ -169,19 +185,29 @@
    // ---------------------------------------------------------------------------
    // clocks
  
@@ -65,7 +69,7 @@
    end
  
    initial begin
-@@ -252,6 +274,37 @@
+@@ -252,6 +278,37 @@
    int reset_epoch;
    int host_edges_since_release;
    bit release_watch;
@@ -103,7 +107,7 @@
    longint acquisition_end;
    real acquiring_from;
    real acquiring_until;
-@@ -349,6 +402,12 @@
+@@ -349,6 +406,12 @@
    int in_epoch;
    int in_stall_cycles;
    int in_words_sent;
@@ -116,7 +120,7 @@
  
    ready_mode_t ready_mode;
    int ready_percent;
-@@ -560,6 +619,7 @@
+@@ -560,6 +623,7 @@
    endtask
  
    task automatic word_received(bit [15:0] word);
@@ -124,7 +128,7 @@
      case (rx_state)
        RX_HEADER: begin
          if (word[15:8] == HEADER_RESPONSE[15:8]) begin
-@@ -608,17 +668,50 @@
+@@ -608,17 +672,50 @@
      endcase
    endfunction
  
@@ -177,7 +181,7 @@
          in_words_sent++;
          current_word++;
          if (current_word == current_packet.length) begin
-@@ -628,7 +721,20 @@
+@@ -628,7 +725,20 @@
          if (gap_percent > 0 && chance(gap_percent)) gap_left = random_range(1, 6);
        end
        if (in_presented && !in_ready_seen) in_stall_cycles++;
@@ -199,7 +203,7 @@
  
        #(HOST_SKEW);
  
-@@ -636,11 +742,15 @@
+@@ -636,11 +746,15 @@
        if (checks_enabled) begin
          if ($isunknown({host_in_ready, host_out_valid})) report_error("host_in_ready or host_out_valid unknown");
          if (host_out_valid === 1'b1 && $isunknown(host_out_data)) report_error("host_out_data unknown while valid");
@@ -217,7 +221,7 @@
          if (release_watch) begin
            if (host_edges_since_release <= 2 && host_in_ready !== 1'b0) begin
              report_error($sformatf("host_in_ready high %0d host_clk edges after the reset ended",
-@@ -652,7 +762,7 @@
+@@ -652,7 +766,7 @@
              release_watch = 1'b0;
            end
          end
@@ -226,7 +230,7 @@
            if (host_out_valid !== 1'b1 || host_out_data !== out_data_seen) begin
              report_error("host_out word changed or withdrew before it was taken");
            end
-@@ -680,14 +790,17 @@
+@@ -680,14 +794,17 @@
          end
        end
        in_presented = host_in_valid;
@@ -248,7 +252,7 @@
      end
    end
  
-@@ -712,6 +825,61 @@
+@@ -712,6 +829,61 @@
    // ---------------------------------------------------------------------------
    // core-side monitor
  
@@ -310,7 +314,7 @@
    initial begin
      forever begin
        core_step();
-@@ -721,10 +889,13 @@
+@@ -721,10 +893,13 @@
        end
        if (checks_enabled) begin
          if ($isunknown({seq_ready, seq_done})) report_error("seq_ready or seq_done unknown");
@@ -327,7 +331,7 @@
          if ((seq_ready === 1'b1) != seq_ready_value) begin
            seq_ready_value = (seq_ready === 1'b1);
            seq_ready_change_time = $realtime;
-@@ -751,17 +922,89 @@
+@@ -751,17 +926,89 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -341,7 +345,7 @@
 +    valid_before = host_out_valid;
 +    forever begin
 +      @(host_in_ready or host_out_valid or host_out_data);
-+      if (host_rst_n === 1'b1 && $realtime != host_rise_time) begin
++      if (host_rst_n === 1'b1 && $realtime - host_rise_time >= OUTPUT_SETTLE) begin
 +        report_error($sformatf("%0s changed %0.3f ns after a host_clk edge, outside a host reset",
 +                               (host_in_ready !== ready_before) ? "host_in_ready" :
 +                               (host_out_valid !== valid_before) ? "host_out_valid" : "host_out_data",
@@ -357,7 +361,7 @@
 +    ready_before = seq_ready;
 +    forever begin
 +      @(seq_ready or seq_done);
-+      if (core_rst_n === 1'b1 && $realtime != core_rise_time) begin
++      if (core_rst_n === 1'b1 && $realtime - core_rise_time >= OUTPUT_SETTLE) begin
 +        report_error($sformatf("%0s changed %0.3f ns after a core_clk edge, outside a core reset",
 +                               (seq_ready !== ready_before) ? "seq_ready" : "seq_done", $realtime - core_rise_time));
 +      end
@@ -421,7 +425,7 @@
      end else begin
        foreach (unconfirmed[i]) begin
          bit [7:0] a;
-@@ -772,22 +1015,20 @@
+@@ -772,22 +1019,20 @@
          end
        end
        unconfirmed.delete();
@@ -455,7 +459,7 @@
    endfunction
  
    task automatic apply_reset(bit core, bit host, real width);
-@@ -795,20 +1036,24 @@
+@@ -795,20 +1040,24 @@
      string where;
      kind = core ? (host ? "core and host" : "core") : "host";
      where = (rx_state == RX_SLAB) ? $sformatf(", %0d voxel words into a slab", rx_voxel) : "";
@@ -483,7 +487,7 @@
      host_edges_since_release = 0;
      release_watch = 1'b1;
    endtask
-@@ -820,7 +1065,7 @@
+@@ -820,7 +1069,7 @@
      distance = instant - core_period / 2.0;
      distance = distance - core_period * $floor(distance / core_period + 0.5);
      if (distance > -0.2 && distance < 0.2) instant = instant + 0.45;
@@ -492,7 +496,7 @@
      distance = distance - HOST_PERIOD * $floor(distance / HOST_PERIOD + 0.5);
      if (distance > -0.2 && distance < 0.2) instant = instant + 0.45;
      return instant;
-@@ -1173,7 +1418,7 @@
+@@ -1173,7 +1422,7 @@
    task automatic start_block();
      core_rst_n = 1'b0;
      host_rst_n = 1'b0;
@@ -501,7 +505,7 @@
      checks_enabled = 1'b1;
      core_rst_n = 1'b1;
      host_rst_n = 1'b1;
-@@ -1522,8 +1767,10 @@
+@@ -1522,8 +1771,10 @@
      int kinds[6];
      real widths[6];
      int stages[6];
@@ -513,7 +517,7 @@
      stages = '{0, 3, 2, 1, 0, 4};
      start_block();
  
-@@ -1577,8 +1824,11 @@
+@@ -1577,8 +1828,11 @@
      read_register(ADDR_Y0);
      wait (current_active && current_packet.address == ADDR_X0 && current_packet.kind == PACKET_WRITE &&
            current_word == 1);
@@ -526,7 +530,7 @@
      wait_host_quiet();
      if (registers[ADDR_X0] != 16'h0000 || registers[ADDR_Z0] != 16'h0777) bench_fault("cut write case lost its way");
  
-@@ -1612,7 +1862,7 @@
+@@ -1612,7 +1866,7 @@
            end
          end
          #(HOST_SKEW + 1.5 + 1.9 * point);
@@ -535,7 +539,7 @@
          ready_mode = READY_HIGH;
          read_register(ADDR_X0);
          read_register(ADDR_DX);
-@@ -1635,7 +1885,7 @@
+@@ -1635,7 +1889,7 @@
        write_register(ADDR_X0, 16'(random_word()));
        read_register(ADDR_X0);
        wait (current_active && current_packet.address == ADDR_X0 && current_packet.kind == PACKET_WRITE);
@@ -544,7 +548,7 @@
        read_register(ADDR_X0);
        read_register(ADDR_Z0);
        wait_host_quiet();
-@@ -1651,7 +1901,7 @@
+@@ -1651,7 +1905,7 @@
        read_register(ADDR_DZ);
        read_register(ADDR_STATUS);
        wait (current_active && current_packet.kind == PACKET_READ && current_packet.address == ADDR_DZ);
@@ -553,7 +557,7 @@
        read_register(ADDR_DZ);
        wait_host_quiet();
      end
-@@ -1666,6 +1916,8 @@
+@@ -1666,6 +1920,8 @@
        compound_checked(plans);
      end
      check_after_reset();
@@ -562,7 +566,7 @@
    endtask
  
    task automatic run_phases();
-@@ -1706,7 +1958,7 @@
+@@ -1706,7 +1962,7 @@
          run_compound(plans, aborted);
          begin
            wait (compound_active && starts_in_compound == 1 && core_cycle > window_open + 400 + 131 * c);
@@ -571,7 +575,7 @@
          end
        join
        if (!aborted) report_error($sformatf("acquisition of restart case %0d was not cut by the host reset", c));
-@@ -1827,6 +2079,315 @@
+@@ -1827,6 +2083,315 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -887,7 +891,7 @@
    // rounding
  
    // Transmits of the compound at each OUT_SHIFT. From 1 to 8 they are the
-@@ -2055,6 +2616,10 @@
+@@ -2055,6 +2620,10 @@
      in_epoch = 0;
      in_stall_cycles = 0;
      in_words_sent = 0;
@@ -898,7 +902,7 @@
      ready_mode = READY_HIGH;
      ready_percent = 100;
      stretch_left = 0;
-@@ -2096,6 +2661,22 @@
+@@ -2096,6 +2665,22 @@
      reset_epoch = 0;
      host_edges_since_release = 0;
      release_watch = 1'b0;
@@ -921,7 +925,7 @@
      acquisition_end = 0;
      acquiring_from = 0.0;
      acquiring_until = 0.0;
-@@ -2125,6 +2706,7 @@
+@@ -2125,6 +2710,7 @@
        "midwrite": watchdog_cycles = 250000;
        "stall": watchdog_cycles = 500000;
        "rounding": watchdog_cycles = 1900000;
@@ -929,7 +933,7 @@
        default: bench_fault($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2138,6 +2720,7 @@
+@@ -2138,6 +2724,7 @@
        "phases": run_phases();
        "midwrite": run_midwrite();
        "rounding": run_rounding();

@@ -1,13 +1,15 @@
 `timescale 1ns/1ps
 
-// Control outputs of vbf_top must be known from a few cycles after both resets
+// Control outputs of vbf_top must be known from a few cycles after both resets,
+// and low while the logic behind them is in reset
 module reset_check_tb;
   import vbf_pkg::*;
 
   localparam real CORE_HALF = 5.0;
   localparam real HOST_HALF = 10.0;
   localparam real HOST_PHASE = 3.137;
-  localparam real RESET_LENGTH = 40.0;
+  // the shortest reset: three host_clk periods plus four core_clk periods
+  localparam real RESET_LENGTH = 100.0;
   // Outputs are judged from three host_clk periods after both resets are
   // asserted, which gives the reset paths through the synchronizers time to
   // reach the output registers.
@@ -63,16 +65,35 @@ module reset_check_tb;
 
   // output watch
   bit watching = 1'b0;
-  bit in_reset = 1'b0;
+  bit core_in_reset = 1'b0;
+  bit host_in_reset = 1'b0;
+  int host_edges_in_core_reset = 0;
+  int core_edges_in_host_reset = 0;
   int unknown_samples = 0;
   int active_in_reset = 0;
   int samples = 0;
   int responses = 0;
   int ready_seen = 0;
 
+  // A reset clears its own domain's ports at once and the other domain's at
+  // the second edge of their own clock.
+  always @(posedge host_clk) begin
+    host_edges_in_core_reset = (core_rst_n === 1'b0) ? host_edges_in_core_reset + 1 : 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges_in_host_reset = (host_rst_n === 1'b0) ? core_edges_in_host_reset + 1 : 0;
+  end
+
   task automatic judge(string edge_name);
     logic [3:0] control;
+    logic [3:0] cleared;
+    bit host_cleared;
+    bit core_cleared;
     control = {host_in_ready, host_out_valid, seq_ready, seq_done};
+    host_cleared = host_in_reset || (core_in_reset && host_edges_in_core_reset >= 2);
+    core_cleared = core_in_reset || (host_in_reset && core_edges_in_host_reset >= 2);
+    cleared = {host_cleared, host_cleared, core_cleared, core_cleared};
     samples++;
     if ($isunknown(control) || (host_out_valid === 1'b1 && $isunknown(host_out_data))) begin
       unknown_samples++;
@@ -80,7 +101,7 @@ module reset_check_tb;
         $display("ERROR %0.3f ns at %s: host_in_ready %b host_out_valid %b seq_ready %b seq_done %b host_out_data %h",
                  $realtime, edge_name, host_in_ready, host_out_valid, seq_ready, seq_done, host_out_data);
       end
-    end else if (in_reset && control != 4'b0000) begin
+    end else if ((control & cleared) != 4'b0000) begin
       active_in_reset++;
       if (active_in_reset <= 10) begin
         $display("ERROR %0.3f ns at %s: control outputs %b during reset", $realtime, edge_name, control);
@@ -126,11 +147,13 @@ module reset_check_tb;
     if (core) core_rst_n = 1'b0;
     if (host) host_rst_n = 1'b0;
     #1.0;
-    in_reset = 1'b1;
+    core_in_reset = core;
+    host_in_reset = host;
     #(length - 1.0);
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
-    in_reset = 1'b0;
+    core_in_reset = 1'b0;
+    host_in_reset = 1'b0;
   endtask
 
   // sequence
