@@ -7,5 +7,5 @@
 if {![info exists crossing_bound]} {
   error "vbf_top_b.sdc: read vbf_top.sdc first"
 }
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks host_clk] -to [get_pins u_link.out_write_stage1/D]
-set_false_path -hold -from [get_clocks host_clk] -to [get_pins u_link.out_write_stage1/D]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks host_clk] -to [get_pins u_link.out_write_stage1*/D]
+set_false_path -hold -from [get_clocks host_clk] -to [get_pins u_link.out_write_stage1*/D]

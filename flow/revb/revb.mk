@@ -22,7 +22,7 @@ B_SPARES ?= 1
 B_SYNTH_OPTIONS ?= $(SYNTH_HIGH_EFFORT)
 B_TIE_FANOUT ?= 8
 # the top's clusters that fit the utilization window (see the run record)
-B_TOP_SPARE_CLUSTERS ?= 25
+B_TOP_SPARE_CLUSTERS ?= 20
 B_SETTINGS = B_INSIDE=1 SLICE=$(SLICE_B) TOP=$(TOP_B) PLATFORM_DIR=$(KIT_ECO) \
 	CELL_LIB_SLOW=$(call eco_liberty,slow_1p08V_125C) CELL_LIB_FAST=$(call eco_liberty,fast_1p32V_m40C) \
 	'TOP_FAST_LIBS=$(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST) $(TOP_B)/abstract/vbf_slice_fast.lib' \
