@@ -44,6 +44,7 @@ if {$antennas > 0} {
 # timing on extracted wires
 # Setup and hold are repaired on the routed design, which is routed and
 # extracted again after each round.
+source $::env(FLOW_DIR)/../common/lef_vias.tcl
 source tools/pnr_hooks.tcl
 repair_on_routes $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules \
   $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)

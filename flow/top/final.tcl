@@ -9,6 +9,7 @@ write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 
+source $::env(FLOW_DIR)/../common/lef_vias.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set reports $::env(REPORTS_DIR)
 
