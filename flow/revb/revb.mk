@@ -23,6 +23,10 @@ B_SYNTH_OPTIONS ?= $(SYNTH_HIGH_EFFORT)
 B_TIE_FANOUT ?= 8
 # the top's clusters that fit the utilization window (see the run record)
 B_TOP_SPARE_CLUSTERS ?= 20
+# Two single-load buf_2 of the tree ahead of the bank 1 read registers
+# clocked them 0.504 ns after the mean of the port registers, over sign-off's
+# 0.5 ns; as buf_4 they take 0.11 ns off that branch.
+B_TOP_CLOCK_RESIZE := clkbuf_6_2_0__00487_ sg13g2_buf_4 clkbuf_7_2_0__00487_ sg13g2_buf_4
 B_SETTINGS = B_INSIDE=1 SLICE=$(SLICE_B) TOP=$(TOP_B) PLATFORM_DIR=$(KIT_ECO) \
 	CELL_LIB_SLOW=$(call eco_liberty,slow_1p08V_125C) CELL_LIB_FAST=$(call eco_liberty,fast_1p32V_m40C) \
 	'TOP_FAST_LIBS=$(call eco_liberty,fast_1p32V_m40C) $(BANK_LIB_FAST) $(TOP_B)/abstract/vbf_slice_fast.lib' \
@@ -30,7 +34,7 @@ B_SETTINGS = B_INSIDE=1 SLICE=$(SLICE_B) TOP=$(TOP_B) PLATFORM_DIR=$(KIT_ECO) \
 	TOP_OUTLINE_KEPT=$(TOP)/reports/outline.rpt SPARES=$(B_SPARES) 'SYNTH_OPTIONS=$(B_SYNTH_OPTIONS)' \
 	TIE_SHARE_FANOUT=$(B_TIE_FANOUT) TOP_PLACE_WIRELENGTH_ONLY=1 TOP_PLACE_RECOVER_MARGIN=0.45 \
 	TOP_SPARE_CLUSTERS=$(B_TOP_SPARE_CLUSTERS) TOP_KEPT_PINS=$(TOP_B_KEPT_PINS) \
-	TOP_TRUNK_GATES=1 TOP_TRUNK_REACH=500 TOP_HOLD_MARGIN=0.1 TOP_ROUTED_HOLD_MARGIN=0.12 TOP_ROUTED_SETUP_MARGIN=0.5 TOP_LEF_VIA_RESISTANCE=1 \
+	TOP_TRUNK_GATES=1 TOP_TRUNK_REACH=500 TOP_HOLD_MARGIN=0.1 TOP_ROUTED_HOLD_MARGIN=0.12 TOP_ROUTED_SETUP_MARGIN=0.5 TOP_LEF_VIA_RESISTANCE=1 'TOP_CLOCK_RESIZE=$(B_TOP_CLOCK_RESIZE)' \
 	SLICE_SIGNOFF_DIR=$(BUILD)/signoff/vbf_slice_b
 B_RUN = $(MAKE) --no-print-directory $(B_SETTINGS)
 

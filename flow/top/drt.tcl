@@ -48,6 +48,29 @@ source $::env(FLOW_DIR)/../common/lef_vias.tcl
 source tools/pnr_hooks.tcl
 repair_on_routes $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules \
   $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+
+# clock buffers resized on the routed design
+# A revision lists them in CLOCK_RESIZE (instance and master in turn), with
+# its reason beside the setting. Only their cells move, and only their nets
+# are routed again.
+if {[info exists ::env(CLOCK_RESIZE)]} {
+  source $::env(FLOW_DIR)/../eco/common.tcl
+  set start_instances [instance_state]
+  set start_nets [net_state]
+  foreach {name master} $::env(CLOCK_RESIZE) {
+    if {[$block findInst $name] eq "NULL"} {
+      error "drt: no clock buffer $name to resize"
+    }
+    replace_cell $name $master
+  }
+  legalize_changed $start_instances
+  global_route -start_incremental
+  lassign [unroute_changed $start_instances $start_nets] changed rerouted
+  global_route -end_incremental
+  set ::env(ANTENNA_DIODE) $::env(DIODE_CELL)
+  lassign [route_changed $::env(REPORTS_DIR) $start_instances] markers antennas
+  puts "drt: $changed clock buffers resized, $rerouted nets routed again, $markers router markers"
+}
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt]
 
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/10_drc_check.rpt

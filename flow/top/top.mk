@@ -148,7 +148,7 @@ TOP_LATE_ENV = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' CLOCK_MIN_LAYER=$(TO
 	RESET_BRANCH_REPEATER=$(TOP_RESET_BRANCH_REPEATER) TRUNK_REACH=$(TOP_TRUNK_REACH) TRUNK_REPEATER=$(TOP_TRUNK_REPEATER) \
 	$(if $(SPARES),BAND_SPARE_PITCH=$(TOP_BAND_SPARE_PITCH)) $(if $(TOP_TRUNK_GATES),TRUNK_GATES=1)
 TOP_ROUTED_ENV = $(TOP_LATE_ENV) CLOCK_TREE_BUILT=1 ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
-	$(if $(TOP_LEF_VIA_RESISTANCE),LEF_VIA_RESISTANCE=1)
+	$(if $(TOP_LEF_VIA_RESISTANCE),LEF_VIA_RESISTANCE=1) $(if $(TOP_CLOCK_RESIZE),CLOCK_RESIZE='$(TOP_CLOCK_RESIZE)')
 TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_ABSTRACT)/vbf_slice_fast.lib $(TOP_FLOW)/figures.tcl
 
 # $(call top_late_stage,ENVIRONMENT,SCRIPT)
@@ -174,7 +174,7 @@ $(TOP)/9_grt.odb: $(TOP)/stamps/9_grt
 	$(call top_late_stage,$(TOP_GRT_ENV),$(TOP_FLOW)/grt.tcl)
 
 $(TOP)/stamps/10_drt: $(TOP)/9_grt.odb $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(TOP)/9_grt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/drt.tcl flow/common/lef_vias.tcl tools/pnr_hooks.tcl,$(TOP_ROUTED_ENV))
+	$(call stamp,$(TOP)/9_grt.odb $(TOP_LATE_COMMON) $(TOP_FLOW)/drt.tcl flow/common/lef_vias.tcl flow/eco/common.tcl tools/pnr_hooks.tcl,$(TOP_ROUTED_ENV))
 $(TOP)/10_drt.odb: $(TOP)/stamps/10_drt
 	$(call top_late_stage,$(TOP_ROUTED_ENV),$(TOP_FLOW)/drt.tcl)
 
