@@ -139,7 +139,7 @@ commit, and other figures name their run in the run records.
        they are open, and they close when the last voxel word is in the
        output FIFO (Compound sequence, steps 2 and 7).
      - ``idle``, idle power
-     - idle run passes; idle power 12.2% of full load on gate-level activity of the routed netlists
+     - idle run passes; idle power 11.6% of full load at the slow corner on gate-level activity of the frozen routed netlists, 12.1% on revision B's (run record "Host link resets and idle power at the slow corner")
    * - 11
      - ``sg13g2_a221oi_1`` is banned by the kit update, and no allowed cell
        has its function.
@@ -228,8 +228,9 @@ commit, and other figures name their run in the run records.
      - The input framer on ``host_clk`` marks the first word of every packet
        and is cleared only by ``host_rst_n``. After a core reset the decoder
        drops words until a marked first word (Resets).
-     - ``resets`` (core reset after a write header, data word held valid)
-     - passes (resets run)
+     - ``resets`` (core reset after a write header, data word held valid);
+       ``cutreset`` in revision B's testbench
+     - passes (resets run); with the host capturing ``host_in_ready`` through 4 ns, the ``cutreset`` run fails on release 1.2's RTL, whose host link releases 1.0 to 1.3 share, since the pin falls between ``host_clk`` edges, and revision B, whose ports follow the other domain's reset at the second edge of their own clock, passes it (run record "Host link resets and idle power at the slow corner")
    * - 20
      - Read responses and the slab header take output FIFO room that issued
        voxels need. The last pass starts with ``host_out_ready`` low and 8
@@ -511,7 +512,7 @@ commit, and other figures name their run in the run records.
        listed with its figure.
      - the spare check's reach and area, the utilization at placement of
        both B levels
-     - slice passes: 34 clusters, reach 136.5 um, 1.60% of cell area, 56.48% at placement; top open (miss): after four recoveries the window leaves room for 25 clusters, reach 255.1 um with 15.27% of its logic cells beyond 150 um, 56.97% at placement (run record "Revision B", Area recovery and Spare cells)
+     - slice passes: 34 clusters, reach 136.5 um, 1.60% of cell area, 56.48% at placement; top open (miss): with the reset change the window leaves room for 18 clusters, reach 286.8 um with 27.76% of its logic cells beyond 150 um, 56.95% at placement (run record "Host link resets and idle power at the slow corner")
    * - 43
      - The floorplan and scan check rejects unscanned flops, so any spare
        flop fails it as a flop not swapped and off every chain.

@@ -57,8 +57,9 @@ the patches of ``eco/``, the functional ECO's layout script
 (``top_eco2.tcl``) and ``changed_masks.rpt``, the GDS layers in which the
 release 1.2 top differs from the kit-update ECO's. The patches are applied
 afresh to the released sources, and the result must equal the copy that the
-layout was made from. The ``b`` version is revision B (release 1.3), a
-drop-in for ``eco2`` with the same outline, pins and grid, and its folder
+layout was made from. The ``b`` version is revision B, a drop-in for
+``eco2`` with the same outline, pins and grid and with the host link's
+resets mended after release 1.3 (Clocks and resets), and its folder
 also holds a spare-cell map of each level (``vbf_slice_spares.tsv``,
 ``vbf_top_spares.tsv``): every spare's cluster, cell, place and
 orientation, and the nets on its pins (tie nets, and a spare flop's clock
@@ -151,10 +152,10 @@ kit's the frozen top missed setup by 0.017 ns on ``scan_en`` into
 Known limitation of releases 1.0 to 1.2. Neither of their levels holds
 spare cells, so a later fix of those releases cannot be made in metal alone.
 Revision B (the ``b`` version) holds them: 34 clusters in the slice, every
-logic cell within 136.5 um of one, and 25 clusters and 29 band spares at
+logic cell within 136.5 um of one, and 18 clusters and 29 band spares at
 the top, where the utilization window leaves no room for more and the
-farthest logic cell is 255.1 um from a cluster (run record "Revision B",
-Spare cells).
+farthest logic cell is 286.8 um from a cluster (run record "Host link
+resets and idle power at the slow corner").
 
 Budgets at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,9 +296,8 @@ The block's static IR drop budget is 3% per rail, 1.5% in the slices and
 1.5% in the top, counted from the ends of the TopMetal2 straps. The chip
 grid's own drop up to those ends comes on top of it.
 
-The power figures (full load from the sustained workload, and idle) are not
-yet measured. Idle standard-cell power is budgeted at no more than 15% of
-full load.
+Idle standard-cell power is budgeted at no more than 15% of full load at the
+slow corner (Figures).
 
 Clocks and resets
 -----------------
@@ -464,9 +464,8 @@ placed cells                    29,121 at the top, 18,305 in   sign-off of each 
                                 each slice
 power at full load              235.0 mW                       sign-off, workload run,
                                                                typical corner
-idle standard-cell power        11.9% of full load             gate-level activity of the
-                                                               routed netlists, typical
-                                                               corner
+idle standard-cell power        11.6% of full load at the slow gate-level activity of the
+                                corner (11.9% typical)         routed netlists
 static IR drop                  0.48% (top), 0.03% (slice)     sign-off of each level
 scan chain lengths              99 to 502 flops, 42 chains     scan shift check
 timing at the ports             budgets above, met             sign-off of each level

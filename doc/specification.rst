@@ -894,10 +894,12 @@ taken as the frozen placed area plus the net cell area that both ECOs add.
 Revision B
 ----------
 
-Revision B is the same function as the functional ECO, built again from
-synthesis on the updated kit with spare cells at both levels, so that a
-later fix can be made in metal alone. It drops into the chip in place of
-release 1.2. The outline, the slice's size and positions, the channels,
+Revision B is the function of the functional ECO with the host link's
+resets mended (Resets), built again from synthesis on the updated kit with
+spare cells at both levels, so that a later fix can be made in metal alone.
+It drops into the chip in place of release 1.2. The reset change is a pair
+of patches in ``eco/`` on the functional ECO's sources, and only the top's
+RTL changes. The outline, the slice's size and positions, the channels,
 every pin and the pin order, the banks' places and orientations, and the
 power grid and its supply pins are those of release 1.2, and sign-off's
 frozen comparison with release 1.2's layouts holds them.

@@ -35,6 +35,8 @@ release 1.2, all five   83f91f8  sign-off, PASS five   +0.146     0.000      +0.
 slice B, spares         a51bf81  sign-off, PASS        +1.040     0.000      +0.056     unknown    0          364,660
 top B, spares           a51bf81  sign-off, PASS        +0.055     0.000      +0.090     unknown    0          516,538
 release 1.3, all seven  6c69a48  sign-off, PASS seven  +0.055     0.000      +0.056     as above   0          as above
+slice B, reset bench    2b8871c  sign-off, PASS        +1.040     0.000      +0.056     unknown    0          364,660
+top B, reset mend       2b8871c  sign-off, PASS        +0.348     0.000      +0.149     unknown    0          520,419
 ======================= ======== ===================== ========== ========== ========== ========== ========== ================
 
 Records
@@ -111,6 +113,12 @@ Records
   top's reach miss, the drop-in pins and LEF, the top's clock-slew and flat
   hold mended, and the whole runs and checks of ``vbf_slice_b`` and
   ``vbf_top_b``.
+- Host link resets and idle power at the slow corner (``host-reset.rst``):
+  the other domain's reset brought to each port at an edge of its own
+  clock, the testbench's ``cutreset`` run and its failure on release 1.2's
+  RTL, the revision's top built again with the spares that the window
+  leaves room for, its whole runs and checks, and idle power at the slow
+  corner on every layout.
 
 The routed rows give sign-off's own slack, the worst of every mode, slow
 for setup and fast for hold. Overflow is the global router's and DRC is
@@ -118,7 +126,8 @@ sign-off's drc check. ``signoff.csv`` holds every figure of the last
 recorded whole run of each of the seven configurations. For the first
 five those are the rows "slice, kit's Liberty", "slice ECO, recovery", "top,
 trunk and reset", "top ECO, slice edges" and "top, functional ECO" above;
-revision B's two come from the runs of its record.
+revision B's two are the rows "slice B, reset bench" and "top B, reset
+mend".
 
 Release runs
 ------------

@@ -15,8 +15,8 @@ vbf_slice,setup_slack_ns,1.37053
 vbf_slice,synth_cells,13858
 vbf_slice,timed_endpoints,29051
 vbf_slice,wire_length_um,1.02798e+06
-vbf_slice_b,bench_idle_end_ns,63327
-vbf_slice_b,bench_idle_start_ns,3335
+vbf_slice_b,bench_idle_end_ns,63387
+vbf_slice_b,bench_idle_start_ns,3395
 vbf_slice_b,bench_pass_cycles,32804
 vbf_slice_b,cell_area_um2,364660
 vbf_slice_b,core_area_um2,1.72397e+06
@@ -26,7 +26,7 @@ vbf_slice_b,exceptions,5
 vbf_slice_b,hold_slack_ns,0.056237
 vbf_slice_b,max_delays_ns,40
 vbf_slice_b,period_ns,10
-vbf_slice_b,power_mw,52.0689
+vbf_slice_b,power_mw,52.0625
 vbf_slice_b,setup_slack_ns,1.04022
 vbf_slice_b,synth_cells,13749
 vbf_slice_b,timed_endpoints,29051
@@ -63,22 +63,22 @@ vbf_top,setup_slack_ns,0.235421
 vbf_top,synth_cells,20350
 vbf_top,timed_endpoints,46087
 vbf_top,wire_length_um,2.6066e+06
-vbf_top_b,bench_idle_end_ns,63327
-vbf_top_b,bench_idle_start_ns,3335
+vbf_top_b,bench_idle_end_ns,63387
+vbf_top_b,bench_idle_start_ns,3395
 vbf_top_b,bench_pass_cycles,32804
-vbf_top_b,cell_area_um2,516538
+vbf_top_b,cell_area_um2,520419
 vbf_top_b,core_area_um2,9.2412e+06
 vbf_top_b,die_area_um2,9.34987e+06
-vbf_top_b,excepted_endpoints,5684
-vbf_top_b,exceptions,9
-vbf_top_b,hold_slack_ns,0.090168
+vbf_top_b,excepted_endpoints,5734
+vbf_top_b,exceptions,11
+vbf_top_b,hold_slack_ns,0.149201
 vbf_top_b,max_delays_ns,70
 vbf_top_b,period_ns,10
-vbf_top_b,power_mw,238.382
-vbf_top_b,setup_slack_ns,0.054693
-vbf_top_b,synth_cells,20640
-vbf_top_b,timed_endpoints,46087
-vbf_top_b,wire_length_um,2.63892e+06
+vbf_top_b,power_mw,237.05
+vbf_top_b,setup_slack_ns,0.3484
+vbf_top_b,synth_cells,20667
+vbf_top_b,timed_endpoints,46138
+vbf_top_b,wire_length_um,2.62769e+06
 vbf_top_eco,bench_idle_end_ns,63327
 vbf_top_eco,bench_idle_start_ns,3335
 vbf_top_eco,bench_pass_cycles,32804
